@@ -1,0 +1,155 @@
+tcm_sova design review
+======================
+
+The block plan was reviewed before design work by reviewers who had no part
+in it and worked from the requirements and the plan alone. Each finding
+below gives the failing case, its severity, the fix that the plan and this
+specification now carry, and the test or run that covers it. Findings R1 to
+R14 come from the first round and S1 to S4 from a second reading of the
+plan. Bench runs are named by their ``+test`` argument.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Competing-path differences were applied one step late, so step k's
+       uncoded bits never received the delta of node k+1.
+     - serious
+     - Step k's branch runs from node k to node k+1, the record of step k
+       carries the delta of node k+1, and the window applies it from stage 0.
+     - bench runs ``lowsnr`` and ``workload`` against the model, bit by bit,
+       on streams with merged and unmerged records (counts in the cases'
+       headers); model test of the window rule
+   * - R2
+     - Per-bit uncoded differences of the partner path need three more S
+       reads per output step than port B can give.
+     - serious
+     - On each diverged branch all five uncoded bits count as different, so
+       S has one read per output step.
+     - assertion in the trace unit that S port B reads at most once per
+       output step; ``workload`` at full rate
+   * - R3
+     - The latency figure held only if the reorder read starts as the trace
+       ends.
+     - minor
+     - The read starts as the trace ends.
+     - ``workload`` prints ``FIGURE latency_cycles``, held to 1,600 by the
+       goal
+   * - R4
+     - The survivor engine needs 98 reads per block, not 96.
+     - minor
+     - 98 reads, 77% of the even slots.
+     - ``workload`` over 33 blocks at full rate, with every word checked
+   * - R5
+     - At the end of a stream 64 to 127 steps stayed undelivered, and
+       latency was unbounded.
+     - serious
+     - A stream ends on stop or after 256 idle cycles, and the decoder
+       flushes with erasure steps and empty window records.
+     - ``ends`` and ``stop``: every accepted word arrives, none extra, the
+       last within 1,600 cycles of the end
+   * - R6
+     - A one-sided FIFO reset sent a cleared pointer across before the
+       other side was held.
+     - serious
+     - The read side is held first, and the write pointer is cleared only
+       once the hold is seen in the core domain.
+     - ``reset_core``, ``reset_llr`` and ``reset_min`` (reset phase swept
+       over a pointer transfer); FIFO unit test
+   * - R7
+     - Asynchronous reset assertion between the synchronous core and AXI
+       domains could tear a transfer.
+     - serious
+     - Core and AXI resets are asserted and released synchronously.
+     - ``reset_axi`` and ``reset_min`` from a random start state; the
+       four-state reset simulation
+   * - R8
+     - A core reset alone restarted step grouping on an arbitrary symbol.
+     - serious
+     - A core reset leaves the decoder stopped and ENABLE cleared until
+       software starts it again.
+     - ``reset_core``: restart and full check of the next stream
+   * - R9
+     - The first trace read of the newest step could meet its last write.
+     - minor
+     - The first read of a step comes at least one cycle after its last
+       write.
+     - assertion in the two-port memory wrapper; reference match run
+   * - R10
+     - The ACS array budget of 9,000 instances was below any netlist that
+       does the job.
+     - serious
+     - Planned size corrected to about 38,000 instances.
+     - first synthesis, count by unit in its run record
+   * - R11
+     - The south macro row might not fit the 46% outline.
+     - serious
+     - An 80 um AXI gap; S moves to the east edge if the outline is
+       narrower.
+     - floorplan script and the floorplan check at each placement
+   * - R12
+     - Latency at less than one symbol per cycle exceeded 1,600 cycles.
+     - serious
+     - The 1,600-cycle bound holds at one valid symbol per cycle, and each
+       idle cycle in a stream adds one cycle.
+     - ``gaps`` measures latency less the idle cycles
+   * - R13
+     - Latency to the reorder read.
+     - minor
+     - As R3.
+     - as R3
+   * - R14
+     - The trace-select loop carries about 1.8 mm of wire, not 1 mm.
+     - minor
+     - Figure restated, and each macro's lane is selected beside it.
+     - placed timing at the slow corner, path named in the run record
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A competing path that merges at node k-3 rather than k-2 lowers
+       every bit of stages 4 and deeper, although both paths agree there.
+     - serious
+     - Open. Following the competitor to its merge needs more port B reads
+       per output step than the trace schedule has.
+     - listed as open; ``lowsnr`` shows how often records are unmerged
+   * - S2
+     - Symbols that arrive during a flush are lost without any indication.
+     - serious
+     - Partly fixed: they are counted in SYMBOL_DROPS. Decoding them needs
+       a second stream in the array during the flush, which is open.
+     - ``ends`` checks the count
+   * - S3
+     - A core reset made ``m_llr_valid`` fall asynchronously while the
+       outer stage was running.
+     - serious
+     - The core reset reaches the LLR side through a synchronizer in
+       ``llr_clk``.
+     - ``reset_core`` with an assertion that ``m_llr_valid`` changes only
+       at ``llr_clk`` edges
+   * - S4
+     - The unsynchronized paths between ``clk`` and ``axi_clk`` had no
+       allowance for skew between the two clock pins.
+     - serious
+     - The integration notes bound the skew to 300 ps, and the constraints
+       add it to the uncertainty between the two clocks.
+     - sign-off timing in ``func`` at both corners

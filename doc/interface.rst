@@ -1,0 +1,143 @@
+tcm_sova interface
+==================
+
+The block has three functional clock domains and a test interface. Symbols
+enter on the core clock, registers are reached over AXI4-Lite on a clock
+divided from the core clock, and LLR words leave over a valid/ready stream on
+the outer stage's own clock. The decoding rules are in the block plan
+(``doc/plan.rst``).
+
+Ports
+-----
+
+=====  ================  ===  =====  ==========  ============================================
+edge   port              dir  width  clock       function
+=====  ================  ===  =====  ==========  ============================================
+west   ``clk``           in   1                  core clock, 100 MHz
+west   ``rst_n``         in   1                  core reset, active low
+west   ``sym_i``         in   6      clk         soft I, two's complement
+west   ``sym_q``         in   6      clk         soft Q, two's complement
+west   ``sym_valid``     in   1      clk         a symbol is on ``sym_i`` and ``sym_q``
+west   ``scan_en``       in   1                  scan shift enable, 0 in function
+west   ``test_mode``     in   1                  test mode, 0 in function
+west   ``scan_in``       in   8      shift       scan chain inputs
+west   ``scan_out``      out  8      shift       scan chain outputs
+south  ``axi_clk``       in   1                  register clock, 50 MHz, from ``clk`` by two
+south  ``axi_rst_n``     in   1                  register reset, active low
+south  ``s_axi_awaddr``  in   8      axi_clk     write address
+south  ``s_axi_awvalid`` in   1      axi_clk
+south  ``s_axi_awready`` out  1      axi_clk
+south  ``s_axi_wdata``   in   32     axi_clk
+south  ``s_axi_wstrb``   in   4      axi_clk
+south  ``s_axi_wvalid``  in   1      axi_clk
+south  ``s_axi_wready``  out  1      axi_clk
+south  ``s_axi_bresp``   out  2      axi_clk     always OKAY (0)
+south  ``s_axi_bvalid``  out  1      axi_clk
+south  ``s_axi_bready``  in   1      axi_clk
+south  ``s_axi_araddr``  in   8      axi_clk     read address
+south  ``s_axi_arvalid`` in   1      axi_clk
+south  ``s_axi_arready`` out  1      axi_clk
+south  ``s_axi_rdata``   out  32     axi_clk
+south  ``s_axi_rresp``   out  2      axi_clk     always OKAY (0)
+south  ``s_axi_rvalid``  out  1      axi_clk
+south  ``s_axi_rready``  in   1      axi_clk
+east   ``llr_clk``       in   1                  outer stage clock, 125 MHz, asynchronous
+east   ``llr_rst_n``     in   1                  LLR stream reset, active low
+east   ``m_llr_data``    out  48     llr_clk     LLR of information bit i in [6i+5:6i]
+east   ``m_llr_valid``   out  1      llr_clk
+east   ``m_llr_ready``   in   1      llr_clk
+=====  ================  ===  =====  ==========  ============================================
+
+``axi_clk`` is ``clk`` divided by two outside the block, and its rising edges
+are aligned with every other rising edge of ``clk`` at the pins. Symbols have
+no ready: the decoder never holds off the front end.
+
+Symbol input
+------------
+
+A symbol is taken at a rising edge of ``clk`` where ``sym_valid`` is 1, the
+decoder is enabled and the core is out of reset. Symbols at other times are
+ignored. Symbols that arrive during a flush, and those of an incomplete last
+step, are counted in SYMBOL_DROPS.
+
+LLR stream
+----------
+
+Words follow AXI4-Stream rules on ``llr_clk``. Once ``m_llr_valid`` is 1 it
+stays 1 with ``m_llr_data`` unchanged until a rising edge of ``llr_clk``
+where ``m_llr_ready`` is 1. Words leave in step order. The FIFO holds 16
+words. When a word is due and the FIFO is full, the word is dropped,
+WORD_DROPS counts it and STATUS.OVERFLOW is set. The decoder never stalls.
+A dropped word leaves no gap marker: the outer stage sees the next word.
+
+Registers
+---------
+
+The register block is an AXI4-Lite slave with 8-bit byte addresses and
+32-bit data. It accepts one write and one read at a time. A write needs its
+address and its data, in either order or together, and answers with OKAY.
+Byte strobes are honoured. Unused addresses read as 0 and ignore writes.
+
+=======  ==============  ====  ===========  ==================================================
+offset   name            type  reset        fields
+=======  ==============  ====  ===========  ==================================================
+0x00     ID              RO    0x534F5641   block identifier
+0x04     CONTROL         RW    0            [0] ENABLE
+0x08     STATUS          RW    0            [0] OVERFLOW (write 1 to clear), [1] RUNNING (RO),
+                                            [2] FLUSHING (RO)
+0x0C     CONFIG          RW    0x2          [1:0] DELTA_SCALE
+0x10     STEPS           RO    0            steps accepted, wraps at 2^32
+0x14     WORD_DROPS      RO    0            LLR words dropped at a full FIFO, wraps
+0x18     SYMBOL_DROPS    RO    0            symbols discarded, wraps
+=======  ==============  ====  ===========  ==================================================
+
+* ENABLE: setting it arms the decoder, and the next valid symbol starts a
+  stream. Clearing it ends the stream in progress, which then flushes. A core
+  reset clears it.
+* RUNNING is 1 from the first symbol of a stream to the end of its flush.
+  FLUSHING is 1 during the flush.
+* CONFIG ignores writes while ENABLE or RUNNING is 1.
+* STEPS counts each complete step of a stream as its fourth symbol is taken.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+* A read and a write of one register in the same ``axi_clk`` cycle: the read
+  returns the value from before the write.
+* OVERFLOW set by a drop in the same cycle as software clears it: it stays
+  set.
+* A counter read in the cycle that it increments: the read returns the value
+  from before the increment. The 32 bits of a read are taken in one cycle.
+* ENABLE cleared and set again by two writes: the first write ends the
+  stream, and a new stream starts after the flush.
+
+Resets
+------
+
+Each reset is active low, is asserted and released by its own domain's
+synchronizer, and may be applied alone. All clocks run during reset.
+
+=============  ==========  ================================================================
+reset          minimum     what it does
+=============  ==========  ================================================================
+``rst_n``      16 clk      clears the decoder, its counters, OVERFLOW and ENABLE; the LLR
+                           side empties, and no word produced before the reset leaves
+``axi_rst_n``  4 axi_clk   clears the register block; ENABLE falls, so a stream in progress
+                           ends and flushes as if software had stopped it
+``llr_rst_n``  8 llr_clk   empties the FIFO; ``m_llr_valid`` falls at once; words due while
+                           it is held are discarded and not counted
+=============  ==========  ================================================================
+
+No port takes a transfer while the logic behind it is in reset: symbols are
+ignored while the core is in reset, ``s_axi_*ready`` and ``s_axi_*valid``
+are 0 while the register block is, and ``m_llr_valid`` is 0 while the LLR
+side is. The core reset reaches the LLR side through a synchronizer in
+``llr_clk``, so ``m_llr_valid`` falls on an ``llr_clk`` edge when ``rst_n``
+alone is asserted. A transfer may start in the first cycle after a reset ends.
+
+Test
+----
+
+``test_mode`` bypasses every reset synchronizer and enables every clock
+gate; ``scan_en`` enables every clock gate and shifts the eight scan chains.
+Both are 0 in function. In shift mode every clock port runs at 25 MHz.

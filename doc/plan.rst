@@ -1,0 +1,416 @@
+tcm_sova block plan
+===================
+
+``tcm_sova`` is a soft-output Viterbi decoder for a 64-state four-dimensional
+8PSK trellis code. It takes one soft 8PSK symbol per core cycle and delivers
+one 48-bit LLR word, eight 6-bit LLRs, for each trellis step of four symbols.
+At the 100 MHz core clock that is 25 Msteps/s, or 200 Mb/s of information
+bits. The same RTL builds for IHP SG13G2, which is taken to GDS, and for
+sky130hd, which gives a synthesized reference netlist. The two builds differ
+only in the SRAM and clock-gate wrappers.
+
+This document is the specification. The ports and registers are specified in
+the interface notes (``doc/interface.rst``). The bit-exact reference model in
+``model/`` follows this document, and where the two disagree this document
+is right and the model is a defect.
+
+Code and mapping
+----------------
+
+Each trellis step k carries eight information bits. Three of them,
+u(k) = (u0, u1, u2), enter a feedforward encoder. The other five,
+v(k) = (v0 .. v4), are uncoded. Information bit i of a step is u_i for
+i = 0..2 and v_(i-3) for i = 3..7.
+
+Trellis nodes and states
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Node k is the state before step k, (u(k-1), u(k-2)), newest input first.
+Step k's branch leads from node k to node k+1. A state (a, b) has the index
+8a + b, so state s has a = s[5:3] and b = s[2:0]. The predecessors of state
+(a, b) are the states (b, x), x = 0..7, and x is the survivor decision. The
+branch from (b, x) to (a, b) therefore carries u(k) = a, u(k-1) = b and
+u(k-2) = x. Every stream starts at node 0 in state 0, so u(-1) = u(-2) = 0.
+
+Subset label
+~~~~~~~~~~~~
+
+The encoder gives four subset bits c(k) = (c0, c1, c2, c3), one for each
+symbol of the step, from a = u(k), b = u(k-1) and x = u(k-2):
+
+=====  ==============================================
+bit    equation (XOR)
+=====  ==============================================
+c0     a2 ^ b1 ^ b2 ^ x0 ^ x1
+c1     a0 ^ a2 ^ b0 ^ b1 ^ b2 ^ x0
+c2     a1 ^ b1 ^ x2
+c3     a0 ^ b1 ^ x0 ^ x2
+=====  ==============================================
+
+The subset index is c = c0 + 2 c1 + 4 c2 + 8 c3. The eight branches that
+leave one state all carry different c0..c2, and so do the eight branches that
+enter one state. The encoder is not catastrophic (no input sequence of
+infinite weight gives an output of finite weight), and its free distance,
+counted in subset bits, is 6. Six first-level differences give a squared
+distance of at least 6 x 0.586 = 3.5 on the unit circle, against 4.0 between
+parallel transitions, so the error events of the trellis set the code's
+strength.
+
+Upper label bits
+~~~~~~~~~~~~~~~~
+
+The four symbols of step k are sent in the order j = 0, 1, 2, 3. Symbol j
+carries a three-bit label (b0, b1, b2) and is the 8PSK point
+p = b0 + 2 b1 + 4 b2, at an angle of p times 45 degrees. Its first-level bit
+is b0 = c_j. The uncoded bits fill the eight upper label bits through an
+(8,5) code, even parity on the second level and pairwise repetition on the
+third:
+
+=========  ========================  ====================
+symbol j   b1                        b2
+=========  ========================  ====================
+0          v0                        v3
+1          v1                        v3
+2          v2                        v4
+3          v0 ^ v1 ^ v2              v4
+=========  ========================  ====================
+
+Channel input
+~~~~~~~~~~~~~
+
+A soft symbol is a pair (I, Q) of 6-bit two's complement numbers, -32 to 31.
+The modulator's reference amplitude is not fixed, and the decoder needs no
+gain setting because its metrics are correlations.
+
+Branch metrics
+--------------
+
+Point metrics
+~~~~~~~~~~~~~
+
+Each symbol gives eight point metrics, one for each 8PSK point p. They use
+the integer point coordinates below, which are 7 and 5 times the cosine and
+sine rounded to keep the odd points within 1% of the even points' radius.
+
+===  ====  ====
+p    X_p   Y_p
+===  ====  ====
+0     7     0
+1     5     5
+2     0     7
+3    -5     5
+4    -7     0
+5    -5    -5
+6     0    -7
+7     5    -5
+===  ====  ====
+
+The correlation is r_p = I X_p + Q Y_p, from -320 to 320, and the point
+metric is m_p = (320 - r_p) >> 3, an unsigned number from 0 to 80. A smaller
+metric is a better match.
+
+Subset metrics and the best parallel transition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each subset c has 32 parallel transitions, one for each value of v. The
+branch-metric unit finds the best of them in two halves. Pair A is symbols 0
+and 1, pair B is symbols 2 and 3, and the parity q = b1 of symbol 0 XOR b1 of
+symbol 1 is equal in both pairs for every valid label.
+
+For pair A, with subset bits (c0, c1) and a parity q, option n = 0..3 sets
+b1 of symbol 0 to n[0], b1 of symbol 1 to n[0] ^ q, and v3 to n[1]. Its
+metric is
+
+  A(n) = m_0(c0 + 2 n[0] + 4 n[1]) + m_1(c1 + 2 (n[0] ^ q) + 4 n[1])
+
+where m_j is the point metric of symbol j. Pair B is the same with symbols 2
+and 3, subset bits (c2, c3), b1 of symbol 2 = n[0], b1 of symbol 3 = n[0] ^ q
+and v4 = n[1].
+
+For each pair, subset bits and parity, the unit keeps the smallest metric
+minA_q, the lowest option n that reaches it, and the smallest metric of the
+other three options secA_q (likewise minB_q, secB_q). For subset c it then
+forms
+
+* T_q = minA_q + minB_q for q = 0 and 1,
+* q* = 0 if T_0 <= T_1, else 1,
+* the subset metric BM(c) = T_q*, from 0 to 320,
+* the second-best metric
+  S2 = min(T_(1-q*), secA_q* + minB_q*, minA_q* + secB_q*),
+* the reliability rel(c) = min(7, (S2 - BM(c)) >> 3), three bits,
+* the uncoded choice v0 = nA[0], v1 = nA[0] ^ q*, v2 = nB[0], v3 = nA[1],
+  v4 = nB[1], where nA and nB are the options chosen at q*.
+
+An erasure step has BM(c) = 0, rel(c) = 0 and v = 0 for every subset.
+
+Add-compare-select
+------------------
+
+Path metrics
+~~~~~~~~~~~~
+
+Path metrics are 12-bit unsigned numbers taken modulo 4096. Two metrics are
+compared by their difference: P is no worse than R when (P - R) mod 4096 is
+0 or at least 2048. Every state is reached from every other state in two
+steps, so the spread of the 64 metrics of one node never exceeds twice the
+largest subset metric, 640, and the comparison needs no normalization. At the
+start of a stream state 0 has the metric 0 and every other state 384.
+
+Selection
+~~~~~~~~~
+
+For state s = (a, b) at node k+1 the candidates are
+M_x = PM_k(8b + x) + BM(c(a, b, x)) mod 4096, x = 0..7. A three-level
+tournament selects: level 1 compares (0, 1), (2, 3), (4, 5), (6, 7), level 2
+the winners of (0, 1) and (2, 3) and those of (4, 5) and (6, 7), and level 3
+the two remaining. At each comparison the lower-numbered side wins when it is
+no worse. The winner x* is the survivor decision and PM_(k+1)(s) = M_x*.
+
+The metric difference to the best competitor is D = (M_second - M_x*) mod
+4096, where M_second is the best of the three candidates that lost directly
+to x* (at levels 1, 2 and 3). The stored difference is
+delta = min(31, D >> DELTA_SCALE), five bits, where DELTA_SCALE is the
+configuration register's field (0 to 3, reset value 2).
+
+Best state
+~~~~~~~~~~
+
+After step k the best state of node k+1 is the state with the best
+PM_(k+1), and on equal metrics the lowest state index.
+
+Decision memories
+~~~~~~~~~~~~~~~~~
+
+Each state's entry is eight bits, delta in [7:3] and x* in [2:0]. The sixteen
+ACS units cover a step in four cycles, g = 0..3. In cycle g unit n (0..15)
+computes the state a = n[3:1], b = 2g + n[0]. Unit n's entries go to
+decision memory D_(n[3:2]), lane n[1:0] (bits 8 n[1:0] + 7 down to
+8 n[1:0]), at the address {k[7:0], g}. So the entry of state (a, b) at node
+k+1 lies in memory a[2:1], address {k[7:0], b[2:1]}, lane {a[0], b[0]}.
+
+The subset memory S holds the subset entries of each step, uncoded choice v
+in [4:0] and rel in [7:5], with subset c in the word at {k[7:0], c[3:2]} and
+in lane c[1:0].
+
+The memories are a ring of 256 steps. An entry of a step before step 0 of
+the stream reads as 0.
+
+Trace
+-----
+
+The steps of a stream are numbered from 0. Output block B holds the steps
+64B to 64B + 63. Its trace starts once step N = 64B + 95 has passed the ACS,
+from the best state of node N + 1.
+
+Survivor path
+~~~~~~~~~~~~~
+
+The survivor path is the chain of states s_j, from s_(N+1) (the best state)
+down to node 64B - 2, where s_j is the predecessor that the entry of s_(j+1)
+gives: with s_(j+1) = (a, b) and decision x, s_j = (b, x). The 32 steps N
+down to N - 31 are convergence steps and give no output. Output step k of the
+block gives a record from the survivor states s_(k+1) = (a, b),
+s_k = (b, x), s_(k-1) = (x, y) and s_(k-2) = (y, z).
+
+Competing path
+~~~~~~~~~~~~~~
+
+The competing path of step k leaves node k+1 through the partner predecessor
+p_k = (b, x ^ 1), the survivor decision with bit 0 inverted. Its decision y'
+(the entry of p_k) lies in the same memory word as the survivor's y. Its next
+state is p_(k-1) = (x ^ 1, y'), whose entry gives z', and p_(k-2) = (y', z').
+The paths have merged at node k-2 when p_(k-2) = s_(k-2), that is y' = y and
+z' = z.
+
+With this trellis the two paths run on different branches at steps k, k-1
+and k-2. Their encoder inputs are equal at steps k and k-1, differ in u0 at
+step k-2, and differ by y XOR y' at step k-3. The partner's uncoded bits are
+not read: on each diverged branch all five uncoded bits count as different.
+When the paths have not merged at node k-2, the merge point is not known, and
+every bit of steps k-4 and older counts as different.
+
+Record
+~~~~~~
+
+Each output step k gives one 48-bit record:
+
+=========  ============================================================
+bits       field
+=========  ============================================================
+[2:0]      u(k) = a
+[7:3]      v(k), the uncoded choice of subset c(a, b, x) at step k
+[10:8]     rel of that subset at step k
+[15:11]    delta of s_(k+1), from its entry
+[18:16]    y XOR y', the encoder-input difference at step k-3
+[19]       1 when the paths have merged at node k-2
+[20]       1 for an empty record, which stands for a step after L
+[47:21]    0
+=========  ============================================================
+
+Reorder
+-------
+
+The trace produces a block's records newest first. Two single-port 256x48
+memories, used by block in turn, put them back in time order. The read of a
+block starts as its trace ends and gives one record every four cycles,
+oldest first, and the reads of successive blocks join without a gap.
+
+Update window
+-------------
+
+The window has ``UPDATE_DEPTH`` stages (D below). Stage j holds the record of
+step k - j after record k has entered: eight hard bits and eight 5-bit
+reliabilities. When record k enters, the word in stage D - 1 leaves as the
+LLR word of step k - D, every stage moves down by one, and stage 0 takes
+record k with the reliabilities 31 for bits 0 to 2 and 4 rel + 3 for bits 3
+to 7. Record k's delta then lowers reliabilities to delta (rel = min(rel,
+delta)):
+
+* stages 0, 1 and 2: bits 3 to 7,
+* stage 2: bit 0,
+* stage 3, unless merged: bits 3 to 7, and bit i of bits 0 to 2 where bit i
+  of the record's difference is 1,
+* stages 4 to D - 1, unless merged: all eight bits.
+
+A stage that holds no step (before step 0) is left alone. The delta of every
+stage is held in one register per group of eight stages, all loaded in the
+same cycle, so the broadcast of delta drives at most eight stages a register.
+
+LLR word
+~~~~~~~~
+
+The LLR of information bit i is +rel_i when the hard bit is 0 and -rel_i
+when it is 1, as 6-bit two's complement, in bits [6i+5:6i] of the word. A
+reliability of 0 therefore gives 0 whatever the hard bit.
+
+Streams
+-------
+
+A stream starts with the first valid symbol after software sets
+CONTROL.ENABLE, and that symbol begins step 0. Four valid symbols make a
+step; a cycle without ``sym_valid`` only delays the step it falls in. A
+stream ends when software clears CONTROL.ENABLE or after 256 consecutive
+cycles without a valid symbol. The steps of a stream are its complete steps,
+0 to L. The symbols of an incomplete last step are discarded and counted.
+
+At the end of a stream the decoder flushes. It runs erasure steps after step
+L until the trace has passed every block that holds an accepted step, and
+the update window takes empty records after record L: an empty record moves
+the window and lowers nothing, and it gives no LLR word. So step k's
+reliabilities are lowered by the records k to min(k + D - 1, L), and exactly
+the words of steps 0 to L leave the block. Symbols that arrive during the
+flush are discarded and counted. The next valid symbol after the flush, with
+CONTROL.ENABLE still set, starts a new stream with fresh metrics.
+
+A core reset leaves the decoder stopped, and CONTROL.ENABLE cleared, until
+software sets it again.
+
+Latency
+-------
+
+At one valid symbol a cycle the trace of block B starts at about
+4 (64B + 95) + 12 cycles from the first symbol of the stream, and its reads
+end about 200 cycles later. The reorder read of step k then comes a fixed
+592 cycles after its first symbol. The window adds 4 D, and the FIFO about 5
+more, so the latency from a step's first symbol to its LLR word at the port
+is about 725 cycles at D = 32 and 790 at D = 48, against the specification's
+bound of 1,600 cycles. Each cycle without a valid symbol inside a stream adds
+one cycle to the latency of the steps after it. The last step of a stream
+leaves the block at most 1,600 cycles after the stream's end is detected.
+
+Clocking
+--------
+
+==========  ========  ===========================================================
+clock       period    source and relation
+==========  ========  ===========================================================
+clk         10 ns     port, the front end's 400 Msps divided by four
+axi_clk     20 ns     port, ``clk`` divided by two outside the block, synchronous
+llr_clk     8 ns      port, the outer stage's clock, asynchronous to both
+shift       40 ns     every clock port in scan shift
+==========  ========  ===========================================================
+
+We time ``clk`` and ``axi_clk`` together, with no synchronizer between them.
+Their pins come from separate chip branches and ``axi_clk`` also passes the
+divider, so the integration notes bound the skew between the two pins to
+300 ps, and the constraints add that skew to the setup and hold uncertainty
+of every path between the two clocks. The LLR domain meets the core only in
+the FIFO's Gray pointers and reset synchronizers. Those paths are bounded by
+a maximum delay of 8 ns, the faster clock's period, so a pointer bit arrives
+within one ``llr_clk`` period, and they have no hold check.
+
+Every register bank with an enable sits behind a ``tcm_clock_gate``, whose
+test input is ``scan_en | test_mode``. The flops are full scan. Eight chains
+are stitched by location after the first global placement, six on ``clk``
+and one each on ``axi_clk`` and ``llr_clk``, so no chain crosses a domain.
+
+Memories and SRAM timing
+------------------------
+
+=============================  =====  ==========================  ==================
+wrapper                        count  IHP macro                   use
+=============================  =====  ==========================  ==================
+``tcm_mem_2p_1024x32``         5      RM_IHPSG13_2P_1024x32       D0 to D3, S
+``tcm_mem_1p_256x48``          2      RM_IHPSG13_1P_256x48        R0, R1
+=============================  =====  ==========================  ==================
+
+At the slow corner the two-port macro gives its data 7.41 ns after the clock
+(7.78 ns with the 5% derate) and the single-port macro 5.26 ns. With 0.3 ns
+of uncertainty about 1.7 ns is left for wire and setup, so every read lands
+in a register placed beside the macro, and each trace step takes two cycles.
+The macro inputs need 0.85 to 1.03 ns of hold at the slow corner and 0.34 to
+0.40 ns at the fast one, so hold buffers are expected on every address, data
+and enable pin.
+
+The sky130 wrappers use pairs of sky130 SRAMs and register their outputs so
+that a read issued at edge n gives data that the core registers at edge n+1
+on both kits. The reference match between the two builds rests on this.
+
+Port bandwidth
+--------------
+
+The symbol port takes one symbol a cycle, 12 bits at 100 MHz. One LLR word
+leaves every four core cycles, 25 Mwords/s, while ``llr_clk`` can take 125
+Mwords/s, so the FIFO fills only while the outer stage holds ``m_llr_ready``
+low. At full rate 16 words last 64 core cycles of back-pressure before the
+first drop.
+
+Floorplan
+---------
+
+The outline is a 1.6:1 rectangle with a keep-out in the northeast corner of
+30% of the width by 25% of the height, which the chip's process monitor
+takes. No cells, macros or block wiring enter it. The standard cells fill
+46% of the free area, which is the core less the keep-out less the macro
+footprints with their halos. With W = 1.6 H, the free area is
+0.925 x 1.6 H^2 less the macros, so
+
+  H = sqrt((A_cells / 0.46 + A_macros) / (1.6 x 0.925)).
+
+The macros cover 5 x 685.49 x 385.37 + 2 x 596.48 x 118.78 = 1.463 mm2.
+With the plan's first estimate of 0.81 mm2 of cells this gives a die of
+about 2360 x 1475 um. The outline is fixed at RTL freeze from the measured
+cell area. The macros stand on the periphery with their pin edges facing the
+logic band, so that every read lands in a register beside its macro:
+
+* D0, D1 and S in the south row, pins up, with an 80 um gap for the AXI pins
+  between D0 and D1;
+* D2 and D3 in the north row west of the keep-out, pins down;
+* R0 and R1 on the east side below the keep-out, facing each other across
+  the reorder channel, with the LLR FIFO and the LLR pins below them.
+
+The ACS array and the trace unit share the centre between the four decision
+memories, whose address pins lie near the middle of each pin edge. The
+branch-metric unit sits west of the array next to the symbol pins, and the
+update window east of the trace unit towards the reorder memories.
+
+Power
+-----
+
+The supply is a mesh of Metal1 rails, Metal5 straps (horizontal) and
+TopMetal1 straps (vertical). The macros carry their supply pins on Metal4,
+and Metal5 straps cross them. The block's supply pins are the TopMetal1
+straps, and TopMetal2 stays with the chip. No strap enters the keep-out.
+Static drop is at most 3% of the supply on each rail, fed from the crossings
+of the block's TopMetal1 straps with the chip's TopMetal2 straps at the
+pitch that the integration notes state.
