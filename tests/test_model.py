@@ -1,0 +1,232 @@
+import filecmp
+import random
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+import gen_cases
+import tcm_sova_model as model
+
+
+def random_symbol(rng):
+    # favour the clipping rails, where the metric ranges are widest
+    def value():
+        return rng.choice([-32, 31, rng.randrange(-32, 32), rng.randrange(-32, 32)])
+    return value(), value()
+
+
+# TRELLIS
+
+def test_branches_leaving_a_state_have_distinct_subset_bits():
+    for b in range(8):
+        for x in range(8):
+            low_bits = {model.subset_index(a, b, x) & 7 for a in range(8)}
+            assert len(low_bits) == 8, f"state ({b}, {x})"
+
+
+def test_branches_entering_a_state_have_distinct_subset_bits():
+    for a in range(8):
+        for b in range(8):
+            low_bits = {model.subset_index(a, b, x) & 7 for x in range(8)}
+            assert len(low_bits) == 8, f"state ({a}, {b})"
+
+
+def test_encoder_follows_the_trellis():
+    rng = random.Random(1)
+    info = model.random_info(200, rng)
+    points = model.encode(info)
+    history = [0, 0] + [word & 7 for word in info]
+    for k, word in enumerate(info):
+        a, b, x = history[k + 2], history[k + 1], history[k]
+        c = model.subset_index(a, b, x)
+        step_points = points[4 * k:4 * k + 4]
+        assert [p & 1 for p in step_points] == [(c >> j) & 1 for j in range(4)]
+        assert step_points == model.symbol_points(c, word >> 3)
+
+
+def test_pair_parity_is_equal_in_both_pairs():
+    for c in range(16):
+        for v in range(32):
+            p = model.symbol_points(c, v)
+            b1 = [(point >> 1) & 1 for point in p]
+            assert b1[0] ^ b1[1] == b1[2] ^ b1[3]
+            assert len({tuple(model.symbol_points(c, w)) for w in range(32)}) == 32
+
+
+# BEST PARALLEL TRANSITION
+
+def brute_force(four_symbols, c):
+    metrics = [model.point_metrics(i, q) for i, q in four_symbols]
+    return [sum(metrics[j][p] for j, p in enumerate(model.symbol_points(c, v))) for v in range(32)]
+
+
+def test_best_parallel_transition_against_brute_force():
+    rng = random.Random(2)
+    checked = 0
+    for _ in range(400):
+        four_symbols = [random_symbol(rng) for _ in range(4)]
+        for c, result in enumerate(model.subset_metrics(four_symbols)):
+            totals = brute_force(four_symbols, c)
+            ordered = sorted(totals)
+            assert result.metric == ordered[0]
+            assert result.second == ordered[1]
+            assert totals[result.v] == ordered[0]
+            assert result.rel == min(7, (ordered[1] - ordered[0]) >> 3)
+            assert 0 <= result.metric <= 320
+            checked += 1
+    assert checked == 400 * 16
+
+
+def test_point_metric_range():
+    # the corners (-32, -32), (-32, 31) and (31, -32) reach a correlation of 315 or 320, so 0 occurs
+    values = {m for i in range(-32, 32) for q in range(-32, 32) for m in model.point_metrics(i, q)}
+    assert min(values) == 0 and max(values) == 80
+    assert model.point_metrics(-32, -32)[5] == 0 and model.point_metrics(31, 31)[1] == 1
+
+
+# PATH METRICS
+
+def test_modulo_comparison_matches_integer_order():
+    rng = random.Random(3)
+    for _ in range(20000):
+        p = rng.randrange(100000)
+        d = rng.randrange(-2047, 2048)
+        r = p + d
+        assert model.no_worse(p % 4096, r % 4096) == (p <= r)
+
+
+def reference_acs(pm, bm):
+    """Unwrapped integer metrics, same tournament and tie rule."""
+    new_pm, decisions = [], []
+    for s in range(64):
+        a, b = s >> 3, s & 7
+        m = [pm[8 * b + x] + bm[model.SUBSET_OF[a][b][x]] for x in range(8)]
+
+        def pick(i, j):
+            return i if m[i] <= m[j] else j
+        winner = pick(pick(pick(0, 1), pick(2, 3)), pick(pick(4, 5), pick(6, 7)))
+        new_pm.append(m[winner])
+        decisions.append(winner)
+    return new_pm, decisions
+
+
+@pytest.mark.parametrize("esn0_db, amplitude, seed", [(3.0, 24, 4), (7.0, 31, 5), (12.0, 24, 6),
+                                                      (None, 31, 7), (0.0, 12, 8)])
+def test_path_metric_spread_and_wrap(esn0_db, amplitude, seed):
+    rng = random.Random(seed)
+    info = model.random_info(700, rng)
+    symbols = model.noisy_stream(info, esn0_db, amplitude, seed)
+    result = model.decode_stream(symbols)
+    pm = [0] + [model.PM_START] * 63
+    wrapped = False
+    for state in result.steps:
+        subsets = state.subsets
+        pm, decisions = reference_acs(pm, [s.metric for s in subsets])
+        assert state.pm == [m % 4096 for m in pm], f"step {state.step}"
+        assert [e & 7 for e in state.entries] == decisions, f"step {state.step}"
+        assert max(pm) - min(pm) <= 640, f"step {state.step}"
+        assert model.pm_spread(state.pm) == max(pm) - min(pm) < 2048
+        assert pm[state.best] == min(pm) and pm.index(min(pm)) == state.best
+        wrapped |= max(pm) >= 4096
+    assert wrapped, "stream too short to wrap the path metrics"
+
+
+# DECODING
+
+@pytest.mark.parametrize("steps", [1, 63, 64, 65, 200, 333])
+def test_noiseless_stream_decodes_to_the_sent_bits(steps):
+    rng = random.Random(steps)
+    info = model.random_info(steps, rng)
+    symbols = model.noisy_stream(info, None, 24, steps)
+    cycles = [(1, i, q) for i, q in symbols] + [(0, 0, 0)] * 3 + [(1, 5, 5)] * 2
+    result = model.run(cycles)
+    assert result.hard == info
+    assert [cycle for _, cycle in result.words] == [4 * k for k in range(steps)]
+    assert result.symbol_drops == 2
+
+
+def test_streams_must_be_far_apart():
+    burst = [(1, 20, 0)] * 8
+    model.run(burst + [(0, 0, 0)] * model.STREAM_GAP + burst)
+    with pytest.raises(ValueError):
+        model.run(burst + [(0, 0, 0)] * (model.STREAM_GAP - 1) + burst)
+
+
+def test_idle_run_of_255_keeps_the_stream():
+    rng = random.Random(9)
+    info = model.random_info(10, rng)
+    symbols = model.noisy_stream(info, None, 24, 9)
+    cycles = [(1, i, q) for i, q in symbols[:6]] + [(0, 0, 0)] * 255 + [(1, i, q) for i, q in symbols[6:]]
+    result = model.run(cycles)
+    assert len(result.streams) == 1 and result.hard == info
+    assert result.words[2][1] == 8 + 255
+
+
+# UPDATE WINDOW
+
+def pack_llr(values):
+    return sum((value & 63) << (6 * i) for i, value in enumerate(values))
+
+
+def test_update_window_hand_made_records():
+    Record = model.Record
+    records = [
+        Record(0, 0, 0, 7, 20, 0, True, False),
+        Record(1, 1, 16, 7, 25, 0, True, False),
+        Record(2, 0, 0, 7, 10, 0b101, False, False),
+        Record(3, 0, 0, 0, 5, 0, True, False),
+        Record(4, 0, 0, 7, 8, 0b110, False, False),
+        Record(5, 0, 0, 2, 30, 0b001, False, False),
+        Record(6, 0, 0, 1, 2, 0, True, False),
+    ]
+    window = model.UpdateWindow(depth=6)
+    words = []
+    for record in records + [Record(k, 7, 31, 7, 0, 7, False, True) for k in range(7, 13)]:
+        leaving = window.push(record)
+        if leaving is not None:
+            words.append((leaving.step, model.llr_word(leaving.hard, leaving.rel)))
+    assert not window.pending()
+
+    expected = [
+        [8, 8, 8, 8, 8, 8, 8, 8],
+        [-5, 8, 8, 5, 5, 5, 5, -5],
+        [8, 31, 31, 5, 5, 5, 5, 5],
+        [30, 31, 31, 3, 3, 3, 3, 3],
+        [2, 31, 31, 2, 2, 2, 2, 2],
+        [31, 31, 31, 2, 2, 2, 2, 2],
+        [31, 31, 31, 2, 2, 2, 2, 2],
+    ]
+    assert [s for s, _ in words] == list(range(7))
+    assert [model.llr_values(word) for _, word in words] == expected
+    assert [word for _, word in words] == [pack_llr(values) for values in expected]
+
+
+def test_record_layout():
+    record = model.Record(7, u=5, v=0x1A, rel=6, delta=19, difference=3, merged=True, empty=False)
+    assert record.word == 0b0_1_011_10011_110_11010_101
+    assert record.hard == 0b11010_101
+    empty = model.Record(9, 0, 0, 0, 0, 0, False, True)
+    assert empty.word == 1 << 20
+    assert model.Record.from_word(7, record.word) == record
+
+
+def test_zero_reliability_gives_zero_llr():
+    assert model.llr_word(0xFF, [0] * 8) == 0
+    assert model.llr_values(model.llr_word(0xA5, [31] * 8)) == [-31, 31, -31, 31, 31, -31, 31, -31]
+
+
+# COMMITTED VECTORS
+
+def test_committed_cases_match_the_generator(tmp_path):
+    gen_cases.main(["--out", str(tmp_path), "--no-dump", "--quiet"])
+    names = [case.name for case in gen_cases.CASES]
+    assert len(names) == 9
+    for name in names:
+        for suffix in ("sym", "llr", "step"):
+            committed = ROOT / "tests" / "cases" / f"{name}.{suffix}"
+            assert committed.is_file(), f"{committed} is missing"
+            assert filecmp.cmp(committed, tmp_path / f"{name}.{suffix}", shallow=False), \
+                f"{committed.name} differs from the generator output"
