@@ -1,0 +1,119 @@
+include tools/flow.mk
+
+SYNTH_DIR := build/synth
+FLOW_DIR := build/flow
+REFERENCE_DIR := build/reference
+NETLIST := $(SYNTH_DIR)/tcm_sova.v
+STAMP := python3 flow/stamp.py
+STAGE_COMMON := flow/settings.tcl flow/lib.tcl constraints/tcm_sova.sdc /opt/signoff/sdc.tcl
+
+.PHONY: all synth units floorplan scan pdn place stitch picture timing checks check-floorplan \
+	check-selftest ci-flow reference clean-flow FORCE
+.DELETE_ON_ERROR:
+
+all: stitch
+
+# SYNTHESIS
+synth: $(NETLIST)
+
+$(SYNTH_DIR)/synth.key: FORCE
+	@$(STAMP) $@ --list rtl/ihp.f tools/synth.tcl constraints/tcm_sova.sdc /opt/signoff/sdc.tcl \
+		--text "$(SYNTH_VERSION)"
+
+$(NETLIST): $(SYNTH_DIR)/synth.key
+	$(call synthesize,ihp,rtl/ihp.f,$(SYNTH_DIR))
+
+# Cell counts by unit, from a build that keeps the units' borders.
+units: $(SYNTH_DIR)/units/cells.txt
+
+$(SYNTH_DIR)/units/synth.key: FORCE
+	@$(STAMP) $@ --list rtl/ihp.f tools/synth.tcl constraints/tcm_sova.sdc /opt/signoff/sdc.tcl \
+		--text "$(SYNTH_VERSION)"
+
+$(SYNTH_DIR)/units/cells.txt: $(SYNTH_DIR)/units/synth.key
+	$(call synthesize,ihp,rtl/ihp.f,$(SYNTH_DIR)/units,keep-units)
+
+reference: $(REFERENCE_DIR)/tcm_sova.v
+
+$(REFERENCE_DIR)/synth.key: FORCE
+	@$(STAMP) $@ --list rtl/sky130.f tools/synth.tcl constraints/tcm_sova.sdc --text "$(SYNTH_VERSION)"
+
+$(REFERENCE_DIR)/tcm_sova.v: $(REFERENCE_DIR)/synth.key
+	$(call synthesize,sky130,rtl/sky130.f,$(REFERENCE_DIR))
+
+# LAYOUT STAGES
+# Each stage reads the previous database and writes its own. It is redone when the content
+# key of its inputs changes.
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+scan: $(FLOW_DIR)/2_scan.odb
+pdn: $(FLOW_DIR)/3_pdn.odb
+place: $(FLOW_DIR)/4_place.odb
+stitch: $(FLOW_DIR)/5_stitch.odb
+
+$(FLOW_DIR)/1_floorplan.key: $(NETLIST) FORCE
+	@$(STAMP) $@ flow/floorplan.tcl $(STAGE_COMMON) $(NETLIST) --text "$(PNR_VERSION)"
+$(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/1_floorplan.key
+	$(call run_stage,floorplan,$(NETLIST),$@)
+
+$(FLOW_DIR)/2_scan.key: $(FLOW_DIR)/1_floorplan.odb FORCE
+	@$(STAMP) $@ flow/scan_swap.tcl $(STAGE_COMMON) $(FLOW_DIR)/1_floorplan.odb --text "$(PNR_VERSION)"
+$(FLOW_DIR)/2_scan.odb: $(FLOW_DIR)/2_scan.key
+	$(call run_stage,scan_swap,$(FLOW_DIR)/1_floorplan.odb,$@)
+
+$(FLOW_DIR)/3_pdn.key: $(FLOW_DIR)/2_scan.odb FORCE
+	@$(STAMP) $@ flow/pdn.tcl $(STAGE_COMMON) $(FLOW_DIR)/2_scan.odb --text "$(PNR_VERSION)"
+$(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/3_pdn.key
+	$(call run_stage,pdn,$(FLOW_DIR)/2_scan.odb,$@)
+
+$(FLOW_DIR)/4_place.key: $(FLOW_DIR)/3_pdn.odb FORCE
+	@$(STAMP) $@ flow/place.tcl $(STAGE_COMMON) $(FLOW_DIR)/3_pdn.odb --text "$(PNR_VERSION)"
+$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/4_place.key
+	$(call run_stage,place,$(FLOW_DIR)/3_pdn.odb,$@)
+
+$(FLOW_DIR)/5_stitch.key: $(FLOW_DIR)/4_place.odb FORCE
+	@$(STAMP) $@ flow/stitch.tcl $(STAGE_COMMON) $(FLOW_DIR)/4_place.odb --text "$(PNR_VERSION)"
+$(FLOW_DIR)/5_stitch.odb: $(FLOW_DIR)/5_stitch.key
+	$(call run_stage,stitch,$(FLOW_DIR)/4_place.odb,$@)
+
+# REPORTS AND CHECKS
+picture: $(FLOW_DIR)/tcm_sova.png
+
+$(FLOW_DIR)/tcm_sova.png: $(FLOW_DIR)/5_stitch.odb flow/picture.tcl
+	FLOW_DEF=$(FLOW_DIR)/5_stitch.def FLOW_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+		openroad -threads 4 -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1 \
+		|| { tail -20 $(FLOW_DIR)/logs/picture.log; exit 1; }
+
+timing: $(FLOW_DIR)/5_stitch.odb
+	$(call run_stage,report_timing,$(FLOW_DIR)/5_stitch.odb,,func)
+	$(call run_stage,report_timing,$(FLOW_DIR)/5_stitch.odb,,shift)
+	@cat $(FLOW_DIR)/reports/timing_func_summary.txt $(FLOW_DIR)/reports/timing_shift_summary.txt
+
+checks: $(FLOW_DIR)/5_stitch.odb
+	$(call run_stage,checks,$(FLOW_DIR)/5_stitch.odb,,func)
+	$(call run_stage,checks,$(FLOW_DIR)/5_stitch.odb,,shift)
+	@cat $(FLOW_DIR)/reports/checks_func.txt $(FLOW_DIR)/reports/checks_shift.txt
+
+check-floorplan: $(FLOW_DIR)/5_stitch.odb
+	python3 flow/check_floorplan.py $(FLOW_DIR)/5_stitch.def flow/settings.tcl
+
+# The checks must fail on a broken copy: a cell in the keep-out, a flipped memory, a pin off
+# its edge and a cut chain in the DEF, and a memory in the keep-out, a cell without VDD and a
+# port name that matches nothing in the database and the constraints.
+check-selftest: $(FLOW_DIR)/5_stitch.odb
+	@mkdir -p $(FLOW_DIR)/selftest
+	python3 flow/test_check_floorplan.py $(FLOW_DIR)/5_stitch.def flow/settings.tcl
+	$(call run_stage,break_design,$(FLOW_DIR)/5_stitch.odb,$(FLOW_DIR)/selftest/broken.odb)
+	sed 's/sym_valid}/sym_vald}/' constraints/tcm_sova.sdc > $(FLOW_DIR)/selftest/broken.sdc
+	$(call run_failing_stage,checks,$(FLOW_DIR)/selftest/broken.odb,func,$(FLOW_DIR)/selftest/broken.sdc)
+	@cat $(FLOW_DIR)/selftest/checks_func.txt
+	@for fault in "matches nothing: get_ports" "enters the keep-out" "not on a POWER net"; do \
+		grep -q "FAIL.*$$fault" $(FLOW_DIR)/selftest/checks_func.txt \
+			|| { echo "checks missed: $$fault"; exit 1; }; done
+	@echo "check-selftest: every fault was found"
+
+ci-flow: synth stitch checks check-floorplan
+
+clean-flow:
+	rm -rf $(FLOW_DIR)
+
+FORCE:

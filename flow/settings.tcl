@@ -1,0 +1,104 @@
+# PLATFORM
+set design tcm_sova
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set cell_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set macro_lefs [list \
+    $sram_dir/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef \
+    $sram_dir/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef]
+set slow_libs [list \
+    $cell_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $sram_dir/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib \
+    $sram_dir/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib]
+set rc_file $platform_dir/setRC.tcl
+set sdc_file constraints/tcm_sova.sdc
+if {[info exists ::env(FLOW_SDC)] && $::env(FLOW_SDC) ne ""} {
+    set sdc_file $::env(FLOW_SDC)
+}
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
+
+# DIE
+# Sized for 46% of the free area: the core less the keep-out (with the row under it) and the
+# memories with their halos. The placed cell area (synthesis, scan twins at 14.5 um2 a flop,
+# repair buffers) is 824,000 um2, so the free area must be 1.79 mm2. The memories with their
+# halos take 1.65 mm2, and the core less the keep-out is 1.48 H^2 - 98.8 H + 1450 um2 for a
+# die of 1.6 H by H with these margins. That gives H = 1558 um, rounded to 412 rows
+# (1557.36 um), and W = 2491.68 um. The margins keep the core 20 um inside the die, as a core
+# ring would need.
+set die_width 2491.68
+set die_height 1557.36
+set core_margin_x 20.16
+set core_margin_y 22.68
+set target_utilization 0.46
+set utilization_tolerance 0.015
+
+# KEEP-OUT
+# Northeast corner of the die, reserved for the integration: no cells, macros, routing or grid.
+set keepout_width_share 0.30
+set keepout_height_share 0.25
+
+# MACROS
+# Each entry: instance pattern, master, row, orientation, halo {left bottom right top}.
+# The memories' pins are all on their bottom edge, so the south row is mirrored (MX) to face
+# the logic above it, and the others stay R0 with the pins facing down.
+set macro_slots {
+    u_dmem0*           RM_IHPSG13_2P_1024x32_c2_bm_bist south MX {10 0 10 30}
+    u_dmem1*           RM_IHPSG13_2P_1024x32_c2_bm_bist south MX {10 0 10 30}
+    u_smem*            RM_IHPSG13_2P_1024x32_c2_bm_bist south MX {10 0 10 30}
+    u_dmem2*           RM_IHPSG13_2P_1024x32_c2_bm_bist north R0 {10 30 10 0}
+    u_dmem3*           RM_IHPSG13_2P_1024x32_c2_bm_bist north R0 {10 30 10 0}
+    u_reorder*u_rmem1* RM_IHPSG13_1P_256x48_c2_bm_bist  east  R0 {10 30 0 10}
+    u_reorder*u_rmem0* RM_IHPSG13_1P_256x48_c2_bm_bist  east  R0 {10 30 0 10}
+}
+set macro_gap 20.16      ;# between neighbours in a row
+set axi_gap 80.16        ;# south row, between u_dmem1 and u_smem
+set reorder_channel 60.48
+
+# PINS
+set pin_layer_horizontal Metal3
+set pin_layers_vertical {Metal2 Metal4}
+set west_pins {clk rst_n sym_i* sym_q* sym_valid scan_en test_mode scan_in* scan_out*}
+set east_pins {llr_clk llr_rst_n m_llr_*}
+set south_pins {axi_clk axi_rst_n s_axi_*}
+set east_pin_span {400 700}
+
+# ROUTING
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+set signal_layer_names {Metal1 Metal2 Metal3 Metal4 Metal5}
+
+# POWER
+set rail_width 0.44
+# Straps on Metal5 wider than 0.8 um leave the rails beside them without a via stack up to
+# TopMetal1, so the core straps stay narrow and the memories get their own wider ones.
+set core_m5_width 0.80
+set core_m5_pitch 75.60
+set core_tm1_width 3.00
+set core_tm1_spacing 10.00
+set core_tm1_pitch 60.48
+set core_tm1_offset 15.00
+set macro_m5_width 2.00
+set macro_m5_spacing 2.00
+set macro_m5_pitch 20.00
+set macro_m5_offset 4.00
+
+# PLACEMENT
+set place_density 0.62
+
+# SCAN
+# Chains by domain, in the order of scan_in and scan_out: 0 to 5 on clk, 6 on axi_clk, 7 on llr_clk.
+set scan_chains {clk 6 axi_clk 1 llr_clk 1}
+# First stages of the synchronizers (tcm_sync, tcm_reset_sync), which end no chain. Flops fed
+# straight from a port or another domain count as well.
+set sync_first_stages {*.first_stage* *.stage?0?$*}
+set scan_swaps {
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
