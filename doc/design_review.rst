@@ -26,9 +26,10 @@ First round
      - serious
      - Step k's branch runs from node k to node k+1, the record of step k
        carries the delta of node k+1, and the window applies it from stage 0.
-     - bench runs ``lowsnr`` and ``workload`` against the model, bit by bit,
-       on streams with merged and unmerged records (counts in the cases'
-       headers); model test of the window rule
+     - bench runs ``workload`` and ``cases`` (``lowsnr``, ``clean``,
+       ``scale0``, ``scale3``) against the model, bit by bit, on streams
+       with merged and unmerged records (counts in the cases' headers);
+       model test of the window rule
    * - R2
      - Per-bit uncoded differences of the partner path need three more S
        reads per output step than port B can give.
@@ -55,8 +56,9 @@ First round
      - serious
      - A stream ends on stop or after 256 idle cycles, and the decoder
        flushes with erasure steps and empty window records.
-     - ``ends`` and ``stop``: every accepted word arrives, none extra, the
-       last within 1,600 cycles of the end
+     - ``ends``, with streams ended by idle cycles and by a stop: every
+       accepted word arrives, none extra, the last within 1,600 cycles of
+       the end
    * - R6
      - A one-sided FIFO reset sent a cleared pointer across before the
        other side was held.
@@ -131,7 +133,8 @@ Second reading
      - serious
      - Open. Following the competitor to its merge needs more port B reads
        per output step than the trace schedule has.
-     - listed as open; ``lowsnr`` shows how often records are unmerged
+     - listed as open; the ``lowsnr`` case header shows how often records
+       are unmerged (376 of 400)
    * - S2
      - Symbols that arrive during a flush are lost without any indication.
      - serious
