@@ -14,14 +14,14 @@ PNR := laypnr
 PNR_THREADS := 4
 PNR_VERSION := $(shell $(PNR) -version 2>&1 | head -1)
 
-# run_stage SCRIPT IN OUT [MODE]
+# run_stage SCRIPT IN OUT [MODE] [REPORT_DIR]
 define run_stage
-	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(5)
 	FLOW_IN=$(2) FLOW_OUT=$(3) FLOW_DEF=$(basename $(3)).def FLOW_MODE=$(4) \
-	FLOW_NETLIST=$(NETLIST) FLOW_REPORTS=$(FLOW_DIR)/reports \
+	FLOW_NETLIST=$(NETLIST) FLOW_REPORTS=$(if $(5),$(5),$(FLOW_DIR)/reports) \
 	$(PNR) -threads $(PNR_THREADS) -no_splash -exit flow/$(1).tcl \
-		> $(FLOW_DIR)/logs/$(1)$(if $(4),_$(4)).log 2>&1 \
-		|| { tail -30 $(FLOW_DIR)/logs/$(1)$(if $(4),_$(4)).log; exit 1; }
+		> $(if $(5),$(5),$(FLOW_DIR)/logs)/$(1)$(if $(4),_$(4)).log 2>&1 \
+		|| { tail -30 $(if $(5),$(5),$(FLOW_DIR)/logs)/$(1)$(if $(4),_$(4)).log; exit 1; }
 endef
 
 # run_failing_stage SCRIPT IN MODE SDC: the stage must fail

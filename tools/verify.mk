@@ -1,0 +1,81 @@
+# VERIFICATION
+# The checks read a netlist written from one layout stage. VERIFY_STAGE=final checks the
+# routed layout; VERIFY_NETLIST may name any other netlist of the block.
+ifeq ($(FLOW_DIR),)
+$(error tools/verify.mk must be included after FLOW_DIR is set)
+endif
+
+VERIFY_DIR := build/verify
+VERIFY_STAGE ?= 5_stitch
+VERIFY_NETLIST ?= $(VERIFY_DIR)/$(VERIFY_STAGE).v
+VERIFY_THREADS := 4
+SCAN_CHAINS := $(FLOW_DIR)/reports/scan_chains.txt
+
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_LIB := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+MEMORY_LIBS := $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib \
+	$(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
+MEMORY_MODELS := $(addprefix $(KIT_REF)/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	RM_IHPSG13_1P_256x48_c2_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	RM_IHPSG13_2P_1024x32_c2_bm_bist.v)
+
+.PHONY: verify eqcheck scan-sim xreset-sim
+
+verify: eqcheck scan-sim xreset-sim
+
+# NETLIST
+$(VERIFY_DIR)/%.v: $(FLOW_DIR)/%.odb tools/verify/write_netlist.tcl
+	@mkdir -p $(VERIFY_DIR)/logs
+	VERIFY_ODB=$< VERIFY_NETLIST=$@ $(PNR) -threads $(VERIFY_THREADS) -no_splash -exit tools/verify/write_netlist.tcl \
+		> $(VERIFY_DIR)/logs/netlist_$*.log 2>&1 || { tail -20 $(VERIFY_DIR)/logs/netlist_$*.log; exit 1; }
+
+# EQUIVALENCE
+# eqcheck refuses a path through a link and inputs in its own folder, so it runs in the real
+# folder with its inputs in in/. The scan outputs are compared by the shift simulation instead.
+EQCHECK_DIR := $(VERIFY_DIR)/eqcheck_$(VERIFY_STAGE)
+EQCHECK_WALL := 1200
+
+eqcheck: $(VERIFY_NETLIST) tools/verify/eqcheck_inputs.py
+	@rm -rf $(EQCHECK_DIR) && mkdir -p $(EQCHECK_DIR)/in
+	@run=$$(readlink -f $(EQCHECK_DIR)); \
+	$(SYNTH) ref --top tcm_sova $(addprefix --lib ,$(CELL_LIB) $(MEMORY_LIBS)) --remove-port scan_out \
+		--threads $(VERIFY_THREADS) --findings $$run/in/findings.txt -o $$run/in/ref.v $$(cat rtl/ihp.f) \
+		> $$run/ref.log 2>&1 || { tail -20 $$run/ref.log; exit 1; }; \
+	python3 tools/verify/eqcheck_inputs.py $(VERIFY_NETLIST) $$run --top tcm_sova \
+		$(addprefix --lib ,$(CELL_LIB) $(MEMORY_LIBS)) --clock clk --clock axi_clk --clock llr_clk \
+		--hold scan_en=0 --hold test_mode=0 --remove-port scan_out --wall $(EQCHECK_WALL) \
+		--threads $(VERIFY_THREADS) || exit 1; \
+	start=$$(date +%s); \
+	cd $$run && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+	grep -h "Verdict" run.log; \
+	echo "eqcheck: exit $$status in $$(( $$(date +%s) - start )) s ($(EQCHECK_DIR))"; \
+	exit $$status
+
+# SCAN SHIFT
+# Cells come from the Liberty, whose flops update at the end of the time step, so a clock
+# tree's zero-delay buffers cannot race the shift. The memories are the kit's models.
+$(VERIFY_DIR)/cells.v: $(CELL_LIB)
+	@mkdir -p $(VERIFY_DIR)
+	TMPDIR=/tmp yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@"
+
+scan-sim: $(VERIFY_NETLIST) $(FLOW_DIR)/5_stitch.odb $(VERIFY_DIR)/cells.v tests/scan_shift_tb.sv \
+		tests/clock_gate_model.sv
+	@mkdir -p $(VERIFY_DIR)/logs
+	@lengths=$$(awk '$$1 == "chain" { printf "+length%d=%d ", $$2, $$4 }' $(SCAN_CHAINS)); \
+	test -n "$$lengths" || { echo "scan-sim: no chains in $(SCAN_CHAINS)"; exit 1; }; \
+	log=$(VERIFY_DIR)/logs/scan_sim_$(VERIFY_STAGE).log; \
+	poppy sim --top scan_shift_tb -nospecify --threads $(VERIFY_THREADS) $(VERIFY_DIR)/cells.v \
+		tests/clock_gate_model.sv $(MEMORY_MODELS) $(VERIFY_NETLIST) tests/scan_shift_tb.sv $$lengths \
+		> $$log 2>&1; status=$$?; \
+	grep -E "^chain|ERROR|FAIL|PASS|error" $$log | head -40; \
+	test $$status -eq 0 && grep -q "SCAN PASS" $$log
+
+# RESETS FROM X
+# Four states, the kit's cell and memory models, no timing.
+xreset-sim: $(VERIFY_NETLIST) tests/xreset_tb.sv tb/ihp_models.f
+	@mkdir -p $(VERIFY_DIR)/logs
+	@log=$(VERIFY_DIR)/logs/xreset_sim_$(VERIFY_STAGE).log; \
+	poppy sim --top xreset_tb -nospecify --seed 1 --threads $(VERIFY_THREADS) -f tb/ihp_models.f \
+		$(VERIFY_NETLIST) tests/xreset_tb.sv > $$log 2>&1; status=$$?; \
+	grep -E "ERROR|FAIL|PASS|error" $$log | head -40; \
+	test $$status -eq 0 && grep -q "XRESET PASS" $$log
