@@ -47,7 +47,7 @@ module tcm_acs_array (
 
   // bm_valid at least four cycles apart
   always_ff @(posedge clk) begin
-    if (bm_valid) begin
+    if (rst_n && bm_valid) begin
       assert (cycle_flag[2:0] == 3'b000);
     end
   end

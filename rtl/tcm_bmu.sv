@@ -95,10 +95,10 @@ module tcm_bmu (
 
   // no erasure with a symbol, no pair unit cycle with another
   always_ff @(posedge clk) begin
-    if (erase) begin
+    if (rst_n && erase) begin
       assert (!sym_take);
     end
-    if (pair_go[0]) begin
+    if (rst_n && pair_go[0]) begin
       assert (!pair_go[1]);
     end
   end

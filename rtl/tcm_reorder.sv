@@ -160,9 +160,11 @@ module tcm_reorder (
   end
 
   always_ff @(posedge clk) begin
-    assert (!(bank_write[0] && bank_read[0]));
-    assert (!(bank_write[1] && bank_read[1]));
-    assert (!(block_done && active));
+    if (rst_n) begin
+      assert (!(bank_write[0] && bank_read[0]));
+      assert (!(bank_write[1] && bank_read[1]));
+      assert (!(block_done && active));
+    end
   end
 
 endmodule

@@ -452,8 +452,10 @@ module tcm_trace (
 
   // A new block can only start once the last one has ended, at four cycles a step.
   always_ff @(posedge clk) begin
-    assert (!(trigger && busy));
-    assert (!(smem_rd_en && (subset_reads >= 7'd64)));
+    if (rst_n) begin
+      assert (!(trigger && busy));
+      assert (!(smem_rd_en && (subset_reads >= 7'd64)));
+    end
   end
 
 endmodule

@@ -263,8 +263,10 @@ module tcm_update #(
   end
 
   always_ff @(posedge clk) begin
-    assert (!(shift_q[0] && lower_q[0]));
-    assert (!(in_valid && draining));
+    if (rst_n) begin
+      assert (!(shift_q[0] && lower_q[0]));
+      assert (!(in_valid && draining));
+    end
   end
 
 endmodule

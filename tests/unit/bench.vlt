@@ -1,0 +1,3 @@
+`verilator_config
+lint_off -file "/opt/pdk/*"
+forceable -module "tcm_status" -var "value"
