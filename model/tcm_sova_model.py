@@ -12,7 +12,7 @@ TRACE_LAG = 95                 # block B is traced after step 64B + 95
 CONVERGENCE_STEPS = 32
 IDLE_END = 256                 # idle cycles that end a stream
 STREAM_GAP = 3000              # idle cycles the model needs between streams
-UPDATE_DEPTH = 32
+UPDATE_DEPTH = 24
 DELTA_SCALE = 2
 
 POINT_X = (7, 5, 0, -5, -7, -5, 0, 5)
