@@ -7,8 +7,8 @@ NETLIST := $(SYNTH_DIR)/tcm_sova.v
 STAMP := python3 flow/stamp.py
 STAGE_COMMON := flow/settings.tcl flow/lib.tcl constraints/tcm_sova.sdc /opt/signoff/sdc.tcl
 
-.PHONY: all synth units floorplan scan pdn place stitch picture timing checks check-floorplan \
-	check-selftest ci-flow reference clean-flow FORCE
+.PHONY: all synth units floorplan scan pdn place stitch cts route final gds layout picture \
+	layout-picture timing checks final-checks check-floorplan check-selftest ci-flow reference clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: stitch
@@ -75,6 +75,53 @@ $(FLOW_DIR)/5_stitch.key: $(FLOW_DIR)/4_place.odb FORCE
 $(FLOW_DIR)/5_stitch.odb: $(FLOW_DIR)/5_stitch.key
 	$(call run_stage,stitch,$(FLOW_DIR)/4_place.odb,$@)
 
+# Clock tree to GDS. Every stage from the tree on times both corners.
+cts: $(FLOW_DIR)/6_cts.odb
+route: $(FLOW_DIR)/8_detail_route.odb
+final: $(FLOW_DIR)/final.odb
+gds: $(FLOW_DIR)/final.gds
+layout: gds layout-picture signoff/tcm_sova.sources.toml
+
+$(FLOW_DIR)/6_cts.key: $(FLOW_DIR)/5_stitch.odb FORCE
+	@$(STAMP) $@ flow/cts.tcl $(STAGE_COMMON) $(FLOW_DIR)/5_stitch.odb --text "$(PNR_VERSION)"
+$(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/6_cts.key
+	$(call run_stage,cts,$(FLOW_DIR)/5_stitch.odb,$@)
+
+$(FLOW_DIR)/7_global_route.key: $(FLOW_DIR)/6_cts.odb FORCE
+	@$(STAMP) $@ flow/global_route.tcl $(STAGE_COMMON) $(FLOW_DIR)/6_cts.odb --text "$(PNR_VERSION)"
+$(FLOW_DIR)/7_global_route.odb: $(FLOW_DIR)/7_global_route.key
+	$(call run_stage,global_route,$(FLOW_DIR)/6_cts.odb,$@)
+
+$(FLOW_DIR)/8_detail_route.key: $(FLOW_DIR)/7_global_route.odb FORCE
+	@$(STAMP) $@ flow/detail_route.tcl $(STAGE_COMMON) $(FLOW_DIR)/7_global_route.odb --text "$(PNR_VERSION)"
+$(FLOW_DIR)/8_detail_route.odb: $(FLOW_DIR)/8_detail_route.key
+	$(call run_stage,detail_route,$(FLOW_DIR)/7_global_route.odb,$@)
+
+$(FLOW_DIR)/9_fill.key: $(FLOW_DIR)/8_detail_route.odb FORCE
+	@$(STAMP) $@ flow/fill.tcl $(STAGE_COMMON) $(FLOW_DIR)/8_detail_route.odb --text "$(PNR_VERSION)"
+$(FLOW_DIR)/9_fill.odb: $(FLOW_DIR)/9_fill.key
+	$(call run_stage,fill,$(FLOW_DIR)/8_detail_route.odb,$@)
+
+$(FLOW_DIR)/10_eco.key: $(FLOW_DIR)/9_fill.odb FORCE
+	@$(STAMP) $@ flow/eco.tcl $(STAGE_COMMON) $(FLOW_DIR)/9_fill.odb --text "$(PNR_VERSION)"
+$(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/10_eco.key
+	$(call run_stage,eco,$(FLOW_DIR)/9_fill.odb,$@)
+
+$(FLOW_DIR)/final.key: $(FLOW_DIR)/10_eco.odb FORCE
+	@$(STAMP) $@ flow/final.tcl $(STAGE_COMMON) $(FLOW_DIR)/10_eco.odb --text "$(PNR_VERSION)"
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.key
+	$(call run_stage,final,$(FLOW_DIR)/10_eco.odb,$@)
+
+# The GDS is merged from the final DEF and the cells' own layouts.
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds.py flow/settings.tcl
+	klayout -b -r flow/gds.py -rd def_file=$(FLOW_DIR)/final.def -rd settings_file=flow/settings.tcl -rd gds_file=$@ \
+		> $(FLOW_DIR)/logs/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/gds.log; exit 1; }
+	@tail -3 $(FLOW_DIR)/logs/gds.log
+
+# Supply sources for the drop analysis, at the chip's TopMetal2 straps.
+signoff/tcm_sova.sources.toml: $(FLOW_DIR)/final.odb flow/power_sources.py
+	python3 flow/power_sources.py $(FLOW_DIR)/final.def $@
+
 # REPORTS AND CHECKS
 picture: $(FLOW_DIR)/tcm_sova.png
 
@@ -82,6 +129,15 @@ $(FLOW_DIR)/tcm_sova.png: $(FLOW_DIR)/5_stitch.odb flow/picture.tcl
 	FLOW_DEF=$(FLOW_DIR)/5_stitch.def FLOW_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 		openroad -threads 4 -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1 \
 		|| { tail -20 $(FLOW_DIR)/logs/picture.log; exit 1; }
+
+# Routed picture; the copy in doc/ has its colours cut to keep it small.
+layout-picture: $(FLOW_DIR)/layout.png
+
+$(FLOW_DIR)/layout.png: $(FLOW_DIR)/final.odb flow/picture.tcl
+	FLOW_DEF=$(FLOW_DIR)/final.def FLOW_PICTURE=$@ FLOW_PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
+		openroad -threads 4 -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/logs/layout_picture.log 2>&1 \
+		|| { tail -20 $(FLOW_DIR)/logs/layout_picture.log; exit 1; }
+	convert $@ -colors 64 doc/layout.png
 
 timing: $(FLOW_DIR)/5_stitch.odb
 	$(call run_stage,report_timing,$(FLOW_DIR)/5_stitch.odb,,func)
@@ -92,6 +148,12 @@ checks: $(FLOW_DIR)/5_stitch.odb
 	$(call run_stage,checks,$(FLOW_DIR)/5_stitch.odb,,func)
 	$(call run_stage,checks,$(FLOW_DIR)/5_stitch.odb,,shift)
 	@cat $(FLOW_DIR)/reports/checks_func.txt $(FLOW_DIR)/reports/checks_shift.txt
+
+# The same checks on the routed database, the scan enable tree among them.
+final-checks: $(FLOW_DIR)/final.odb
+	$(call run_stage,checks,$(FLOW_DIR)/final.odb,,func,$(FLOW_DIR)/reports/final)
+	$(call run_stage,checks,$(FLOW_DIR)/final.odb,,shift,$(FLOW_DIR)/reports/final)
+	@cat $(FLOW_DIR)/reports/final/checks_func.txt $(FLOW_DIR)/reports/final/checks_shift.txt
 
 check-floorplan: $(FLOW_DIR)/5_stitch.odb
 	python3 flow/check_floorplan.py $(FLOW_DIR)/5_stitch.def flow/settings.tcl
@@ -117,3 +179,5 @@ clean-flow:
 	rm -rf $(FLOW_DIR)
 
 FORCE:
+include tools/verify.mk
+include tests/ci.mk

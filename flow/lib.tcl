@@ -164,7 +164,114 @@ proc read_stage {odb} {
 proc read_constraints {mode} {
     set ::SIGNOFF_MODE $mode
     read_sdc $::sdc_file
+    # Both sign-off modes hold the test controls constant, so their own paths (the reset bypass,
+    # the clock gates' and flops' scan enables) are never timed there. The layout mode leaves
+    # them free only for the shift paths they open, and drops their own paths here.
+    if {$mode eq "layout"} {
+        set_false_path -from [get_ports {scan_en test_mode}]
+    }
     source $::rc_file
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
     set_dont_use $::dont_use
+}
+
+# Both corners, each with its own cells and memories: slow for setup, fast for hold.
+proc read_stage_corners {odb} {
+    read_db $odb
+    define_corners slow fast
+    foreach lib $::slow_libs {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::fast_libs {
+        read_liberty -corner fast $lib
+    }
+}
+
+# MEMORY CLOCKS
+proc memory_clock_iterms {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach pin $::memory_clock_pins {
+            set iterm [$inst findITerm $pin]
+            if {$iterm ne "NULL"} {
+                lappend found $iterm
+            }
+        }
+    }
+    return $found
+}
+
+# Extra hold margin at the memory inputs, as hold uncertainty on their clock pins. Read after
+# the constraints, each time they are read.
+proc add_memory_hold_margin {} {
+    set extra [expr {$::memory_hold_margin - $::hold_margin}]
+    if {$extra <= 0} return
+    set pins {}
+    foreach iterm [memory_clock_iterms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    set_clock_uncertainty -hold [expr {$::sdc_hold_uncertainty + $extra}] [get_pins $pins]
+}
+
+# STAGE REPORT
+proc worst_slack_at {corner side} {
+    set paths [find_timing_paths -corner $corner -path_delay $side -sort_by_slack -group_path_count 1]
+    if {![llength $paths]} {
+        return 0.0
+    }
+    set worst 1e30
+    foreach path $paths {
+        set worst [expr {min($worst, [sta::time_sta_ui [$path slack]])}]
+    }
+    return $worst
+}
+
+proc report_stage {name} {
+    set block [ord::get_db_block]
+    set cell_area 0.0
+    set macro_area 0.0
+    set cells 0
+    set buffers 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isFiller]} continue
+        set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+            continue
+        }
+        set cell_area [expr {$cell_area + $area}]
+        incr cells
+        if {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_dlygate* [$master getName]]} {
+            incr buffers
+        }
+    }
+    lassign [core_box] x0 y0 x1 y1
+    set core_area [expr {($x1 - $x0) * ($y1 - $y0)}]
+    set lines [list "stage $name"]
+    foreach {corner side label} {slow max setup fast min hold slow min hold fast max setup} {
+        set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $side]]
+        lappend lines [format "%-5s WNS %-4s %8.3f ns  TNS %10.3f ns" $label $corner [worst_slack_at $corner $side] $tns]
+    }
+    lappend lines [format "cells %d (buffers and delay cells %d), cell area %.0f um2" $cells $buffers $cell_area]
+    lappend lines [format "utilization %.1f%% of the core (cells and macros)" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+    set report [open $::env(FLOW_REPORTS)/${name}.txt w]
+    puts $report [join $lines \n]
+    close $report
+    puts [join $lines \n]
+}
+
+# ROUTER MARKERS
+# Markers in a report of the router's checker, one "violation type" line each.
+proc count_markers {report} {
+    set count 0
+    set handle [open $report]
+    foreach line [split [read $handle] \n] {
+        if {[string match "*violation type*" $line]} {
+            incr count
+        }
+    }
+    close $handle
+    return $count
 }

@@ -12,7 +12,12 @@ set slow_libs [list \
     $cell_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $sram_dir/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib \
     $sram_dir/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib]
+set fast_libs [list \
+    $cell_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $sram_dir/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_fast_1p32V_m55C.lib \
+    $sram_dir/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib]
 set rc_file $platform_dir/setRC.tcl
+set rcx_rules $platform_dir/IHP_rcx_patterns.rules
 set sdc_file constraints/tcm_sova.sdc
 if {[info exists ::env(FLOW_SDC)] && $::env(FLOW_SDC) ne ""} {
     set sdc_file $::env(FLOW_SDC)
@@ -102,3 +107,49 @@ set scan_swaps {
     sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
+
+# CLOCK TREE
+# The kit's fan-out limit of 8 holds on clock nets too, at the leaves and along the trunk.
+# The builder spaces the trunk repeaters itself: a forced spacing of 160 um (its least is 40
+# rows) gave a tree of 36 levels and 4.6 ns of latency.
+# Leaf clusters stop at 7 sinks, so that each leaf net has room for a memory clock pin.
+set cts_cluster_size 7
+set clock_fanout_limit 8
+set cts_max_skew 0.15
+# Memory clock pins come off the clk net before the tree is built and are hung on its leaf
+# nets after it, so that the memories are clocked with their registers.
+set memory_clock_pins {A_CLK B_CLK}
+
+# TIMING REPAIR
+set setup_margin 0.0
+# Long clock wires read up to 0.1 ns slower at sign-off than in the flow's own extraction,
+# which shows as skew between gated branches on the scan paths: hold is repaired 0.1 ns past
+# the constraints everywhere.
+set hold_margin 0.10
+# The memory inputs may get a larger hold margin, given as extra hold uncertainty on their
+# clock pins on top of the constraints' own.
+set memory_hold_margin 0.10
+set sdc_hold_uncertainty 0.05
+
+# GLOBAL ROUTE
+# Capacity cut by layer: Metal2 is crowded by the pin access of the cells.
+set layer_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+set route_layer_high Metal5
+
+# ANTENNAS AND FILL
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+# Plain fillers only: the decap cells break rule M1.b.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# GDS
+set layer_tech $platform_dir/sg13g2.lyt
+set cell_gds [list \
+    $cell_dir/gds/sg13g2_stdcell.gds \
+    $sram_dir/gds/RM_IHPSG13_2P_1024x32_c2_bm_bist.gds \
+    $sram_dir/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds]
+
+# ECO
+# Delay cells ahead of load pins on the routed database, as pairs of pin and cell, for hold
+# misses found after routing. Empty while the routed timing needs none.
+set eco_hold_buffers {}

@@ -20,6 +20,22 @@ proc driver_of {net} {
     return ""
 }
 
+# A flop whose clear is driven by logic, not by a tie cell.
+proc has_reset {inst} {
+    set pin [$inst findITerm RESET_B]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+        return 0
+    }
+    set driver [driver_of [$pin getNet]]
+    if {$driver eq ""} {
+        return 0
+    }
+    if {[catch {$driver getInst} cell]} {
+        return 1
+    }
+    expr {![string match sg13g2_tie* [[$cell getMaster] getName]]}
+}
+
 proc is_repeater {master_name} {
     expr {[string match sg13g2_buf_* $master_name] || [string match sg13g2_inv_* $master_name]
           || [string match sg13g2_dlygate* $master_name]}
@@ -157,13 +173,16 @@ foreach {port count} $scan_chains {
         set start [expr {$band * $total / $count}]
         set end [expr {($band + 1) * $total / $count - 1}]
         set order [serpentine [lmap item [lrange $by_height $start $end] {lindex $item 0}]]
-        # Move a first stage off the end of the chain.
+        # End the chain on a flop with a reset that is no synchronizer first stage, so that
+        # scan_out is known after reset in function mode.
         set last [expr {[llength $order] - 1}]
         for {set k $last} {$k >= 0} {incr k -1} {
-            if {![dict exists $first_stages [[lindex $order $k] getName]]} break
+            set candidate [lindex $order $k]
+            if {[dict exists $first_stages [$candidate getName]]} continue
+            if {[has_reset $candidate]} break
         }
         if {$k < 0} {
-            error "stitch: chain $chain_index holds only synchronizer first stages"
+            error "stitch: chain $chain_index has no flop with a reset to end on"
         }
         if {$k != $last} {
             set tail [lindex $order $k]

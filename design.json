@@ -1,0 +1,103 @@
+{
+ "top": "tcm_sova",
+ "files": [
+  "rtl/ihp/tcm_clock_gate.sv",
+  "rtl/ihp/tcm_mem_2p_1024x32.sv",
+  "rtl/ihp/tcm_mem_1p_256x48.sv",
+  "rtl/tcm_sync.sv",
+  "rtl/tcm_reset_sync.sv",
+  "rtl/tcm_prefix_add.sv",
+  "rtl/tcm_metric_cmp.sv",
+  "rtl/tcm_bmu_pair.sv",
+  "rtl/tcm_bmu.sv",
+  "rtl/tcm_acs.sv",
+  "rtl/tcm_acs_array.sv",
+  "rtl/tcm_ctrl.sv",
+  "rtl/tcm_trace.sv",
+  "rtl/tcm_reorder.sv",
+  "rtl/tcm_update.sv",
+  "rtl/tcm_llr_fifo.sv",
+  "rtl/tcm_status.sv",
+  "rtl/tcm_regs.sv",
+  "rtl/tcm_sova.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 10,
+   "target_ns": 10
+  },
+  {
+   "port": "axi_clk",
+   "period_ns": 20,
+   "target_ns": 20
+  },
+  {
+   "port": "llr_clk",
+   "period_ns": 8,
+   "target_ns": 8
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "axi_rst_n",
+   "active": "low",
+   "sync": false
+  },
+  {
+   "port": "llr_rst_n",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "tcm_sova_tb",
+  "files": [
+   "tb/tcm_sova_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases"
+  ],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload",
+   "+test=reset_core",
+   "+test=reset_axi",
+   "+test=reset_llr",
+   "+test=reset_min",
+   "+test=backpressure",
+   "+test=registers",
+   "+test=gaps",
+   "+test=ends",
+   "+test=cases"
+  ]
+ },
+ "spec": "doc/plan.rst",
+ "model": "model/tcm_sova_model.py",
+ "macros": [
+  "RM_IHPSG13_2P_1024x32_c2_bm_bist",
+  "RM_IHPSG13_1P_256x48_c2_bm_bist"
+ ],
+ "platform": "ihp-sg13g2",
+ "flow": {
+  "config": "flow/settings.tcl",
+  "sdc": [
+   "constraints/tcm_sova.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_throughput_mbps",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

@@ -1,0 +1,8 @@
+run,date,commit or state,stage reached,WNS_ns,TNS_ns,hold_WNS_ns,overflow,DRC count,cell area um2
+01_clock_tree (trunk repeaters every 160 um),2026-12-23,14e1097 and working tree,cts,-3.914,-401.5,0.027,,,908209
+01_clock_tree (builder's own spacing),2026-12-23,14e1097 and working tree,cts,-0.978,-36.8,0.022,,,852891
+02_first_route (no port buffers),2026-12-23,14e1097 and working tree,final and GDS,0.522,0,0.003,0,0,847978
+02_first_route (port buffers),2026-12-23,14e1097 and working tree,final and GDS,0.655,0,0.032,0,0,848252
+03_first_signoff,2026-12-23,14e1097 and working tree,sign-off (whole run),0.655,0,0.032,0,0,848252
+04_rebuild_hold_margin (margin 0.05 ns),2026-12-23,14e1097 and working tree (new RTL and stitching),final and GDS,0.341,0,-0.008,0,0,853920
+04_rebuild_hold_margin (margin 0.10 ns),2026-12-23,14e1097 and working tree (new RTL and stitching),final and GDS,0.225,0,0.021,0,0,855061
