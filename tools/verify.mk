@@ -19,9 +19,11 @@ MEMORY_MODELS := $(addprefix $(KIT_REF)/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_
 	RM_IHPSG13_1P_256x48_c2_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
 	RM_IHPSG13_2P_1024x32_c2_bm_bist.v)
 
-.PHONY: verify eqcheck scan-sim xreset-sim
+.PHONY: verify equivalence eqcheck scan-sim xreset-sim
 
 verify: eqcheck scan-sim xreset-sim
+
+equivalence: eqcheck
 
 # NETLIST
 $(VERIFY_DIR)/%.v: $(FLOW_DIR)/%.odb tools/verify/write_netlist.tcl
