@@ -6,7 +6,7 @@ SIGNOFF_THREADS := 8
 
 .PHONY: test test-model bench-signoff early-signoff
 
-test: test-model bench-signoff ci-flow check-selftest eqcheck early-signoff
+test: test-model bench-signoff ci-flow check-selftest equivalence early-signoff
 
 test-model:
 	python3 -m pytest -q tests/test_model.py
