@@ -29,14 +29,14 @@ set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_
 
 # DIE
 # Sized for 46% of the free area: the core less the keep-out (with the row under it) and the
-# memories with their halos. The placed cell area (synthesis, scan twins at 14.5 um2 a flop,
-# repair buffers) is 824,000 um2, so the free area must be 1.79 mm2. The memories with their
+# memories with their halos. The placed cell area at UPDATE_DEPTH 24 (synthesis, scan twins,
+# repair buffers) is 778,500 um2, so the free area must be 1.69 mm2. The memories with their
 # halos take 1.65 mm2, and the core less the keep-out is 1.48 H^2 - 98.8 H + 1450 um2 for a
-# die of 1.6 H by H with these margins. That gives H = 1558 um, rounded to 412 rows
-# (1557.36 um), and W = 2491.68 um. The margins keep the core 20 um inside the die, as a core
+# die of 1.6 H by H with these margins. That gives H = 1536 um, rounded to 406 rows
+# (1534.68 um), and W = 2455.68 um. The margins keep the core 20 um inside the die, as a core
 # ring would need.
-set die_width 2491.68
-set die_height 1557.36
+set die_width 2455.68
+set die_height 1534.68
 set core_margin_x 20.16
 set core_margin_y 22.68
 set target_utilization 0.46
