@@ -454,6 +454,10 @@ class Checker:
                         output = next(iter(self.library.outputs[components[inst][0]]))
                         if (inst, output) in pin_net:
                             stack.append(pin_net[(inst, output)])
+                    elif components[inst][0].startswith("sg13g2_and2_") and pin == "A" \
+                            and source(pin_net.get((inst, "B"))) == ("PIN", "scan_en") and (inst, "X") in pin_net:
+                        # scan_out gated by scan_en
+                        stack.append(pin_net[(inst, "X")])
                     elif pin == want and components[inst][0] in self.settings.scan_masters:
                         found.append((inst, pin))
             return found

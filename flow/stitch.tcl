@@ -20,22 +20,6 @@ proc driver_of {net} {
     return ""
 }
 
-# A flop whose clear is driven by logic, not by a tie cell.
-proc has_reset {inst} {
-    set pin [$inst findITerm RESET_B]
-    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
-        return 0
-    }
-    set driver [driver_of [$pin getNet]]
-    if {$driver eq ""} {
-        return 0
-    }
-    if {[catch {$driver getInst} cell]} {
-        return 1
-    }
-    expr {![string match sg13g2_tie* [[$cell getMaster] getName]]}
-}
-
 proc is_repeater {master_name} {
     expr {[string match sg13g2_buf_* $master_name] || [string match sg13g2_inv_* $master_name]
           || [string match sg13g2_dlygate* $master_name]}
@@ -173,16 +157,13 @@ foreach {port count} $scan_chains {
         set start [expr {$band * $total / $count}]
         set end [expr {($band + 1) * $total / $count - 1}]
         set order [serpentine [lmap item [lrange $by_height $start $end] {lindex $item 0}]]
-        # End the chain on a flop with a reset that is no synchronizer first stage, so that
-        # scan_out is known after reset in function mode.
+        # Move a first stage off the end of the chain.
         set last [expr {[llength $order] - 1}]
         for {set k $last} {$k >= 0} {incr k -1} {
-            set candidate [lindex $order $k]
-            if {[dict exists $first_stages [$candidate getName]]} continue
-            if {[has_reset $candidate]} break
+            if {![dict exists $first_stages [[lindex $order $k] getName]]} break
         }
         if {$k < 0} {
-            error "stitch: chain $chain_index has no flop with a reset to end on"
+            error "stitch: chain $chain_index holds only synchronizer first stages"
         }
         if {$k != $last} {
             set tail [lindex $order $k]
@@ -247,7 +228,16 @@ foreach chain $chains {
         set previous [output_net $inst Q]
     }
     free_output "scan_out\[$index\]"
-    [$block findBTerm "scan_out\[$index\]"] connect $previous
+    # The last flop reaches scan_out through an AND with scan_en, so that the port stays low in
+    # function mode, as the RTL ties it, and is never unknown after reset.
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] "scan_out_gate_$index"]
+    $gate setLocation {*}[[lindex $order end] getLocation]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect [port_net scan_en]
+    set out_net [odb::dbNet_create $block "scan_out_$index"]
+    [$gate findITerm X] connect $out_net
+    [$block findBTerm "scan_out\[$index\]"] connect $out_net
     puts $report [format "chain %d  %-8s %5d flops  first %s  last %s" $index $port [llength $order] \
         [[lindex $order 0] getName] [[lindex $order end] getName]]
 }
@@ -267,6 +257,7 @@ set scan_en [[$block findBTerm scan_en] getNet]
 puts "stitch: scan_en drives [llength [$scan_en getITerms]] pins after repair"
 
 # LEGALIZATION
+global_connect
 detailed_placement
 check_placement -verbose
 
