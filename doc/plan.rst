@@ -314,9 +314,39 @@ end about 200 cycles later. The reorder read of step k then comes a fixed
 592 cycles after its first symbol. The window adds 4 D, and the FIFO about 5
 more, so the latency from a step's first symbol to its LLR word at the port
 is about 725 cycles at D = 32 and 790 at D = 48, against the specification's
-bound of 1,600 cycles. Each cycle without a valid symbol inside a stream adds
+bound of 1,600 cycles. The block is built with D = 24 (see Size), which
+the bench measures at 962 cycles including the end of a stream. Each cycle
+without a valid symbol inside a stream adds
 one cycle to the latency of the steps after it. The last step of a stream
 leaves the block at most 1,600 cycles after the stream's end is detected.
+
+Size
+----
+
+The first synthesis counted the block by unit at the slow corner, with the
+units' borders kept (run record ``05_size_and_depth``):
+
+=====================  ===============  ==============
+unit                   instances at 32  instances at 24
+=====================  ===============  ==============
+ACS array (16 units)   30,367           30,367
+update window          9,426            7,026
+branch-metric unit     4,131            4,131
+LLR FIFO               1,749            1,784
+trace unit             833              833
+reorder                347              347
+status and registers   585              604
+control                209              209
+top and resets         55               55
+total                  47,710           45,364
+=====================  ===============  ==============
+
+Each ACS unit takes about 1,360 instances, so the array alone is close to the
+specification's estimate of 32,000 for the whole block. We therefore set
+``UPDATE_DEPTH`` to 24, the smallest accepted depth, which comes nearest the
+estimate. The planned size is corrected to about 44,000 instances after
+synthesis (44,124 flat), and about 52,000 placed and routed with scan, clock
+tree and repair cells. Nothing is padded or cut to reach a size.
 
 Clocking
 --------
@@ -389,8 +419,11 @@ footprints with their halos. With W = 1.6 H, the free area is
 
 The macros cover 5 x 685.49 x 385.37 + 2 x 596.48 x 118.78 = 1.463 mm2.
 With the plan's first estimate of 0.81 mm2 of cells this gives a die of
-about 2360 x 1475 um. The outline is fixed at RTL freeze from the measured
-cell area. The macros stand on the periphery with their pin edges facing the
+about 2360 x 1475 um. From the placed cell area at D = 24, with scan flops
+and repair cells and without fill, of 778,500 um2, and the memories with
+their halos at 1.65 mm2, the die is 2455.68 x 1534.68 um (406 rows) and the
+keep-out 736.8 x 385.6 um, at 46.2% of the free area (run record
+``05_size_and_depth``). The outline is fixed at RTL freeze. The macros stand on the periphery with their pin edges facing the
 logic band, so that every read lands in a register beside its macro:
 
 * D0, D1 and S in the south row, pins up, with an 80 um gap for the AXI pins
