@@ -180,4 +180,5 @@ clean-flow:
 
 FORCE:
 include tools/verify.mk
+include tools/refmatch.mk
 include tests/ci.mk
