@@ -93,7 +93,7 @@ reason = "each reset reaches its domain through a two-flop reset synchronizer"
 [[crossing]]
 scheme = "other"
 modes = ["shift"]
-from = ["rst_n", "axi_rst_n", "llr_rst_n", "u_fifo.u_core_hold.q"]
+from = ["rst_n", "axi_rst_n", "llr_rst_n"]
 reason = "test_mode bypasses the reset synchronizers, so the resets reach the clears directly in test"
 
 [[crossing]]

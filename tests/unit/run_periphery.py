@@ -92,9 +92,9 @@ MUTANTS = [
      "assign drop = wr_valid & wr_open & full;", "assign drop = 1'b0;"),
     ("valid kept after the last word", "fifo", "ihp", "rtl/tcm_llr_fifo.sv",
      "m_llr_valid <= load | (m_llr_valid & ~transfer);", "m_llr_valid <= load | m_llr_valid;"),
-    ("output register loads while stalled", "fifo", "ihp", "rtl/tcm_llr_fifo.sv",
-     "assign load = transfer ? ~empty_after : (~m_llr_valid & ~empty);",
-     "assign load = transfer ? ~empty_after : ~empty;"),
+    ("valid withdrawn while stalled", "fifo", "ihp", "rtl/tcm_llr_fifo.sv",
+     "m_llr_valid <= load | (m_llr_valid & ~transfer);",
+     "m_llr_valid <= load | (m_llr_valid & ~transfer & m_llr_ready);"),
     ("read pointer moves on load", "fifo", "ihp", "rtl/tcm_llr_fifo.sv",
      "      if (transfer) begin\n        rd_bin <= rd_bin_after;",
      "      if (load) begin\n        rd_bin <= rd_bin_after;"),
@@ -128,6 +128,9 @@ MUTANTS = [
      "enable <= write_data[0];", "enable <= write_data[0] | enable;"),
     ("counter read after the step", "regs", "ihp", "rtl/tcm_status.sv",
      "assign count[i] = value;", "assign count[i] = value + {31'd0, count_inc[i]};"),
+    ("counters swapped", "regs", "ihp", "rtl/tcm_status.sv",
+     "assign count_inc = {symbol_drop_inc, word_drop, step_inc};",
+     "assign count_inc = {word_drop, symbol_drop_inc, step_inc};"),
     ("counter saturates", "regs", "ihp", "rtl/tcm_status.sv",
      "value <= value + 32'd1;", "value <= (value == 32'hFFFF_FFFF) ? value : value + 32'd1;"),
     ("response dropped without bready", "regs", "ihp", "rtl/tcm_regs.sv",
@@ -165,8 +168,12 @@ def build(bench, kit, folder, rtl_root=ROOT):
     spec = BENCHES[bench]
     folder.mkdir(parents=True, exist_ok=True)
     sources = [str(rtl_root / path.format(kit=kit)) for path in spec["rtl"]]
+    # The benches keep their C++ in one unoptimized file. This Verilator
+    # splits a fork inside a long initial block into functions that do not
+    # compile, and -O0 keeps the build of the long sequences short.
     command = ["verilator", "--binary", "--timing", "--assert", "-j", THREADS,
                "--output-split", "0", "--output-split-cfuncs", "0",
+               "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN",
                "--timescale", "1ns/1ps", "--top-module", spec["top"], "-Mdir", str(folder),
                *KIT_DEFINES[kit], str(ROOT / "tests/unit/bench.vlt"),
@@ -193,9 +200,9 @@ def simulate(binary, arguments, log):
     return passed
 
 
-def run_benches(kits, report):
+def run_benches(kits, benches, report):
     ok = True
-    for bench in BENCHES:
+    for bench in benches:
         for kit in kits:
             folder = BUILD / f"{bench}_{kit}"
             binary = build(bench, kit, folder)
@@ -223,9 +230,11 @@ def summary(log):
     return "; ".join(lines)
 
 
-def run_mutants(report):
+def run_mutants(kits, benches, report):
     ok = True
     for index, (name, bench, kit, path, text, replacement) in enumerate(MUTANTS):
+        if bench not in benches or kit not in kits:
+            continue
         mutant_root = BUILD / "mutants" / f"m{index:02d}"
         if mutant_root.exists():
             shutil.rmtree(mutant_root)
@@ -267,9 +276,9 @@ def lint(kits, report):
         models = [str(path) for path in KIT_CELLS[kit] + KIT_MACROS[kit]]
         log = folder / "verilator.log"
         code = run(["verilator", "--lint-only", "-Wall", "-Wno-SPECIFYIGN", "--timescale", "1ns/1ps",
-                    *KIT_DEFINES[kit], str(ROOT / "tests/unit/bench.vlt"), "--top-module", "tcm_sova",
+                    *KIT_DEFINES[kit], str(ROOT / "tests/unit/lint.vlt"), "--top-module", "tcm_sova",
                     *sources, *models], log)
-        warnings = len(re.findall(r"^%(Warning|Error)", log.read_text(), re.M))
+        warnings = len(re.findall(r"^%Warning", log.read_text(), re.M))
         report.append(("lint", kit, "verilator -Wall", "pass" if code == 0 and warnings == 0 else "FAIL",
                        f"{warnings} warnings" if warnings else "clean"))
         ok &= code == 0 and warnings == 0
@@ -290,19 +299,21 @@ def lint(kits, report):
 def main():
     parser = argparse.ArgumentParser(description="LLR FIFO, register block and memory wrapper benches")
     parser.add_argument("--kit", choices=["ihp", "sky130", "all"], default="all")
+    parser.add_argument("--bench", choices=[*BENCHES, "all"], default="all")
     parser.add_argument("--mutants", action="store_true", help="also check that seeded defects are caught")
     parser.add_argument("--lint", action="store_true", help="also lint the full design for each kit")
     arguments = parser.parse_args()
     kits = ["ihp", "sky130"] if arguments.kit == "all" else [arguments.kit]
+    benches = list(BENCHES) if arguments.bench == "all" else [arguments.bench]
     for tool in ["verilator", "yosys"]:
         if shutil.which(tool) is None:
             print(f"{tool} not found")
             return 1
 
     report = []
-    ok = run_benches(kits, report)
+    ok = run_benches(kits, benches, report)
     if arguments.mutants:
-        ok &= run_mutants(report)
+        ok &= run_mutants(kits, benches, report)
     if arguments.lint:
         ok &= lint(kits, report)
 
