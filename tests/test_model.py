@@ -223,7 +223,7 @@ def test_zero_reliability_gives_zero_llr():
 def test_committed_cases_match_the_generator(tmp_path):
     gen_cases.main(["--out", str(tmp_path), "--no-dump", "--quiet"])
     names = [case.name for case in gen_cases.CASES]
-    assert len(names) == 9
+    assert len(names) == 11
     for name in names:
         for suffix in ("sym", "llr", "step"):
             committed = ROOT / "tests" / "cases" / f"{name}.{suffix}"
