@@ -156,7 +156,7 @@ final-checks: $(FLOW_DIR)/final.odb
 	@cat $(FLOW_DIR)/reports/final/checks_func.txt $(FLOW_DIR)/reports/final/checks_shift.txt
 
 check-floorplan: $(FLOW_DIR)/5_stitch.odb
-	python3 flow/check_floorplan.py $(FLOW_DIR)/5_stitch.def flow/settings.tcl
+	python3 flow/check_floorplan.py --placed $(FLOW_DIR)/5_stitch.def flow/settings.tcl
 
 # The checks must fail on a broken copy: a cell in the keep-out, a flipped memory, a pin off
 # its edge and a cut chain in the DEF, and a memory in the keep-out, a cell without VDD and a
@@ -181,4 +181,5 @@ clean-flow:
 FORCE:
 include tools/verify.mk
 include tools/refmatch.mk
+include tools/views.mk
 include tests/ci.mk

@@ -9,7 +9,7 @@ import sys
 SETTINGS_DUMP = r"""
 source [lindex $argv 0]
 foreach name {die_width die_height core_margin_x core_margin_y keepout_width_share keepout_height_share
-              target_utilization utilization_tolerance site_width row_height east_pin_span
+              target_utilization placed_cell_share utilization_tolerance site_width row_height east_pin_span
               signal_layer_names tech_lef cell_lef} {
     puts "$name\t[set $name]"
 }
@@ -58,6 +58,7 @@ class Settings:
                      number("die_width") - number("core_margin_x"),
                      number("die_height") - number("core_margin_y"))
         self.target = number("target_utilization")
+        self.placed_share = number("placed_cell_share")
         self.tolerance = number("utilization_tolerance")
         self.east_span = [float(v) for v in values["east_pin_span"].split()]
         self.signal_layers = values["signal_layer_names"].split()
@@ -547,11 +548,15 @@ class Checker:
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Hold a placed DEF to the floorplan targets.")
+    parser = argparse.ArgumentParser(description="Hold a placed or routed DEF to the floorplan targets.")
     parser.add_argument("def_file")
     parser.add_argument("settings")
+    parser.add_argument("--placed", action="store_true",
+                        help="a DEF before the clock tree, which lacks the tree and repair cells")
     arguments = parser.parse_args()
     settings = Settings(arguments.settings)
+    if arguments.placed:
+        settings.target *= settings.placed_share
     checker = Checker(settings, Library(settings.lefs), Def(arguments.def_file))
     checker.run()
     for note in checker.notes:

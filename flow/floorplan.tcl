@@ -39,6 +39,12 @@ foreach layer [$tech getLayers] {
     }
 }
 
+# The global router's cells along the keep-out's west edge are partly blocked and can have no
+# horizontal track left, so no standard cell is placed within one of them (7.2 um) of that edge.
+set edge_width 7.2
+odb::dbBlockage_create $block [ord::microns_to_dbu [expr {$keepout_x0 - $edge_width}]] \
+    [ord::microns_to_dbu [expr {$keepout_y0 - $row_height}]] [lindex $keepout_dbu 0] [lindex $keepout_dbu 3]
+
 # MACROS
 # Every block instance must match exactly one slot, and every slot exactly one instance.
 set macros {}

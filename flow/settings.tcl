@@ -29,17 +29,19 @@ set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_
 
 # DIE
 # Sized for 46% of the free area: the core less the keep-out (with the row under it) and the
-# memories with their halos. The placed cell area at UPDATE_DEPTH 24 (synthesis, scan twins,
-# repair buffers) is 778,500 um2, so the free area must be 1.69 mm2. The memories with their
-# halos take 1.65 mm2, and the core less the keep-out is 1.48 H^2 - 98.8 H + 1450 um2 for a
-# die of 1.6 H by H with these margins. That gives H = 1536 um, rounded to 406 rows
-# (1534.68 um), and W = 2455.68 um. The margins keep the core 20 um inside the die, as a core
+# memories with their halos. The routed cell area at UPDATE_DEPTH 24 (scan flops, clock tree
+# and repair cells, no fill) is 806,400 um2, so the free area must be 1.753 mm2. The memories
+# with their halos take 1.65 mm2, and the core less the keep-out is 1.48 H^2 - 98.8 H + 1450 um2
+# for a die of 1.6 H by H with these margins. That gives H = 1550 um, rounded to 410 rows
+# (1549.80 um), and W = 2479.68 um. The margins keep the core 20 um inside the die, as a core
 # ring would need.
-set die_width 2455.68
-set die_height 1534.68
+set die_width 2479.68
+set die_height 1549.80
 set core_margin_x 20.16
 set core_margin_y 22.68
 set target_utilization 0.46
+# Before the clock tree the placed cells are 96.5% of the routed cell area (778,500 of 806,400 um2).
+set placed_cell_share 0.965
 set utilization_tolerance 0.015
 
 # KEEP-OUT
@@ -132,8 +134,10 @@ set memory_hold_margin 0.10
 set sdc_hold_uncertainty 0.05
 
 # GLOBAL ROUTE
-# Capacity cut by layer: Metal2 is crowded by the pin access of the cells.
-set layer_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+# Capacity cut by layer: Metal2 is crowded by the pin access of the cells. At 410 rows the
+# channel west of the reorder memories overflowed by 3 Metal3 tracks at a cut of 0.50, with
+# its gcells at 87% of what the detailed router can fill, so Metal3 is cut by 0.45.
+set layer_adjustments {Metal2 0.65 Metal3 0.45 Metal4 0.15 Metal5 0.15}
 set route_layer_high Metal5
 
 # ANTENNAS AND FILL

@@ -9,7 +9,7 @@ CHECKER = pathlib.Path(__file__).with_name("check_floorplan.py")
 
 
 def run(def_path, settings):
-    result = subprocess.run([sys.executable, str(CHECKER), str(def_path), settings], text=True, capture_output=True)
+    result = subprocess.run([sys.executable, str(CHECKER), "--placed", str(def_path), settings], text=True, capture_output=True)
     return result.returncode, result.stdout
 
 

@@ -18,3 +18,19 @@ bench-signoff:
 early-signoff: $(FLOW_DIR)/5_stitch.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/5_stitch.def -j $(SIGNOFF_THREADS) \
 		--out build/signoff/ci_early
+
+# SIGN-OFF
+# Rebuilds the block to GDS from the committed files, runs the whole sign-off, then the
+# project's own checks on the routed layout. It runs outside CI.
+.PHONY: signoff check-floorplan-routed own-checks
+
+check-floorplan-routed: final
+	python3 flow/check_floorplan.py $(FLOW_DIR)/final.def flow/settings.tcl
+
+own-checks: layout
+	$(MAKE) scan-sim xreset-sim VERIFY_STAGE=final
+	$(MAKE) check-floorplan-routed refmatch
+
+signoff: layout
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
+	$(MAKE) own-checks
