@@ -1,6 +1,7 @@
 # TESTS
-# make test is the landing check: model tests, the bench through sign-off, the flow through
-# global placement and stitching, equivalence of that netlist, and the early sign-off run.
+# make test is the landing check: model tests, the bench with coverage and mutants through
+# sign-off, the flow through global placement and stitching, equivalence of that netlist, and
+# the early sign-off run.
 SIGNOFF_CONFIG := signoff/tcm_sova.toml
 SIGNOFF_THREADS := 8
 
@@ -12,7 +13,7 @@ test-model:
 	python3 -m pytest -q tests/test_model.py
 
 bench-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) \
 		--out build/signoff/ci_function
 
 early-signoff: $(FLOW_DIR)/5_stitch.odb
