@@ -249,6 +249,40 @@ foreach inst [$block getInsts] {
     }
 }
 
+# CONSTANT OUTPUTS
+# Synthesis ties the four AXI response outputs to one tie cell, and the freed scan_out tie net
+# is left to them. Each tied output gets a tie cell and a net of its own, so that no two ports
+# share a net.
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+        continue
+    }
+    set driver [driver_of [$bterm getNet]]
+    if {$driver eq "" || [catch {$driver getInst} cell]} {
+        continue
+    }
+    if {![string match sg13g2_tie* [[$cell getMaster] getName]]} {
+        continue
+    }
+    set name [regsub -all {[][]} [$bterm getName] _]
+    set tie [odb::dbInst_create $block [$cell getMaster] "tie_$name"]
+    $tie setLocation {*}[$cell getLocation]
+    $tie setPlacementStatus PLACED
+    set own [odb::dbNet_create $block "tied_$name"]
+    [$tie findITerm [[$driver getMTerm] getName]] connect $own
+    $bterm disconnect
+    $bterm connect $own
+}
+
+# A tie net that still bears a port's name, but no longer reaches that port, is renamed, so
+# that the name stands for one net only.
+foreach bterm [$block getBTerms] {
+    set namesake [$block findNet [$bterm getName]]
+    if {$namesake ne "NULL" && $namesake ne [$bterm getNet]} {
+        $namesake rename "[regsub -all {[][]} [$bterm getName] _]_tie"
+    }
+}
+
 # SCAN ENABLE AND DESIGN RULES
 # The scan enable reaches every flop, so it gets its buffer tree here with the other long nets.
 estimate_parasitics -placement
