@@ -31,8 +31,10 @@ The block's supply pins are its TopMetal1 straps, VDD and VSS. TopMetal2
 stays with the chip. The chip's TopMetal2 straps are expected to run
 horizontally at a pitch of 100 um, with vias down to every TopMetal1 strap
 they cross, and the block's static IR-drop analysis is fed at those
-crossings. The block's own share of the drop is 3% of the supply on each
-rail.
+crossings. The straps' offset is the chip's choice. The analysis takes VDD
+straps 25 um and VSS straps 75 um above each multiple of 100 um from the
+block's lower edge, and measured 0.046% of drop on each rail (run record
+07). The block's own share of the drop is 3% of the supply on each rail.
 
 Keep-out
 --------
@@ -47,4 +49,13 @@ Pins
 Symbols, ``clk``, ``rst_n`` and the test ports are on the west edge, the
 AXI4-Lite port with ``axi_clk`` and ``axi_rst_n`` on the south edge, and the
 LLR stream with ``llr_clk`` and ``llr_rst_n`` on the east edge below the
-keep-out. Signal pins are on Metal2 to Metal4.
+keep-out. Signal pins are on Metal2 to Metal4, and the block routes its
+signals on Metal1 to Metal5 only.
+
+Timing views
+------------
+
+The Liberty views (one per corner) count the clock latency inside the block,
+about 2.07 ns on ``clk`` at the slow corner (run record 07), so the chip must
+time them with propagated clocks. The views leave out the bounds on the
+crossings between ``clk`` and ``llr_clk``, which the block closes itself.
