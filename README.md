@@ -60,6 +60,8 @@ from a report, a review finding or a failing test in its commit message.
 - `doc/interface.rst`: ports, registers, resets and the outcome of requests
   that meet.
 - `doc/integration.rst`: what the chip must provide around the block.
+- `doc/port_note.rst`: what changed from the sky130 build and how the two
+  builds were compared.
 - `doc/design_review.rst`: the review findings and the tests that cover them.
 - `runs/`: the run table (`runs/runs.csv`) and a record of each run that
   decided something.
