@@ -419,11 +419,12 @@ footprints with their halos. With W = 1.6 H, the free area is
 
 The macros cover 5 x 685.49 x 385.37 + 2 x 596.48 x 118.78 = 1.463 mm2.
 With the plan's first estimate of 0.81 mm2 of cells this gives a die of
-about 2360 x 1475 um. From the placed cell area at D = 24, with scan flops
-and repair cells and without fill, of 778,500 um2, and the memories with
-their halos at 1.65 mm2, the die is 2455.68 x 1534.68 um (406 rows) and the
-keep-out 736.8 x 385.6 um, at 46.2% of the free area (run record
-``05_size_and_depth``). The outline is fixed at RTL freeze. The macros stand on the periphery with their pin edges facing the
+about 2360 x 1475 um. The outline was fixed at RTL freeze from the measured
+cell area at D = 24 with scan flops, clock tree and repair cells and without
+fill, 806,400 um2, and the memories with their halos at 1.65 mm2. That gives
+a die of 2479.68 x 1549.80 um (410 rows, core area 3.67 mm2) with a keep-out
+of 744.0 x 389.3 um, and the routed block fills 46.4% of the free area
+(run records ``06_whole_signoff_406_rows`` and ``07_whole_signoff_410_rows``). The macros stand on the periphery with their pin edges facing the
 logic band, so that every read lands in a register beside its macro:
 
 * D0, D1 and S in the south row, pins up, with an 80 um gap for the AXI pins
