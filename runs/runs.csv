@@ -9,3 +9,4 @@ run,date,commit or state,stage reached,WNS_ns,TNS_ns,hold_WNS_ns,overflow,DRC co
 05_size_and_depth,2026-12-23,see record (UPDATE_DEPTH 24; 406 rows),final and GDS,0.568,0,0.056,0,0,806357
 06_whole_signoff_406_rows,2026-12-24,c8a0518 and later (see record),sign-off (whole run),0.660,0,0.055,0,0,806357
 07_whole_signoff_410_rows,2026-12-24,59a919a,sign-off (whole run) PASS,0.502,0,0.007,0,0,812907
+08_make_signoff_clean_checkout,2026-12-24,491b57b,sign-off (whole run from a clean checkout) PASS,0.502,0,0.007,0,0,812907

@@ -42,7 +42,8 @@ The block is signed off: the whole sign-off run of record 07 ended in
 SIGNOFF PASS, and the project's own checks passed on the same routed layout
 (scan shift through all eight chains, reset-from-X simulation, floorplan
 check at 46.4% of the free area, and the reference match). The fast-corner
-hold slack of 7 ps is thin, and the record says why.
+hold slack of 7 ps is thin, and the record says why. `make signoff` from a
+clean checkout repeated the result with the same figures (record 08).
 
 Two findings of the design review (`doc/design_review.rst`) are still open
 and stand in `signoff/pending` as the project's own rows: the competing path
