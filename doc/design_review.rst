@@ -251,3 +251,189 @@ who had no part in it. Findings T1 to T8 come from that review.
      - minor
      - Text corrected.
      - none needed
+
+Derivative tcm_sova_b
+---------------------
+
+The derivative tcm_sova_b (last section of the block plan), whose decision
+memories are split in two banks so that the trace follows every partner path,
+was reviewed before its RTL by a reviewer who had no part in it. The review
+worked from the requirements and the derivative's section, with the Decision
+memories, Trace, Reorder, Streams, Latency, Size, Memories and SRAM timing and
+Floorplan sections for context, and checked the read schedule against the
+trace unit and the write buffer of tcm_sova and the macros' Liberty views.
+
+The following were found right and need no change: the bound of four groups a
+node and two a bank, the room that two cycles on two banks give every group
+(start node, last pass, a partner path's first nodes, where it lies in the
+survivor's group, and paths that move in the first cycle, which the moved flag
+keeps from moving again in the second), the write buffer's word order (each
+512x32 macro takes words 0 and 1 or 2 and 3 of its step in consecutive
+cycles), the read-after-last-write rule, and the arithmetic of 384 group
+reads, 200, 597 and 1,172 cycles, and 1.611 and 0.148 mm2. Findings B1 to B8
+follow. Model counts come from the model's two-bank schedule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - The requirements give four two-port 1024x32 decision memories, seven
+       macros in all, a second source with the sky130 product's cycle
+       behaviour, and one design in the repository. tcm_sova_b has eight
+       512x32 decision memories and eleven macros. It gives other LLR words
+       wherever tcm_sova cuts paths (94 of 400 words in ``lowsnr`` and 78 of
+       300 in ``noise``, run record ``09_trace_change``), and other word
+       timing, because every pass takes 200 cycles.
+     - serious
+     - The plan states that tcm_sova is the block that meets the requirements
+       and stays the one delivered and signed off. The derivative's section
+       gets a table of its departures from the requirements (decision
+       memories and macro count, outline, LLR words and their timing, ID),
+       and says that tcm_sova_b is built only once these are accepted as a
+       change of the requirements, with targets of its own.
+     - the derivative's own sign-off configuration and limits (B5); sign-off
+       of tcm_sova unchanged
+   * - B2
+     - There is no floorplan for eleven macros, and the present one cannot
+       take them. At 46% utilization the derivative's core is about 2,555 um
+       wide (B3). Its south row holds three 685.49 um strips with the 80 um
+       AXI gap (2,157 um) and its north row two west of the keep-out (1,391
+       of about 1,770 um). That is five places with the pins facing the
+       logic for nine two-port macros (D_0,0 to D_3,1 and S), so four strips
+       have none.
+     - serious
+     - The Floorplan section gets the derivative's floorplan before its RTL.
+       It places the four extra strips, either as a second tier in a row
+       with a channel of at least the reorder channel's 60 um for the outer
+       strip's pins and capture register, or one turned R90 on the west edge,
+       where about 1,080 um lie between the rows. D_g,0 stands beside D_g,1,
+       so that their shared write bus, their lane selects and the 2:1 bank
+       select stay local. The section gives the wire length from each bank's
+       read address to its four macros in both rows, and from each D_g write
+       bus to its two macros. It carries the AXI gap through every tier of
+       the south row and gives every macro its Metal5 straps within the IR
+       drop budget. It notes that signals cross the tiers on Metal5 only.
+       The derivative gets its own macro slot table for eleven instances
+       (the present table rejects every 512x32 instance) and its own
+       floorplan check targets.
+     - floorplan check at each placement of tcm_sova_b; sign-off placement,
+       routing, power grid and IR drop on its layout; path groups report
+   * - B3
+     - The Size section compares bare macro area (0.148 mm2 more). With the
+       flow's halos (10 um at the sides, 30 um at the pin edge) the eleven
+       macros take 1.895 mm2 against 1.658 mm2 for the seven. That is
+       0.238 mm2 more before any channel. At tcm_sova's routed cell area
+       (819,445 um2) the outline grows from 2,479.68 x 1,549.80 um
+       (3.84 mm2) to about 2,575 x 1,610 um (4.15 mm2). With about 0.85 mm2
+       of cells it grows to about 2,597 x 1,623 um. Those cells include the
+       second lane select of each slot, the second capture register and
+       hold buffers on 208 more driven macro inputs (432 against 224).
+     - medium
+     - The derivative's Size section gives the macro area with halos and
+       channels, a cell area estimate that includes the hold buffers, and
+       the outline derived as for tcm_sova. The integration notes give
+       tcm_sova_b as a separate block, 8 to 10% larger in area than
+       tcm_sova, with its own outline and pin edges.
+     - first synthesis and placement of tcm_sova_b, with the measured cell
+       area in its run record; floorplan check of utilization against 46%
+   * - B4
+     - The plan of node j is made "in the last data cycle of node j + 2, as
+       in tcm_sova", where that cycle is the data cycle of the node's last
+       read. When node j + 2 reads only in its first cycle, its last data is
+       at t_j - 2, not t_j - 1. The plan of node j is then registered at
+       t_j - 1 and replaces node j + 1's plan while node j + 1 still issues
+       its second cycle. Node j + 1's second groups are not read, and their
+       paths are lost. In the model's workload case 563 of the 3,136 nodes
+       use their second cycle right after a node that did not.
+     - serious
+     - The plan register of node j is loaded only at the end of the fixed
+       second data cycle of node j + 2 (t_j - 1), whether or not that cycle
+       read. It takes the wants of both data cycles, and those of the first
+       are held in a register. At a pass start it is cleared for the start
+       node and the node below it, which need only the survivor's group in
+       every pass.
+     - unit bench of the trace on tcm_sova_b against the model's schedule
+       cycle by cycle (``workload``, ``lowsnr``); the assertion that every
+       followed path's group is read, seen to fail once with the plan made at
+       a node's last read
+   * - B5
+     - The plan names no wrapper for the 512x32 memory, no sky130 build of
+       tcm_sova_b and no reference match for it. It does not say how the
+       second top is synthesized, laid out, checked in CI and signed off.
+       Adding DMEM_BANKS changes the RTL of the released tcm_sova.
+     - medium
+     - The Memories section gets a table for tcm_sova_b. It lists eight
+       ``tcm_mem_2p_512x32`` (on IHP RM_IHPSG13_2P_512x32, on sky130 one
+       sky130_sram_2kbyte_1rw1r_32x512_8 each, with read data taken at the
+       next edge as in the 1024x32 wrappers), ``tcm_mem_2p_1024x32`` for S
+       and the two reorder memories. The plan states that tcm_sova_b has its
+       own file lists, synthesis, sky130 reference netlist, reference match,
+       flow settings, sign-off configuration and limits, and which of its
+       checks CI runs. It also states that tcm_sova with DMEM_BANKS = 1 is
+       proven equal to the release netlist.
+     - equivalence of the new tcm_sova netlist with the release 1.0 netlist;
+       reference match of the two tcm_sova_b netlists; ``make signoff`` on
+       both tops
+   * - B6
+     - The top bench, the case files and the trace unit bench check
+       tcm_sova. They expect ID 0x534F5641, a longest pass of READ_BUDGET + 8
+       = 232 cycles, CHAIN_CUTS equal to the model's cuts and the words of
+       the budget rule, and they check one group read a cycle in the model's
+       order. On tcm_sova_b they would fail on the ID and on every word where
+       tcm_sova cuts a path, and they cannot check reads on two banks.
+     - medium
+     - The plan states that the model's tcm_sova_b build (no budget, two
+       banks, two cycles a node) gives the derivative's words and read
+       schedule, with a word file for each case and build. The reference test
+       has no listed miss on tcm_sova_b. The bench takes the build as a
+       parameter (ID 0x534F5642, longest pass 200 cycles, CHAIN_CUTS 0, its
+       own word files). The trace unit bench checks each cycle's reads on
+       both banks against the model. The interface notes give the
+       derivative's ID, CHAIN_CUTS held at 0 and READ_BUDGET without effect.
+       The stream-control unit bench is run again on tcm_sova_b, whose
+       figures (streams held back at restarts 1 to 8 cycles apart, none from
+       12) were measured with tcm_sova's pass lengths, while a pass of
+       tcm_sova_b over N nodes always takes 2N + 8 cycles.
+     - top bench on both builds, every case; trace unit bench on both builds,
+       seen to fail on corrupted vectors; model test of the reference rule on
+       tcm_sova_b; stream-control unit bench on tcm_sova_b
+   * - B7
+     - The Select loop says that every read address of tcm_sova_b comes from
+       a register. None does. Each bank's word bit A[0] and read enable come
+       from the plan and survivor-group registers through the first and
+       second cycle selects and the bank steering, and each bank's address
+       drives four macros in both macro rows. The path is in no budget of
+       the plan and in no path group.
+     - minor
+     - The plan says that each address is formed from registers within its
+       cycle and gives the path's budget (register, selects, wire to the four
+       macros with their hold buffers, macro setup). The alternative is to
+       register each bank's address and enable for both cycles of a node at
+       the plan edge, with the selects then inside the plan loop. The path
+       groups get a trace address group.
+     - sign-off timing at both corners; path groups report with the trace
+       address group
+   * - B8
+     - The latency of 597 cycles applies the formula that gives 629 cycles
+       for tcm_sova, where the bench measured 661. With the workload's
+       longest pass (211 reads, about 219 cycles) the formula gives 616, so
+       about 45 cycles of the measured path are missing from it. The
+       derivative's passes never end early either. On clean input (at most
+       96 group reads a pass in the model) tcm_sova's pass takes about 104
+       cycles and the derivative's 200, so its words come about 96 cycles
+       later than tcm_sova's, while the plan presents 597 against 629 as a
+       gain.
+     - minor
+     - The derivative's latency is given as tcm_sova's measured figure
+       corrected for the pass length (about 640 cycles, the same at every
+       Es/N0), the comparison with tcm_sova is stated for both clean and
+       noisy input, and 1,172 cycles is marked as a bound from the formula.
+       Both stay well inside the specification's 1,600 cycles.
+     - top bench on tcm_sova_b, ``FIGURE latency_cycles`` held to 1,600, and
+       the spread of the blocks' first words within one 200-cycle pass

@@ -527,3 +527,181 @@ straps, and TopMetal2 stays with the chip. No strap enters the keep-out.
 Static drop is at most 3% of the supply on each rail, fed from the crossings
 of the block's TopMetal1 straps with the chip's TopMetal2 straps at the
 pitch that the integration notes state.
+
+Derivative tcm_sova_b
+---------------------
+
+The derivative tcm_sova_b follows every partner path. It differs from
+tcm_sova only in its decision memories and in the read schedule of the trace
+that they allow. Ports, clocks, modes, port budgets, resets, registers, the
+stream rules, scan, clock gating and ``UPDATE_DEPTH`` = 24 are those of
+tcm_sova. The ID register reads 0x534F5642 in tcm_sova_b and 0x534F5641 in
+tcm_sova. Both builds come from the same units: the top ``tcm_sova`` takes a
+parameter ``DMEM_BANKS`` (1 or 2), and ``tcm_sova_b`` is a top of its own that
+sets it to 2.
+
+tcm_sova is the block that meets the requirements as written, and it stays
+the one delivered. tcm_sova_b departs from them where the table says, and is
+signed off against limits of its own (``signoff/tcm_sova_b.limits.toml``),
+which keep every target of tcm_sova:
+
+=========================  ==============================  ==============================
+item                       tcm_sova                        tcm_sova_b
+=========================  ==============================  ==============================
+decision memories          four 2P 1024x32                 eight 2P 512x32 in two banks
+macros                     seven                           eleven
+partner paths              cut under 224 group reads       every path followed
+LLR words                  budgeted rule                   the reference rule
+trace pass                 up to 232 cycles                2N + 8 cycles over N nodes
+outline                    2479.68 x 1549.80 um            fixed at its own RTL freeze
+ID register                0x534F5641                      0x534F5642
+sky130 reference netlist   yes                             not built
+=========================  ==============================  ==============================
+
+Reads a pass wants
+~~~~~~~~~~~~~~~~~~
+
+A pass reads the nodes from its start node down to F + 1, T + 1 = 96 nodes at
+D = 24 (a last pass reads fewer). At each node it needs the survivor's group
+and the groups of the partner paths followed there, so at most four groups,
+and 4 (T + 1) = 384 group reads bound every pass whatever the input. The
+model's passes want up to 211 in the workload case and 321 at Es/N0 7 dB.
+The decision memories of tcm_sova give one group read a cycle, and a block
+lasts 256 cycles at one symbol a cycle, so no schedule on them follows every
+path. tcm_sova_b needs at least 384 / 256 = 1.5 group reads a cycle, and we
+give it two.
+
+Decision memories in two banks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each decision memory D_g of tcm_sova is split by a[2] into two
+RM_IHPSG13_2P_512x32 macros, D_g,0 and D_g,1, eight macros in all. The entry
+of state (a, b) at node k+1 lies in D_(b[2:1]),(a[2]), at the address
+{P(k), a[1]}, in lane {a[0], b[0]}. Group A = a[2:1] therefore lies in bank
+h = A[1] at the word A[0]: groups 0 and 1 in bank 0, groups 2 and 3 in
+bank 1. A group read of group A at node k+1 reads the address {P(k), A[0]} at
+the four memories of bank A[1], and the two banks read independently, so a
+cycle gives one group of each bank.
+
+A node's groups fall at most two in each bank. We split by a[2] rather than
+by step parity, which would let a cycle read two groups only of two
+neighbouring nodes. The groups of node j - 1 are known only after node j + 1
+has been read, and pairs of nodes would then wait on each other. The second
+shape that serves, a second copy of each 1024x32 macro, gives any two groups
+a cycle, but costs about 1.06 mm2 of macro area against 0.15 mm2 for the
+banks.
+
+The write buffer of the ACS array is unchanged. D_g writes the word
+{P(k), A} in the same cycle as in tcm_sova, to D_g,(A[1]) at {P(k), A[0]}, so
+each macro takes two of the four words of a step and its write port is idle
+half the time. Each macro has its own write and read port, so writes never
+delay a read, and the rule that the trace reads no word of a step before the
+cycle after its last write stands as in tcm_sova.
+
+Read schedule
+~~~~~~~~~~~~~
+
+A pass gives each node exactly two cycles, whatever the node needs:
+
+* first cycle: the survivor's group on its bank, and on the other bank the
+  lower-numbered group of that bank that the node needs;
+* second cycle: the remaining group of each bank, where the node needs it.
+
+With at most two groups a bank, the two cycles hold every group of every
+node, so no path is ever cut. The budget logic is left out
+(``READ_BUDGET`` has no effect in tcm_sova_b). A read issued in cycle t has
+its data in the capture register at t + 2. Node j + 2 issues in the cycles
+t_j - 4 and t_j - 3, where t_j is the first cycle of node j, so its data
+cycles are t_j - 2 and t_j - 1, whether or not the second one read.
+
+The group plan of node j, the groups of node j other than the survivor's,
+comes from the paths that move at node j + 2. It is loaded into the plan
+register only at the end of node j + 2's second data cycle (t_j - 1), from
+the wants of that cycle and those of the first data cycle, which are held in
+a register. In tcm_sova the plan is made at a node's last read, and here that
+would overwrite the plan of node j + 1 while node j + 1 still issues its
+second cycle. Node j uses the plan from t_j to t_j + 1. At a pass start the
+plan is cleared, since the start node and the node below it need only the
+survivor's group. The survivor's group of node j, x(j + 2)[2:1], comes from
+the data of node j + 2's first cycle, at t_j - 2, and is registered one cycle
+before it is used.
+
+Each bank has its own 128-bit capture register. A path's entry is taken from
+the bank of its group, a[2] of its state, when that bank read its group in
+the cycle. In the first data cycle the paths shift slots and the paths of the
+two groups read move back one node, and in the second the paths not yet moved
+whose group is read move, exactly as the survivor and other data cycles of
+tcm_sova do. An assertion in the trace fails if a followed path's group is
+not read at its node, and CHAIN_CUTS stays 0.
+
+Select loop
+~~~~~~~~~~~
+
+The loop that sets the pace of tcm_sova, from the lane select of a survivor
+entry to the next read address in one cycle, is gone. Every read address of
+tcm_sova_b is selected, by the cycle of the node and the bank, from
+registers: the position, the survivor's group and the plan. The select and
+the wire to the four macros of a bank form a path of their own, reported as
+its own path group. The longest loop is now the group plan:
+capture register, lane select of 23 slots from one of two banks, the wanted
+groups, and the plan register, within one cycle as in tcm_sova with one
+more 2:1 select. The read path itself is shorter, since the 512x32 macro gives
+its data 6.56 ns after the clock at the slow corner against 7.41 ns for the
+1024x32.
+
+Pass time and latency
+~~~~~~~~~~~~~~~~~~~~~
+
+A pass over N nodes issues reads for 2N cycles, and its last word leaves the
+trace about 8 cycles after its last read, so a normal pass takes
+2 (T + 1) + 8 = 200 cycles, inside the 256 cycles of a block. With every
+input, passes keep pace with the blocks, and the queue of four passes and
+the eight reorder slots work as in tcm_sova. By the formula of the Latency
+section the latency from the first symbol of step k to its word is about
+4 T + 12 + 200 + 5 = 597 cycles at D = 24 when no pass is late, against 629
+for tcm_sova, whose bench measures 661. The same difference puts tcm_sova_b
+near 630 cycles. A pass never ends early, so on clean input its words leave
+later than tcm_sova's, which end a pass after 96 reads. The last step of a
+stream leaves at most about 4 T + 2 x 200 + 4 T + 12 = 1,172 cycles after
+the stream's end is detected. The bench measures both figures on both
+builds.
+
+Size of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The trace unit gains a second 128-bit capture register, a second read
+address and a 2:1 select in each of the 23 slots and at the survivor, and
+loses the budget logic, for about 1,000 instances more. The macros cover
+8 x 685.49 x 219.77 + 685.49 x 385.37 + 2 x 596.48 x 118.78 = 1.611 mm2,
+0.148 mm2 more than tcm_sova, and with the halos of the Floorplan section
+(10 um at the sides, 30 um at the pin edge) 1.895 mm2 against 1.658 mm2. The
+eight 512x32 macros have 208 more driven inputs than the four 1024x32 ones,
+and each needs hold buffers. We estimate about 46,000 instances after
+synthesis and about 0.85 mm2 of routed cell area, which puts the outline
+near 2,600 x 1,620 um, 8 to 10% more area than tcm_sova. The outline is fixed
+at the derivative's own RTL freeze from its measured cell area, as for
+tcm_sova.
+
+Build and tests of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============================  =====  ==========================  ==================
+wrapper                        count  IHP macro                   use
+=============================  =====  ==========================  ==================
+``tcm_mem_2p_512x32``          8      RM_IHPSG13_2P_512x32        D_g,h
+``tcm_mem_2p_1024x32``         1      RM_IHPSG13_2P_1024x32       S
+``tcm_mem_1p_256x48``          2      RM_IHPSG13_1P_256x48        R0, R1
+=============================  =====  ==========================  ==================
+
+tcm_sova_b has its own file list, synthesis, flow settings, floorplan,
+build folders and sign-off configuration, and ``make signoff-b`` builds it
+from the committed files to the whole sign-off run and the project's own
+checks. tcm_sova with ``DMEM_BANKS`` = 1 must stay equal to its released
+netlist, which the equivalence check of its own build shows. The model's
+tcm_sova_b build (no budget, two banks, two cycles a node) gives the
+derivative's words, one word file a case (``tests/cases/b_*.llr``), and its
+words equal the reference rule on every case. The top bench runs every case
+on both builds with each build's own words, ID and longest pass, and prints
+CHAIN_CUTS, which reads 0 on tcm_sova_b. The trace unit bench checks both
+builds, and the stream-control bench runs again with the derivative's pass
+lengths. No sky130 reference netlist of tcm_sova_b is built.
