@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/lib.tcl
+source flow/views_wrapper.tcl
 
 set views $::env(VIEWS_DIR)
 set report [open $views/check_views.txt w]
@@ -13,31 +14,14 @@ proc require {condition message} {
 set corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 set inputs [list $design.v $design.lef]
 foreach corner [dict values $corners] {
-    lappend inputs ${design}_$corner.lib reports/block_arcs_$corner.txt
+    lappend inputs ${design}_$corner.lib reports/block_arcs_$corner.txt reports/bounds_$corner.txt
 }
 foreach input $inputs {
     require {[file exists $views/$input] && [file size $views/$input] > 0} "$input is missing or empty"
 }
 
 # NETLIST PORTS
-# The wrapper that instantiates the timing view takes the ports of the routed netlist.
-set handle [open $views/$design.v]
-set netlist [read $handle]
-close $handle
-set declarations [regexp -all -inline -line {^\s*(input|output)\s+(\[\d+:\d+\]\s+)?(\w+);} $netlist]
-set port_bits 0
-set names {}
-set wrapper [list "module views_check ("]
-foreach {- direction range name} $declarations {
-    lappend names $name
-    incr port_bits [expr {[regexp {\[(\d+):(\d+)\]} $range - high low] ? abs($high - $low) + 1 : 1}]
-}
-lappend wrapper "  [join $names {, }]);"
-foreach {- direction range name} $declarations {
-    lappend wrapper "  $direction $range$name;"
-}
-lappend wrapper "  $design u_block ([join [lmap name $names {string cat .$name ($name)}] {, }]);" endmodule
-require {$port_bits > 0} "no ports in $design.v"
+set port_bits [write_view_wrapper $views/$design.v $views/check/views_wrapper.v]
 
 # ABSTRACT
 # The die and the keep-out are taken from the layout's DEF, since the settings may already be
@@ -95,21 +79,26 @@ define_corners {*}[dict keys $corners]
 dict for {scene corner} $corners {
     read_liberty -corner $scene $views/${design}_$corner.lib
 }
-file mkdir $views/check
-set handle [open $views/check/views_check.v w]
-puts $handle [join $wrapper \n]
-close $handle
-read_verilog $views/check/views_check.v
-link_design views_check
+read_verilog $views/check/views_wrapper.v
+link_design views_wrapper
 
-# The block's arcs at each corner, as its own paths gave them.
+# The block's figures at each corner, as its own derated paths gave them: the worst bit of each
+# port group, and every clocked output and clock on its own.
 set block_arcs {}
+set bounds {}
 dict for {scene corner} $corners {
     set handle [open $views/reports/block_arcs_$corner.txt]
     foreach line [split [read $handle] \n] {
         if {$line eq "" || [string match "#*" $line]} continue
-        lassign $line name kind clock port endpoint derated plain
-        dict set block_arcs $name $scene [list $kind $clock $port $endpoint $derated $plain]
+        lassign $line name kind clock port endpoint derated
+        dict set block_arcs $name $scene [list $kind $clock $port $derated]
+    }
+    close $handle
+    set handle [open $views/reports/bounds_$corner.txt]
+    foreach line [split [read $handle] \n] {
+        if {$line eq "" || [string match "#*" $line]} continue
+        lassign $line pin kind edge clock block
+        lappend bounds [list $scene $pin $kind $edge $clock $block]
     }
     close $handle
 }
@@ -118,51 +107,17 @@ dict for {name figures} $block_arcs {
     require {[dict size $figures] == [dict size $corners]} "$name at [dict keys $figures] only"
 }
 
-# The clock edge reaches the view's pins with no wire, and every port of an arc is constrained
-# at 0 ns, so each figure is the view's own. Outputs carry the port budget's load. The clock is
-# propagated, or the timer would take the view's own clock latency off the arc.
-create_clock -name clk -period 10.0 [get_ports clk]
-create_clock -name axi_clk -period 20.0 [get_ports axi_clk]
-create_clock -name llr_clk -period 8.0 [get_ports llr_clk]
-set_propagated_clock [all_clocks]
+set constrained {}
 dict for {name figures} $block_arcs {
     dict for {scene figure} $figures {
-        lassign $figure kind clock port
-        if {$kind in {setup hold}} {
-            set_input_delay 0.0 -clock $clock [get_ports $port]
-        } elseif {$kind eq "output"} {
-            set_output_delay 0.0 -clock $clock [get_ports $port]
-            set_load 0.020 [get_ports $port]
-        }
+        lappend constrained {*}[lrange $figure 0 2]
     }
 }
-set_load 0.020 [get_ports m_llr_valid]
-set_output_delay 0.0 -clock llr_clk [get_ports m_llr_valid]
-
-# Latest clock arrival inside the view, from its max_clock_tree_path arc at a sharp edge.
-proc view_latency {text pin} {
-    set start [string first "pin(\"$pin\")" $text]
-    require {$start >= 0} "no pin $pin in the view"
-    set end [string first "pin(" $text [expr {$start + 4}]]
-    set body [string range $text $start [expr {$end < 0 ? "end" : $end}]]
-    require {[regexp {timing_type : max_clock_tree_path;\s*cell_rise\(\w+\) \{\s*values\("([-\d.]+)} $body - value]} \
-        "no max_clock_tree_path on $pin"
-    return $value
+foreach bound $bounds {
+    lassign $bound scene pin kind edge clock
+    lappend constrained $kind $clock $pin
 }
-
-proc view_arc {scene kind port} {
-    set side [expr {$kind eq "hold" ? "min" : "max"}]
-    set direction [expr {$kind eq "output" ? "-to" : "-from"}]
-    set worst ""
-    foreach path [find_timing_paths -scenes $scene $direction [get_ports $port] -path_delay $side -group_path_count 1] {
-        set value [sta::time_sta_ui [expr {$kind eq "output" ? [$path data_arrival_time] : [$path margin]}]]
-        if {$worst eq "" || $value > $worst} {
-            set worst $value
-        }
-    }
-    require {$worst ne ""} "no $kind arc at $port in the view at $scene"
-    return $worst
-}
+constrain_view $constrained
 
 set last ""
 dict for {scene corner} $corners {
@@ -195,34 +150,71 @@ dict for {scene corner} $corners {
 }
 
 # PORT ARCS AGAINST THE BLOCK
-# The view keeps the block's derates in its setup and hold arcs but drops them from its output
-# arcs and clock latency, so each arc must lie between the block's own figures with and without
-# them, within 25 ps.
+# The view must bound the block's own derated timing: setup, max outputs and the late latency
+# no smaller than the block's, hold, min outputs and the early latency no larger. A view that
+# is optimistic by more than 5 ps on any arc fails. The latency of a group is the rising edge's,
+# which every register and memory of the block takes.
+set tolerance 0.005
+
+proc view_figure {scene kind pin {edge rise}} {
+    if {$kind in {late early}} {
+        return [view_latency [dict get $::view_text $scene] $pin $kind $edge]
+    }
+    return [view_arc $kind $pin $scene]
+}
+
+proc optimism {kind view block} {
+    expr {$kind in {setup max late} ? $block - $view : $view - $block}
+}
+
 set arcs [open $views/arcs.txt w]
-puts $arcs "# ns; block: the block's own paths at the corner, with the derates of its constraints and without"
-puts $arcs [format "%-16s %-16s %-16s %8s %8s %10s %8s  %s" arc corner port view block "no derate" "view-blk" "block endpoint"]
+puts $arcs "# ns; block derated: the block's own paths at the corner, with the derates of its constraints;"
+puts $arcs "# OPTIMISTIC: setup, max or late below the block's, or hold, min or early above it, by more than 5 ps"
+puts $arcs [format "%-22s %-16s %-16s %8s %14s %11s  %s" arc corner port view "block derated" difference verdict]
 set misses {}
+set worst_optimism ""
 dict for {name figures} $block_arcs {
     dict for {scene figure} $figures {
-        lassign $figure kind clock port endpoint derated plain
-        if {$kind eq "latency"} {
-            set value [view_latency [dict get $view_text $scene] $port]
-        } else {
-            set value [view_arc $scene $kind $port]
+        lassign $figure kind clock port block
+        set view [view_figure $scene $kind $port]
+        set optimism [optimism $kind $view $block]
+        if {$worst_optimism eq "" || $optimism > $worst_optimism} {
+            set worst_optimism $optimism
         }
-        set low [expr {min($derated, $plain) - 0.025}]
-        set high [expr {max($derated, $plain) + 0.025}]
-        set verdict ""
-        if {$value < $low || $value > $high} {
-            set verdict "  OUTSIDE"
-            lappend misses "$name at $scene ($value ns, block $derated ns, $plain ns without derates)"
+        set verdict ok
+        if {$optimism > $tolerance} {
+            set verdict OPTIMISTIC
+            lappend misses [format "%s at %s: %s view %.3f ns, block %.3f ns" $name [dict get $corners $scene] \
+                $port $view $block]
         }
-        puts $arcs [format "%-16s %-16s %-16s %8.3f %8.3f %10.3f %8.3f  %s%s" $name [dict get $corners $scene] $port \
-            $value $derated $plain [expr {$value - $derated}] $endpoint $verdict]
+        puts $arcs [format "%-22s %-16s %-16s %8.3f %14.3f %+11.3f  %s" $name [dict get $corners $scene] $port \
+            $view $block [expr {$view - $block}] $verdict]
     }
 }
 close $arcs
-require {![llength $misses]} "timing view arcs away from the block's: [join $misses {; }]"
-puts $report [format "%-8s %-32s %d arcs at %d corners within the block's own figures" \
-    arcs arcs.txt [dict size $block_arcs] [dict size $corners]]
+
+# The same test for every clocked output and clock of the view, bit by bit.
+set worst_pin_optimism ""
+foreach bound $bounds {
+    lassign $bound scene pin kind edge clock block
+    set view [view_figure $scene $kind $pin $edge]
+    set optimism [optimism $kind $view $block]
+    if {$worst_pin_optimism eq "" || $optimism > $worst_pin_optimism} {
+        set worst_pin_optimism $optimism
+    }
+    if {$optimism > $tolerance} {
+        lappend misses [format "%s %s (%s edge) at %s: view %.3f ns, block %.3f ns" $pin $kind $edge \
+            [dict get $corners $scene] $view $block]
+    }
+}
+
+foreach miss $misses {
+    puts "views: optimistic: $miss"
+}
+require {![llength $misses]} \
+    "[llength $misses] timing view arcs optimistic against the block's derated timing, first: [lindex $misses 0]"
+puts $report [format "%-8s %-32s %d port arcs at %d corners bound the block's derated timing, optimism at most %.2f ps" \
+    arcs arcs.txt [dict size $block_arcs] [dict size $corners] [expr {1000 * $worst_optimism}]]
+puts $report [format "%-8s %-32s %d figures of clocked outputs and clocks, bit by bit, optimism at most %.2f ps" \
+    bounds reports/bounds_*.txt [llength $bounds] [expr {1000 * $worst_pin_optimism}]]
 close $report
