@@ -13,7 +13,8 @@ VIEW_MODES := func shift
 VIEW_LAYOUT := $(addprefix $(VIEWS_DIR)/tcm_sova,.lef .v .pg.v $(foreach mode,$(VIEW_MODES),.$(mode).sdc) \
 	$(foreach corner,$(VIEW_CORNERS),.$(corner).spef))
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/tcm_sova_$(corner).lib)
-VIEW_CHECKS := flow/views_check.tcl flow/views_check_netlist.tcl flow/check_views.py flow/check_floorplan.py
+VIEW_CHECKS := flow/views_check.tcl flow/views_wrapper.tcl flow/views_check_netlist.tcl flow/check_views.py \
+	flow/check_floorplan.py
 
 .PHONY: views views-selftest views-density
 
@@ -50,8 +51,9 @@ $(VIEWS_DIR)/tcm_sova.gds: $(VIEWS_DIR)/views.key
 $(VIEW_LAYOUT) &: $(VIEWS_DIR)/views.key
 	$(call run_views,views_layout)
 
-# Timing views, one session for each corner, with the block's own figures of the same arcs
-$(VIEWS_DIR)/tcm_sova_%.lib: $(VIEW_LAYOUT) flow/views_timing.tcl
+# Timing views, one session for each corner, with the block's own figures of the same arcs. The
+# writer's own output stays in reports/raw_CORNER.lib.
+$(VIEWS_DIR)/tcm_sova_%.lib: $(VIEW_LAYOUT) flow/views_timing.tcl flow/views_wrapper.tcl flow/views_bound.py
 	$(call run_views,views_timing,VIEWS_CORNER=$*,_$*)
 
 # CHECKS
@@ -103,6 +105,7 @@ readback = python3 flow/check_views.py $(VIEWS_SELFTEST_DIR)/$(1) $(FLOW_DIR)/fi
 
 # An obstruction near the die's northeast corner, a missing pin, a narrower die, a sourced file,
 # an empty view, the fast view in place of the slow one, a slow view without its clock latency,
+# the slow view as the writer left it (without the block's derates, as release 1.0 shipped it),
 # a missing SPEF and an empty netlist.
 obstruction_in_keepout = awk '/^MACRO/ {macro = 1} macro && /^ *SIZE/ {x = $$2; y = $$4} {print} \
 	/^ *OBS/ {printf "    LAYER Metal3 ;\n     RECT %.2f %.2f %.2f %.2f ;\n", x - 20, y - 20, x - 10, y - 10}' \
@@ -113,6 +116,7 @@ sourced_file = sed '1i source /opt/signoff/sdc.tcl' $(VIEWS_DIR)/tcm_sova.func.s
 fast_as_slow = sed 's/tcm_sova_fast_1p32V_m40C/tcm_sova_slow_1p08V_125C/' $(VIEWS_DIR)/tcm_sova_fast_1p32V_m40C.lib
 no_latency = sed '/timing_type : max_clock_tree_path;/,/values(/ s/values("[-0-9.]*/values("0.001/' \
 	$(VIEWS_DIR)/tcm_sova_slow_1p08V_125C.lib
+raw_as_slow = cat $(VIEWS_DIR)/reports/raw_slow_1p08V_125C.lib
 
 views-selftest: $(VIEWS_DIR)/summary.txt
 	rm -rf $(VIEWS_SELFTEST_DIR)
@@ -131,7 +135,10 @@ views-selftest: $(VIEWS_DIR)/summary.txt
 	$(call must_fail,lib_corner,$(call view_check,views_check,$(VIEWS_SELFTEST_DIR)/lib_corner),is for 1.32 V)
 	$(call damaged_views,lib_latency,tcm_sova_slow_1p08V_125C.lib,$(no_latency))
 	$(call must_fail,lib_latency,$(call view_check,views_check,$(VIEWS_SELFTEST_DIR)/lib_latency),\
-		arcs away from the block's: clk_latency at slow)
+		optimistic: clk_latency_late at slow)
+	$(call damaged_views,lib_raw,tcm_sova_slow_1p08V_125C.lib,$(raw_as_slow))
+	$(call must_fail,lib_raw,$(call view_check,views_check,$(VIEWS_SELFTEST_DIR)/lib_raw),\
+		optimistic: llr_output_max at slow)
 	$(call damaged_views,spef_missing,tcm_sova.typ_1p20V_25C.spef)
 	$(call must_fail,spef_missing,$(call view_check,views_check_netlist,$(VIEWS_SELFTEST_DIR)/spef_missing,VIEWS_MODE=func),\
 		tcm_sova.typ_1p20V_25C.spef is missing or empty)
