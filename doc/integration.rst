@@ -146,12 +146,48 @@ with its extracted parasitics, and the clock latency inside the block, so
 the chip must time them with propagated clocks. They are written in
 function mode, so they hold no shift-mode timing. The crossings between
 ``clk`` and ``llr_clk`` are closed inside the block and need nothing from
-the chip. The setup and hold arcs carry the
-block's 5% derate, but the clock-to-output arcs and the clock latency do
-not: at the slow corner the view reads ``m_llr_valid`` 87 ps and the
-``clk`` latency 93 ps earlier than the block's own timing with
-derates (run record ``11_views_and_density``), and the chip should allow for
-that.
+the chip.
+
+Every arc of a view bounds the block's own timing with its derates at that
+corner. The setup and hold arcs carry the derates as written. The view
+writer leaves them out of the clock-to-output arcs and the clock-tree
+latency, so ``flow/views_bound.py`` moves those tables, pin by pin, by the
+difference from the block's derated figure: the late arcs and latency up,
+the early ones down. Each corrected view says so near its top, and the
+writer's own output stays beside it. ``make views`` compares every port group
+in both directions at every corner with the block's derated timing, and
+fails where a view is more than 5 ps optimistic. On the layout of release
+1.0.1 (run record ``14_release_1_0_1``) every arc equals the block's figure
+to the picosecond, or is pessimistic by at most 3 ps (AXI setup), so the chip
+needs no margin for the views at the block's 20 fF port load:
+
+=====================  ==========  ==========  ==========  ============
+arc (worst bit)        slow, ns    typ, ns     fast, ns    view - block
+=====================  ==========  ==========  ==========  ============
+symbol setup           -0.142      -0.158      -0.174      0.000
+symbol hold            0.952       0.666       0.488       0.000
+AXI setup              2.983       1.755       1.087       <= +0.003
+AXI hold               0.195       0.121       0.084       0.000
+AXI output, max        1.514       0.944       0.616       0.000
+AXI output, min        1.002       0.633       0.420       0.000
+LLR output, max        1.827       1.104       0.699       0.000
+LLR output, min        1.016       0.645       0.428       0.000
+``m_llr_ready`` setup  2.550       1.502       0.927       0.000
+``m_llr_ready`` hold   -0.272      -0.173      -0.110      0.000
+``clk`` late           1.944       1.262       0.885       0.000
+``clk`` early          1.632       1.057       0.730       0.000
+``axi_clk`` late       0.527       0.342       0.232       0.000
+``axi_clk`` early      0.443       0.279       0.187       0.000
+``llr_clk`` late       0.549       0.356       0.242       0.000
+``llr_clk`` early      0.453       0.281       0.186       0.000
+=====================  ==========  ==========  ==========  ============
+
+Each table is moved as a whole, so the part of an output arc that grows
+with the load keeps no derate. At loads well above 20 fF a max arc can lie
+below the block's derated timing by about 5% of that part, an estimate of
+about 60 ps for ``m_llr_valid`` at 0.3 pF that was not measured. The view
+writer also leaves out path exceptions given with ``-through`` or ``-to``,
+so a view can be tighter than the block there.
 
 Fill and density
 ----------------

@@ -12,9 +12,11 @@ gds = "build/flow/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+model = ["tests/models/RM_IHPSG13_2P_1024x32_c2_bm_bist.sv", "tests/models/ihp_sram_2p_model.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+model = ["tests/models/RM_IHPSG13_1P_256x48_c2_bm_bist.sv"]
 
 [[mode]]
 name = "func"

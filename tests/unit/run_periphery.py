@@ -22,17 +22,16 @@ KIT_CELLS = {
 }
 
 KIT_MACROS = {
-    "ihp": [IHP / "sg13g2_sram/verilog/RM_IHPSG13_2P_1024x32_c2_bm_bist.v",
-            IHP / "sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v",
-            IHP / "sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
-            IHP / "sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"],
+    "ihp": [ROOT / "tests/models/RM_IHPSG13_2P_1024x32_c2_bm_bist.sv",
+            ROOT / "tests/models/RM_IHPSG13_1P_256x48_c2_bm_bist.sv",
+            ROOT / "tests/models/ihp_sram_2p_model.sv"],
     "sky130": [SKY / "sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v",
                SKY / "sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v"],
 }
 
-# The IHP macro models select their plain functional body with FUNCTIONAL,
-# and so do the sky130hd cell models.
-KIT_DEFINES = {"ihp": ["-DFUNCTIONAL"], "sky130": ["-DFUNCTIONAL", "-DUNIT_DELAY="]}
+# The sky130hd cell models select their plain functional body with FUNCTIONAL.
+# The IHP macros are the project's own models in tests/models, which have one body.
+KIT_DEFINES = {"ihp": [], "sky130": ["-DFUNCTIONAL", "-DUNIT_DELAY="]}
 
 KIT_LIBERTY = {
     "ihp": [IHP / "sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib",
