@@ -11,7 +11,14 @@ BLOCK_STEPS = 64
 IDLE_END = 256                 # idle cycles that end a stream
 UPDATE_DEPTH = 24
 READ_BUDGET = 224              # group reads of one trace pass
+NODE_CYCLES = 2                # read cycles of a node in tcm_sova_b
 DELTA_SCALE = 2
+
+# tcm_sova_b splits each decision memory in two banks by a[2] and follows every partner path
+BUILDS = {
+    "tcm_sova": {"budget": READ_BUDGET, "banks": 1},
+    "tcm_sova_b": {"budget": None, "banks": 2},
+}
 
 POINT_X = (7, 5, 0, -5, -7, -5, 0, 5)
 POINT_Y = (0, 5, 7, 5, 0, -5, -7, -5)
@@ -251,6 +258,36 @@ def group_of(state):
     return state >> 4
 
 
+def bank_of(group):
+    """Decision memory bank of a group in tcm_sova_b: a[2] of its states."""
+    return group >> 1
+
+
+class ScheduleError(Exception):
+    """A pass that the two-bank read schedule cannot serve."""
+
+
+def node_schedule(node, groups):
+    """Read cycles of one node in tcm_sova_b, each a group or None for bank 0 and bank 1.
+    groups holds the survivor's group first and the others in ascending order."""
+    banks = [[g for g in groups if bank_of(g) == h] for h in range(2)]
+    for h, wanted in enumerate(banks):
+        if len(wanted) > NODE_CYCLES:
+            raise ScheduleError(f"node {node} wants the groups {wanted} in bank {h}")
+
+    # survivor first on its own bank
+    survivor_bank = banks[bank_of(groups[0])]
+    survivor_bank.remove(groups[0])
+    survivor_bank.insert(0, groups[0])
+    return [tuple(wanted[cycle] if cycle < len(wanted) else None for wanted in banks)
+            for cycle in range(NODE_CYCLES)]
+
+
+def issue_cycles(nodes):
+    """Cycles in which a pass of tcm_sova_b over this many nodes issues its reads."""
+    return NODE_CYCLES * nodes
+
+
 @dataclass
 class Chain:
     step: int                       # k: the partner path of step k
@@ -268,18 +305,24 @@ class PassResult:
     words: list                     # (step, word, hard bits), oldest first
     reads: list                     # groups read at each node, newest node first
     cuts: int
+    wanted: list                    # groups each node wants for the paths followed there
+    schedule: list                  # read cycles of each node with two banks
 
 
 def trace_pass(entries, subsets, best, start, first, last_out, newest, depth=UPDATE_DEPTH,
-               budget=None):
+               budget=None, banks=1):
     """One pass as the specification's Trace section states it: group reads, the read budget
-    (None for no budget) and the update of the reliabilities."""
+    (None for no budget) and the update of the reliabilities. With two banks the reads follow
+    the schedule of tcm_sova_b, and a node that it cannot serve or a cut path raises
+    ScheduleError."""
     def entry(node, state):
         return entries[node - 1][state]
 
     survivor = {start: best[start - 1]}
     chains = {}
     reads = []
+    wanted_groups = []
+    schedule = []
     used = 0
     cuts = 0
     for node in range(start, first, -1):
@@ -290,6 +333,7 @@ def trace_pass(entries, subsets, best, start, first, last_out, newest, depth=UPD
                    if c.merged_node is None and c.cut_node is None
                    and max(c.step - depth + 3, first + 2) <= node <= c.step]
         others = sorted({group_of(c.states[node]) for c in wanting} - {group_of(s)})
+        wanted_groups.append([group_of(s)] + others)
         allowed = len(others)
         if budget is not None:
             remaining = node - first - 1
@@ -297,6 +341,8 @@ def trace_pass(entries, subsets, best, start, first, last_out, newest, depth=UPD
         groups = [group_of(s)] + others[:allowed]
         used += len(groups)
         reads.append(groups)
+        if banks == 2:
+            schedule.append(node_schedule(node, wanted_groups[-1]))
 
         # survivor, and the partner path of step node - 1
         survivor[node - 1] = 8 * (s & 7) + (entry(node, s) & 7)
@@ -309,6 +355,8 @@ def trace_pass(entries, subsets, best, start, first, last_out, newest, depth=UPD
         for chain in wanting:
             state = chain.states[node]
             if group_of(state) not in groups:
+                if banks == 2:
+                    raise ScheduleError(f"partner path of step {chain.step} cut at node {node}")
                 chain.cut_node = node
                 cuts += 1
                 continue
@@ -337,7 +385,7 @@ def trace_pass(entries, subsets, best, start, first, last_out, newest, depth=UPD
                 rel[i] = min(rel[i], chain.delta)
         hard = a | subset.v << 3
         words.append((m, llr_word(hard, rel), hard))
-    return PassResult(start, first, last_out, words, reads, cuts)
+    return PassResult(start, first, last_out, words, reads, cuts, wanted_groups, schedule)
 
 
 # STREAM DECODER
@@ -369,7 +417,7 @@ class StreamResult:
 
 
 def decode_stream(symbols, delta_scale=DELTA_SCALE, depth=UPDATE_DEPTH, step_cycles=None,
-                  first_cycle=0, budget=READ_BUDGET):
+                  first_cycle=0, budget=READ_BUDGET, banks=1):
     accepted = len(symbols) // 4
     result = StreamResult(first_cycle, step_cycles if step_cycles is not None else
                           [4 * k for k in range(accepted)])
@@ -378,12 +426,19 @@ def decode_stream(symbols, delta_scale=DELTA_SCALE, depth=UPDATE_DEPTH, step_cyc
         subsets = subset_metrics(symbols[4 * k:4 * k + 4])
         pm, entries = acs_step(pm, [s.metric for s in subsets], delta_scale)
         result.steps.append(StepState(k, subsets, pm, entries, best_state(pm)))
+    return trace_stream(result, depth, budget, banks)
 
+
+def trace_stream(result, depth=UPDATE_DEPTH, budget=READ_BUDGET, banks=1):
+    """Trace passes and words of a stream whose steps have been through the ACS."""
     entries = [s.entries for s in result.steps]
     subsets = [s.subsets for s in result.steps]
     best = [s.best for s in result.steps]
-    for start, first, last_out, newest in stream_passes(accepted - 1, depth):
-        traced = trace_pass(entries, subsets, best, start, first, last_out, newest, depth, budget)
+    result.passes = []
+    result.words = []
+    for start, first, last_out, newest in stream_passes(len(result.steps) - 1, depth):
+        traced = trace_pass(entries, subsets, best, start, first, last_out, newest, depth, budget,
+                            banks)
         result.passes.append(traced)
         result.words.extend(traced.words)
     return result
@@ -467,22 +522,34 @@ def split_streams(cycles):
     return streams
 
 
-def run(cycles, delta_scale=DELTA_SCALE, depth=UPDATE_DEPTH, budget=READ_BUDGET):
-    streams = []
+def collect(streams, drops):
     words = []
     hard = []
+    for result in streams:
+        for step, word, hard_bits in result.words:
+            words.append((word, result.step_cycles[step]))
+            hard.append(hard_bits)
+    return RunResult(streams, words, hard, drops)
+
+
+def run(cycles, delta_scale=DELTA_SCALE, depth=UPDATE_DEPTH, budget=READ_BUDGET, banks=1):
+    streams = []
     drops = 0
     for stream in split_streams(cycles):
         accepted = len(stream) // 4
         drops += len(stream) - 4 * accepted
         step_cycles = [stream[4 * k][0] for k in range(accepted)]
-        result = decode_stream([(i, q) for _, i, q in stream[:4 * accepted]], delta_scale, depth,
-                               step_cycles, stream[0][0], budget)
-        for step, word, hard_bits in result.words:
-            words.append((word, step_cycles[step]))
-            hard.append(hard_bits)
-        streams.append(result)
-    return RunResult(streams, words, hard, drops)
+        streams.append(decode_stream([(i, q) for _, i, q in stream[:4 * accepted]], delta_scale,
+                                     depth, step_cycles, stream[0][0], budget, banks))
+    return collect(streams, drops)
+
+
+def retrace(decoded, depth=UPDATE_DEPTH, budget=READ_BUDGET, banks=1):
+    """A run's ACS results traced again by another build's rule, for example
+    retrace(result, depth, **BUILDS["tcm_sova_b"])."""
+    streams = [trace_stream(StreamResult(s.first_cycle, s.step_cycles, s.steps), depth, budget, banks)
+               for s in decoded.streams]
+    return collect(streams, decoded.symbol_drops)
 
 
 def random_info(count, rng):

@@ -1,4 +1,5 @@
 import filecmp
+import functools
 import random
 import sys
 from pathlib import Path
@@ -8,6 +9,7 @@ import pytest
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 import gen_cases
+import noise_streams
 import tcm_sova_model as model
 
 
@@ -268,6 +270,120 @@ def test_reference_agrees_where_partner_paths_merge_early():
     assert specified == reference
 
 
+# DERIVATIVE tcm_sova_b
+
+DERIVATIVE = model.BUILDS["tcm_sova_b"]
+BLOCK_CYCLES = 4 * model.BLOCK_STEPS
+PASS_NODES = model.trace_lag(model.UPDATE_DEPTH) + 1
+PASS_READ_BOUND = 4 * PASS_NODES
+
+
+@functools.lru_cache(maxsize=None)
+def derivative_case(name):
+    case = next(case for case in gen_cases.CASES if case.name == name)
+    return model.run(gen_cases.build(case).cycles, case.delta_scale, case.depth, **DERIVATIVE)
+
+
+def reference_of(streams, depth=model.UPDATE_DEPTH):
+    words = []
+    for stream in streams:
+        words += model.reference_words([s.entries for s in stream.steps], [s.subsets for s in stream.steps],
+                                       [s.best for s in stream.steps], depth)
+    return words
+
+
+def check_derivative_passes(streams):
+    """Every pass of tcm_sova_b follows every path within its schedule. Returns the most group
+    reads that one pass wants."""
+    most = 0
+    for stream in streams:
+        assert stream.cuts == 0
+        for traced in stream.passes:
+            nodes = traced.start - traced.first
+            assert traced.cuts == 0
+            assert traced.reads == traced.wanted and len(traced.wanted) == nodes
+            assert len(traced.schedule) == nodes
+            for node, (groups, cycles) in enumerate(zip(traced.wanted, traced.schedule)):
+                where = f"pass from node {traced.start}, node {traced.start - node}"
+                for bank in range(2):
+                    assert sum(model.bank_of(g) == bank for g in groups) <= 2, where
+                issued = [(bank, g) for pair in cycles for bank, g in enumerate(pair) if g is not None]
+                assert all(model.bank_of(g) == bank for bank, g in issued), where
+                assert sorted(g for _, g in issued) == sorted(groups), where
+                survivor = groups[0]
+                assert cycles[0][model.bank_of(survivor)] == survivor, where
+                other = [g for g in groups if model.bank_of(g) != model.bank_of(survivor)]
+                if other:
+                    assert cycles[0][1 - model.bank_of(survivor)] == min(other), where
+            issue = sum(len(cycles) for cycles in traced.schedule)
+            assert issue == model.issue_cycles(nodes) <= BLOCK_CYCLES
+            wanted = sum(len(groups) for groups in traced.wanted)
+            assert wanted <= PASS_READ_BOUND
+            most = max(most, wanted)
+    return most
+
+
+CASE_NAMES = [case.name for case in gen_cases.CASES]
+
+
+@pytest.mark.parametrize("name", CASE_NAMES)
+def test_derivative_words_equal_the_reference(name):
+    decoded = derivative_case(name)
+    reference = reference_of(decoded.streams)
+    words = [word for word, _ in decoded.words]
+    assert len(words) == len(reference)
+    differing = [k for k, (a, b) in enumerate(zip(words, reference)) if a != b]
+    assert not differing, f"{len(differing)} of {len(reference)} words differ, first at word {differing[0]}"
+
+
+@pytest.mark.parametrize("name", CASE_NAMES)
+def test_derivative_follows_every_path(name):
+    most = check_derivative_passes(derivative_case(name).streams)
+    print(f"{name}: a pass of tcm_sova_b wants up to {most} group reads")
+
+
+def test_most_reads_a_pass_wants():
+    most = {name: check_derivative_passes(derivative_case(name).streams)
+            for name in ("workload", "gaps", "lowsnr", "noise")}
+    assert most == {"workload": 211, "gaps": 199, "lowsnr": 321, "noise": 321}
+
+
+def no_signal(seed, steps):
+    return noise_streams.symbols(seed, steps)
+
+
+def low_snr(seed, steps):
+    return model.noisy_stream(model.random_info(steps, random.Random(seed)), 7.0, 24, seed)
+
+
+@pytest.mark.parametrize("channel", [no_signal, low_snr])
+@pytest.mark.parametrize("seed", [61, 180, 1001, 1002, 1003, 1004, 1005, 1006])
+def test_derivative_on_random_streams(channel, seed):
+    result = model.decode_stream(channel(seed, 1000), **DERIVATIVE)
+    most = check_derivative_passes([result])
+    print(f"{channel.__name__} seed {seed}: a pass of tcm_sova_b wants up to {most} group reads")
+    assert [word for _, word, _ in result.words] == reference_of([result])
+
+
+def test_derivative_pass_fits_a_block():
+    assert model.issue_cycles(PASS_NODES) == 192 <= BLOCK_CYCLES
+    for last in range(400):
+        for start, first, _, _ in model.stream_passes(last):
+            assert start - first <= PASS_NODES
+            assert model.issue_cycles(start - first) <= BLOCK_CYCLES
+
+
+def test_cut_in_the_derivative_raises():
+    with pytest.raises(model.ScheduleError, match="cut"):
+        model.retrace(derivative_case("lowsnr"), budget=model.READ_BUDGET, banks=2)
+
+
+def test_third_group_in_a_bank_raises(monkeypatch):
+    monkeypatch.setattr(model, "bank_of", lambda group: 0)
+    with pytest.raises(model.ScheduleError, match="bank 0"):
+        model.retrace(derivative_case("lowsnr"), **DERIVATIVE)
+
+
 # BENCH CONSTANTS
 
 def test_bench_noise_stream_figures_are_the_models():
@@ -288,9 +404,12 @@ def test_committed_cases_match_the_generator(tmp_path):
     gen_cases.main(["--out", str(tmp_path), "--no-dump", "--quiet"])
     names = [case.name for case in gen_cases.CASES]
     assert len(names) == 12
-    for name in names:
-        for suffix in ("sym", "llr", "step"):
-            committed = ROOT / "tests" / "cases" / f"{name}.{suffix}"
-            assert committed.is_file(), f"{committed} is missing"
-            assert filecmp.cmp(committed, tmp_path / f"{name}.{suffix}", shallow=False), \
-                f"{committed.name} differs from the generator output"
+    files = [f"{name}.sym" for name in names]
+    files += [f"{prefix}{name}.{suffix}" for prefix in gen_cases.PREFIXES.values() for name in names
+              for suffix in ("llr", "step")]
+    assert sorted(path.name for path in tmp_path.iterdir()) == sorted(files)
+    assert sorted(path.name for path in (ROOT / "tests" / "cases").iterdir()) == sorted(files)
+    for name in files:
+        committed = ROOT / "tests" / "cases" / name
+        assert filecmp.cmp(committed, tmp_path / name, shallow=False), \
+            f"{committed.name} differs from the generator output"
