@@ -1,5 +1,7 @@
 // AXI4-Lite register block on axi_clk.
-module tcm_regs (
+module tcm_regs #(
+  parameter logic [31:0] ID_VALUE = 32'h534F5641
+) (
   input  logic        axi_clk,
   input  logic        axi_rst_n,       // synchronized register reset
   input  logic        test_en,
@@ -35,8 +37,6 @@ module tcm_regs (
   output logic [1:0]  delta_scale,
   output logic        overflow_clear
 );
-
-  localparam logic [31:0] ID_VALUE = 32'h534F5641;
 
   // Word addresses, byte address bits 7:2
   localparam logic [5:0] WORD_ID = 6'h00;

@@ -1,7 +1,9 @@
 // Soft-output 4D-8PSK TCM decoder, top level.
 module tcm_sova #(
   parameter int UPDATE_DEPTH = 24,
-  parameter int READ_BUDGET = 224
+  parameter int READ_BUDGET = 224,
+  parameter int DMEM_BANKS = 1,
+  parameter logic [31:0] ID_VALUE = 32'h534F5641
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -216,56 +218,167 @@ module tcm_sova #(
   );
 
   // DECISION AND SUBSET MEMORIES
-  logic            dmem_rd_en;
-  logic [9:0]      dmem_rd_addr;
-  logic [4*32-1:0] dmem_rd_data;
-  logic            smem_rd_en;
-  logic [9:0]      smem_rd_addr;
-  logic [31:0]     smem_rd_data;
+  // With two banks each decision memory is split by a[2] of the state, so
+  // word {P, A} goes to bank A[1] at {P, A[0]}. The generate blocks carry
+  // the names u_dmem0 to u_dmem3, which the floorplan looks for.
+  localparam int DMEM_ADDR_BITS = 11 - DMEM_BANKS;
 
-  tcm_mem_2p_1024x32 u_dmem0 (
-    .clk     (clk),
-    .test_en (test_en),
-    .wr_en   (dec_we[0]),
-    .wr_addr (dec_addr[9:0]),
-    .wr_data (dec_data[31:0]),
-    .rd_en   (dmem_rd_en),
-    .rd_addr (dmem_rd_addr),
-    .rd_data (dmem_rd_data[31:0])
-  );
+  logic [DMEM_BANKS-1:0]                dmem_rd_en;
+  logic [DMEM_BANKS*DMEM_ADDR_BITS-1:0] dmem_rd_addr;
+  logic [DMEM_BANKS*128-1:0]            dmem_rd_data;
+  logic [DMEM_BANKS*32-1:0]             dmem_memory_data [4];
+  logic                                 smem_rd_en;
+  logic [9:0]                           smem_rd_addr;
+  logic [31:0]                          smem_rd_data;
 
-  tcm_mem_2p_1024x32 u_dmem1 (
-    .clk     (clk),
-    .test_en (test_en),
-    .wr_en   (dec_we[1]),
-    .wr_addr (dec_addr[19:10]),
-    .wr_data (dec_data[63:32]),
-    .rd_en   (dmem_rd_en),
-    .rd_addr (dmem_rd_addr),
-    .rd_data (dmem_rd_data[63:32])
-  );
+  if (DMEM_BANKS == 1) begin : u_dmem0
+    tcm_mem_2p_1024x32 u_bank0 (
+      .clk     (clk),
+      .test_en (test_en),
+      .wr_en   (dec_we[0]),
+      .wr_addr (dec_addr[9:0]),
+      .wr_data (dec_data[31:0]),
+      .rd_en   (dmem_rd_en[0]),
+      .rd_addr (dmem_rd_addr),
+      .rd_data (dmem_memory_data[0])
+    );
+  end else begin : u_dmem0
+    tcm_mem_2p_512x32 u_bank0 (
+      .clk     (clk),
+      .test_en (test_en),
+      .wr_en   (dec_we[0] & ~dec_addr[1]),
+      .wr_addr ({dec_addr[9:2], dec_addr[0]}),
+      .wr_data (dec_data[31:0]),
+      .rd_en   (dmem_rd_en[0]),
+      .rd_addr (dmem_rd_addr[8:0]),
+      .rd_data (dmem_memory_data[0][31:0])
+    );
 
-  tcm_mem_2p_1024x32 u_dmem2 (
-    .clk     (clk),
-    .test_en (test_en),
-    .wr_en   (dec_we[2]),
-    .wr_addr (dec_addr[29:20]),
-    .wr_data (dec_data[95:64]),
-    .rd_en   (dmem_rd_en),
-    .rd_addr (dmem_rd_addr),
-    .rd_data (dmem_rd_data[95:64])
-  );
+    tcm_mem_2p_512x32 u_bank1 (
+      .clk     (clk),
+      .test_en (test_en),
+      .wr_en   (dec_we[0] & dec_addr[1]),
+      .wr_addr ({dec_addr[9:2], dec_addr[0]}),
+      .wr_data (dec_data[31:0]),
+      .rd_en   (dmem_rd_en[1]),
+      .rd_addr (dmem_rd_addr[17:9]),
+      .rd_data (dmem_memory_data[0][63:32])
+    );
+  end
 
-  tcm_mem_2p_1024x32 u_dmem3 (
-    .clk     (clk),
-    .test_en (test_en),
-    .wr_en   (dec_we[3]),
-    .wr_addr (dec_addr[39:30]),
-    .wr_data (dec_data[127:96]),
-    .rd_en   (dmem_rd_en),
-    .rd_addr (dmem_rd_addr),
-    .rd_data (dmem_rd_data[127:96])
-  );
+  if (DMEM_BANKS == 1) begin : u_dmem1
+    tcm_mem_2p_1024x32 u_bank0 (
+      .clk     (clk),
+      .test_en (test_en),
+      .wr_en   (dec_we[1]),
+      .wr_addr (dec_addr[19:10]),
+      .wr_data (dec_data[63:32]),
+      .rd_en   (dmem_rd_en[0]),
+      .rd_addr (dmem_rd_addr),
+      .rd_data (dmem_memory_data[1])
+    );
+  end else begin : u_dmem1
+    tcm_mem_2p_512x32 u_bank0 (
+      .clk     (clk),
+      .test_en (test_en),
+      .wr_en   (dec_we[1] & ~dec_addr[11]),
+      .wr_addr ({dec_addr[19:12], dec_addr[10]}),
+      .wr_data (dec_data[63:32]),
+      .rd_en   (dmem_rd_en[0]),
+      .rd_addr (dmem_rd_addr[8:0]),
+      .rd_data (dmem_memory_data[1][31:0])
+    );
+
+    tcm_mem_2p_512x32 u_bank1 (
+      .clk     (clk),
+      .test_en (test_en),
+      .wr_en   (dec_we[1] & dec_addr[11]),
+      .wr_addr ({dec_addr[19:12], dec_addr[10]}),
+      .wr_data (dec_data[63:32]),
+      .rd_en   (dmem_rd_en[1]),
+      .rd_addr (dmem_rd_addr[17:9]),
+      .rd_data (dmem_memory_data[1][63:32])
+    );
+  end
+
+  if (DMEM_BANKS == 1) begin : u_dmem2
+    tcm_mem_2p_1024x32 u_bank0 (
+      .clk     (clk),
+      .test_en (test_en),
+      .wr_en   (dec_we[2]),
+      .wr_addr (dec_addr[29:20]),
+      .wr_data (dec_data[95:64]),
+      .rd_en   (dmem_rd_en[0]),
+      .rd_addr (dmem_rd_addr),
+      .rd_data (dmem_memory_data[2])
+    );
+  end else begin : u_dmem2
+    tcm_mem_2p_512x32 u_bank0 (
+      .clk     (clk),
+      .test_en (test_en),
+      .wr_en   (dec_we[2] & ~dec_addr[21]),
+      .wr_addr ({dec_addr[29:22], dec_addr[20]}),
+      .wr_data (dec_data[95:64]),
+      .rd_en   (dmem_rd_en[0]),
+      .rd_addr (dmem_rd_addr[8:0]),
+      .rd_data (dmem_memory_data[2][31:0])
+    );
+
+    tcm_mem_2p_512x32 u_bank1 (
+      .clk     (clk),
+      .test_en (test_en),
+      .wr_en   (dec_we[2] & dec_addr[21]),
+      .wr_addr ({dec_addr[29:22], dec_addr[20]}),
+      .wr_data (dec_data[95:64]),
+      .rd_en   (dmem_rd_en[1]),
+      .rd_addr (dmem_rd_addr[17:9]),
+      .rd_data (dmem_memory_data[2][63:32])
+    );
+  end
+
+  if (DMEM_BANKS == 1) begin : u_dmem3
+    tcm_mem_2p_1024x32 u_bank0 (
+      .clk     (clk),
+      .test_en (test_en),
+      .wr_en   (dec_we[3]),
+      .wr_addr (dec_addr[39:30]),
+      .wr_data (dec_data[127:96]),
+      .rd_en   (dmem_rd_en[0]),
+      .rd_addr (dmem_rd_addr),
+      .rd_data (dmem_memory_data[3])
+    );
+  end else begin : u_dmem3
+    tcm_mem_2p_512x32 u_bank0 (
+      .clk     (clk),
+      .test_en (test_en),
+      .wr_en   (dec_we[3] & ~dec_addr[31]),
+      .wr_addr ({dec_addr[39:32], dec_addr[30]}),
+      .wr_data (dec_data[127:96]),
+      .rd_en   (dmem_rd_en[0]),
+      .rd_addr (dmem_rd_addr[8:0]),
+      .rd_data (dmem_memory_data[3][31:0])
+    );
+
+    tcm_mem_2p_512x32 u_bank1 (
+      .clk     (clk),
+      .test_en (test_en),
+      .wr_en   (dec_we[3] & dec_addr[31]),
+      .wr_addr ({dec_addr[39:32], dec_addr[30]}),
+      .wr_data (dec_data[127:96]),
+      .rd_en   (dmem_rd_en[1]),
+      .rd_addr (dmem_rd_addr[17:9]),
+      .rd_data (dmem_memory_data[3][63:32])
+    );
+  end
+
+  // Bank h of the read data holds D0 to D3 in its four words.
+  always_comb begin
+    for (int h = 0; h < DMEM_BANKS; h++) begin
+      for (int g = 0; g < 4; g++) begin
+        dmem_rd_data[128 * h + 32 * g +: 32] = dmem_memory_data[g][32 * h +: 32];
+      end
+    end
+  end
 
   tcm_mem_2p_1024x32 u_smem (
     .clk     (clk),
@@ -293,7 +406,8 @@ module tcm_sova #(
 
   tcm_trace #(
     .UPDATE_DEPTH (UPDATE_DEPTH),
-    .READ_BUDGET  (READ_BUDGET)
+    .READ_BUDGET  (READ_BUDGET),
+    .DMEM_BANKS   (DMEM_BANKS)
   ) u_trace (
     .clk           (clk),
     .rst_n         (core_rst_n),
@@ -391,7 +505,7 @@ module tcm_sova #(
   );
 
   // REGISTERS
-  tcm_regs u_regs (
+  tcm_regs #(.ID_VALUE(ID_VALUE)) u_regs (
     .axi_clk        (axi_clk),
     .axi_rst_n      (axi_sync_rst_n),
     .test_en        (test_en),
@@ -442,8 +556,10 @@ module tcm_sova #(
       if (step_written) begin
         readable[written_position] <= 1'b1;
       end
-      if (dmem_rd_en) begin
-        assert (readable[dmem_rd_addr[9:2]]);
+      for (int h = 0; h < DMEM_BANKS; h++) begin
+        if (dmem_rd_en[h]) begin
+          assert (readable[dmem_rd_addr[DMEM_ADDR_BITS * h + DMEM_ADDR_BITS - 8 +: 8]]);
+        end
       end
       if (smem_rd_en) begin
         assert (readable[smem_rd_addr[9:2]]);

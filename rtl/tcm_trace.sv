@@ -1,7 +1,8 @@
-// Trace pass of one output block: survivor and partner paths under the read budget, and the LLR words.
+// Trace pass of one output block: survivor and partner paths, and the LLR words.
 module tcm_trace #(
   parameter int UPDATE_DEPTH = 24,
-  parameter int READ_BUDGET = 224
+  parameter int READ_BUDGET = 224,
+  parameter int DMEM_BANKS = 1
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -15,9 +16,9 @@ module tcm_trace #(
   output logic         pass_take,
   input  logic [7:0]   slot_busy,
   output logic         slot_wait,                 // the next pass's reorder slots are busy
-  output logic         dmem_rd_en,
-  output logic [9:0]   dmem_rd_addr,
-  input  logic [127:0] dmem_rd_data,
+  output logic [DMEM_BANKS-1:0]                dmem_rd_en,
+  output logic [DMEM_BANKS*(11-DMEM_BANKS)-1:0] dmem_rd_addr,   // {position, group}, or {position, group[0]} a bank
+  input  logic [DMEM_BANKS*128-1:0]            dmem_rd_data,
   output logic         smem_rd_en,
   output logic [9:0]   smem_rd_addr,
   input  logic [31:0]  smem_rd_data,
@@ -41,6 +42,7 @@ module tcm_trace #(
   localparam logic [6:0] BLOCK_K_OFFSET = 7'(TRACE_LAG - 62 - D);
   localparam logic [7:0] BUDGET = 8'(READ_BUDGET);
   localparam int CUT_BITS = $clog2(D - 2);
+  localparam bit BANKED = DMEM_BANKS == 2;      // two banks, two cycles a node, no budget
 
   function automatic logic [3:0] subset_of(logic [2:0] a, logic [2:0] b, logic [2:0] x);
     logic [3:0] c;
@@ -110,6 +112,8 @@ module tcm_trace #(
   // order. The survivor group of node j is x(j + 2)[2:1]. It waits in a
   // two-entry queue, or comes straight from the lane select when the two
   // nodes above read one group each, which is the loop that sets the pace.
+  // With two banks every node takes exactly two cycles instead, and its
+  // reads are set up from registers only.
   logic [6:0] surv_left;
   logic [6:0] surv_depth;
   logic [6:0] node_depth;
@@ -126,18 +130,16 @@ module tcm_trace #(
   logic       surv_go;
   logic [1:0] other_group;
   logic       fresh;
-  logic [1:0] read_group;
   logic       group_push;
+  logic       node_go;
+  logic [5:0] surv_state;                        // s_n of the node in stage 2
 
   assign pending = after_surv ? plan_others : others_left;
-  assign other_go = |pending;
+  assign other_go = BANKED ? after_surv : |pending;
   assign surv_go = ~other_go & (surv_left != 7'd0);
+  assign node_go = other_go | surv_go;
   assign other_group = pending[0] ? 2'd0 : (pending[1] ? 2'd1 : (pending[2] ? 2'd2 : 2'd3));
   assign fresh = queue_count == 2'd0;
-  assign read_group = other_go ? other_group : (fresh ? lane_group : group_queue[0]);
-
-  assign dmem_rd_en = other_go | surv_go;
-  assign dmem_rd_addr = {other_go ? node_position : surv_position, read_group};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -207,10 +209,56 @@ module tcm_trace #(
     end
   end
 
+  if (BANKED) begin : g_bank_issue
+    // In the first cycle the survivor's bank reads the survivor group and
+    // the other bank the lower group it needs. In the second each bank
+    // reads what the node still needs.
+    logic       start_node;                      // first cycle of the pass's start node
+    logic [1:0] issue_group;                     // survivor group of the node issued
+    logic [7:0] issue_position;
+
+    always_ff @(posedge group_clk) begin
+      start_node <= start;
+    end
+
+    assign issue_group = (other_go | start_node) ? surv_state[5:4] : surv_state[2:1];
+    assign issue_position = other_go ? node_position : surv_position;
+
+    for (genvar h = 0; h < 2; h++) begin : g_bank
+      logic       own;
+      logic [1:0] planned;
+      logic       read;
+      logic       word;
+
+      assign own = issue_group[1] == 1'(h);
+      assign planned = plan_others[2 * h +: 2];
+
+      always_comb begin
+        if (!other_go) begin
+          read = own | (|planned);
+          word = own ? issue_group[0] : ~planned[0];
+        end else begin
+          read = own ? planned[~issue_group[0]] : (&planned);
+          word = own ? ~issue_group[0] : 1'b1;
+        end
+      end
+
+      assign dmem_rd_en[h] = node_go & read;
+      assign dmem_rd_addr[9 * h +: 9] = {issue_position, word};
+    end
+  end else begin : g_whole_issue
+    logic [1:0] read_group;
+
+    assign read_group = other_go ? other_group : (fresh ? lane_group : group_queue[0]);
+    assign dmem_rd_en = node_go;
+    assign dmem_rd_addr = {other_go ? node_position : surv_position, read_group};
+  end
+
   // READ PIPELINE
   // Stage 1 holds the read issued in the cycle before, stage 2 the read
   // whose data is in the capture register. The node flags are taken from
-  // the depth in stage 1.
+  // the depth in stage 1. With two banks a read here is a cycle of a node,
+  // whether or not a bank read in it, and other marks the second cycle.
   logic       read1;
   logic       other1;
   logic [1:0] group1;
@@ -231,7 +279,7 @@ module tcm_trace #(
       read1 <= 1'b0;
       read2 <= 1'b0;
     end else begin
-      read1 <= dmem_rd_en;
+      read1 <= node_go;
       read2 <= read1;
     end
   end
@@ -241,7 +289,7 @@ module tcm_trace #(
 
   tcm_clock_gate u_stage1_gate (
     .clk     (clk),
-    .enable  (dmem_rd_en),
+    .enable  (node_go),
     .test_en (test_en),
     .gclk    (stage1_clk)
   );
@@ -271,23 +319,77 @@ module tcm_trace #(
     final2 <= (depth1 + 7'd1) == nodes;
   end
 
+  // Each bank's read and word bit follow the node through both stages.
+  logic [3:0]            data_groups;            // groups whose data is in the capture registers
+  logic [DMEM_BANKS-1:0] capture_load;
+
+  if (BANKED) begin : g_bank_stages
+    logic [1:0] bank_read1;
+    logic [1:0] bank_word1;
+    logic [1:0] bank_read2;
+    logic [1:0] bank_word2;
+
+    always_ff @(posedge stage1_clk) begin
+      bank_read1 <= dmem_rd_en;
+      bank_word1 <= {dmem_rd_addr[9], dmem_rd_addr[0]};
+    end
+
+    always_ff @(posedge stage2_clk) begin
+      bank_read2 <= bank_read1;
+      bank_word2 <= bank_word1;
+    end
+
+    for (genvar g = 0; g < 4; g++) begin : g_group
+      assign data_groups[g] = bank_read2[g / 2] & (bank_word2[g / 2] == 1'(g % 2));
+    end
+
+    assign capture_load = {2{read1}} & bank_read1;
+  end else begin : g_whole_stages
+    assign data_groups = 4'd0;
+    assign capture_load = read1;
+  end
+
   // CAPTURE REGISTER
+  // With two banks dmem_q captures bank 0 and upper_q bank 1.
   logic [127:0] dmem_q;
+  logic [127:0] upper_q;
+  logic [127:0] bank_q [2];
   logic         capture_clk;
 
   tcm_clock_gate u_capture_gate (
     .clk     (clk),
-    .enable  (read1),
+    .enable  (capture_load[0]),
     .test_en (test_en),
     .gclk    (capture_clk)
   );
 
   always_ff @(posedge capture_clk) begin
-    dmem_q <= dmem_rd_data;
+    dmem_q <= dmem_rd_data[127:0];
   end
+
+  if (BANKED) begin : g_upper_capture
+    logic upper_clk;
+
+    tcm_clock_gate u_upper_gate (
+      .clk     (clk),
+      .enable  (capture_load[1]),
+      .test_en (test_en),
+      .gclk    (upper_clk)
+    );
+
+    always_ff @(posedge upper_clk) begin
+      upper_q <= dmem_rd_data[255:128];
+    end
+  end else begin : g_no_upper_capture
+    assign upper_q = 128'd0;
+  end
+
+  assign bank_q[0] = dmem_q;
+  assign bank_q[1] = upper_q;
 
   // The entry of state s = (a, b) is in memory b[2:1], lane {a[0], b[0]},
   // so it is picked by s[3:0]. Each memory picks its lane beside itself.
+  // With two banks it is in bank a[2], taken by s[5].
   function automatic logic [7:0] entry_of(logic [127:0] data, logic [3:0] state);
     logic [7:0] lane [4];
     for (int m = 0; m < 4; m++) begin
@@ -306,7 +408,6 @@ module tcm_trace #(
 
   // SURVIVOR PATH
   logic       surv_data;
-  logic [5:0] surv_state;                        // s_n of the node in stage 2
   logic [7:0] surv_entry;
   logic [2:0] surv_x;
   logic [1:0] plan_group;
@@ -315,10 +416,11 @@ module tcm_trace #(
   logic       surv_clk;
 
   assign surv_data = read2 & ~other2;
-  assign surv_entry = entry_of(dmem_q, surv_state[3:0]);
+  assign surv_entry = BANKED ? entry_of(bank_q[surv_state[5]], surv_state[3:0])
+                             : entry_of(dmem_q, surv_state[3:0]);
   assign surv_x = surv_entry[2:0];
   assign lane_group = surv_x[2:1];
-  assign group_push = surv_data & push2;
+  assign group_push = ~BANKED & surv_data & push2;
   assign plan_group = surv_data ? surv_x[2:1] : held_group;
 
   tcm_clock_gate u_surv_gate (
@@ -345,7 +447,8 @@ module tcm_trace #(
   // path that merges stays in its slot and goes on with the survivor, so it
   // equals the survivor state from there on. moved marks a path that has
   // already gone back past node n, whose new state may fall in a group that
-  // node n reads later.
+  // node n reads later. With two banks no path is cut, and the groups read
+  // in a data cycle are those of both banks.
   logic [5:0] slot_state [SLOTS];
   logic [4:0] slot_delta [SLOTS];
   logic       slot_valid [SLOTS];
@@ -375,15 +478,18 @@ module tcm_trace #(
       assign slot_moved[i] = moved_held[i];
     end
 
-    assign slot_x[i] = decision_of(dmem_q, slot_state[i][3:0]);
+    assign slot_x[i] = BANKED ? decision_of(bank_q[slot_state[i][5]], slot_state[i][3:0])
+                              : decision_of(dmem_q, slot_state[i][3:0]);
     assign followed_pre = slot_valid[i] & ~slot_cut[i] & follow2 & (i <= D - 3);
     assign followed_other = slot_valid[i] & ~slot_cut[i] & ~slot_moved[i];
-    assign read_pre[i] = followed_pre & (slot_state[i][5:4] == surv_state[5:4]);
-    assign read_other[i] = followed_other & (slot_state[i][5:4] == group2);
-    assign cut_new[i] = followed_pre & ~read_here[slot_state[i][5:4]];
-    assign want_pre[i] = {4{read_pre[i] & (i <= D - 5) & read_next[slot_state[i][2:1]]}}
+    assign read_pre[i] = followed_pre & (BANKED ? data_groups[slot_state[i][5:4]]
+                                                : (slot_state[i][5:4] == surv_state[5:4]));
+    assign read_other[i] = followed_other & (BANKED ? data_groups[slot_state[i][5:4]]
+                                                    : (slot_state[i][5:4] == group2));
+    assign cut_new[i] = ~BANKED & followed_pre & ~read_here[slot_state[i][5:4]];
+    assign want_pre[i] = {4{read_pre[i] & (i <= D - 5) & (BANKED | read_next[slot_state[i][2:1]])}}
                          & (4'd1 << slot_x[i][2:1]);
-    assign want_other[i] = {4{read_other[i] & (i <= D - 4) & read_next[slot_state[i][2:1]]}}
+    assign want_other[i] = {4{read_other[i] & (i <= D - 4) & (BANKED | read_next[slot_state[i][2:1]])}}
                            & (4'd1 << slot_x[i][2:1]);
   end
 
@@ -426,6 +532,9 @@ module tcm_trace #(
   // Node n - 2's other groups are those that the paths read at node n need
   // there, when they are not cut at n - 1. The plan is made in the last data
   // cycle of node n, and keeps one read for every node still to come.
+  // With two banks it is made in the second data cycle of node n, whether
+  // or not that cycle read, because node n - 1 still issues from the plan
+  // until then. There is no budget.
   logic [3:0] want;
   logic [3:0] want_now;
   logic       plan_cycle;
@@ -442,7 +551,7 @@ module tcm_trace #(
     end
   end
 
-  assign plan_cycle = read2 & last2;
+  assign plan_cycle = read2 & (BANKED ? other2 : last2);
   assign others = want_now & ~(4'd1 << plan_group) & {4{plan2}};
   assign other_count = count_of(others);
   assign allowed = (slack < 8'(other_count)) ? slack[1:0] : other_count;
@@ -450,7 +559,7 @@ module tcm_trace #(
   always_comb begin
     plan_list = 4'd0;
     for (int g = 0; g < 4; g++) begin
-      if (others[g] && (count_of(plan_list) < allowed)) begin
+      if (others[g] && (BANKED || count_of(plan_list) < allowed)) begin
         plan_list[g] = 1'b1;
       end
     end
@@ -733,16 +842,34 @@ module tcm_trace #(
       reads <= 0;
       subset_reads <= 0;
     end else begin
-      reads <= reads + int'(dmem_rd_en);
+      reads <= reads + int'($countones(dmem_rd_en));
       subset_reads <= subset_reads + int'(smem_rd_en);
     end
     if (rst_n) begin
-      assert (!(surv_go && fresh && !group_push));
-      assert (!(group_push && !surv_go && queue_count == 2'd2));
-      assert (reads <= READ_BUDGET);
+      if (!BANKED) begin
+        assert (!(surv_go && fresh && !group_push));
+        assert (!(group_push && !surv_go && queue_count == 2'd2));
+        assert (reads <= READ_BUDGET);
+      end
       assert (subset_reads <= int'(outputs));
       assert (!(pass_done && subset_reads != int'(outputs)));
-      assert (!(dmem_rd_en && !busy));
+      assert (!((|dmem_rd_en) && !busy));
+    end
+  end
+
+  // Every path followed at a node must have moved by the node's second
+  // data cycle, which would otherwise cut it.
+  if (BANKED) begin : g_no_cut
+    always_ff @(posedge clk) begin
+      if (rst_n && read2 && other2 && follow2) begin
+        for (int i = 0; i < SLOTS; i++) begin
+          assert (!(slot_valid[i] && !slot_cut[i] && !slot_moved[i] && !data_groups[slot_state[i][5:4]]))
+            else $error("partner path in slot %0d not read at its node, group %0d", i, slot_state[i][5:4]);
+        end
+      end
+      if (rst_n) begin
+        assert (cut_count == '0);
+      end
     end
   end
 `endif

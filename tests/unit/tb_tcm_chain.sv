@@ -6,6 +6,7 @@ module tb_tcm_chain;
 
   parameter int UPDATE_DEPTH = 24;
   parameter int READ_BUDGET = 224;
+  parameter int DMEM_BANKS = 1;
   parameter bit TEST_EN = 1'b0;
 
   localparam int MAX_LINES = 1 << 20;
@@ -17,6 +18,7 @@ module tb_tcm_chain;
 
   // FILES
   string case_name;
+  string words_prefix = DMEM_BANKS == 2 ? "b_" : "";   // the words of tcm_sova_b
   string vector_dir;
   string case_dir;
   string kit;
@@ -26,7 +28,7 @@ module tb_tcm_chain;
   logic [48:0]  llr_mem [MAX_STEPS];
   logic [645:0] step_mem [MAX_STEPS];
   logic [95:0]  pass_mem [MAX_PASSES];
-  logic [31:0]  count_mem [6];
+  logic [31:0]  count_mem [7];
 
   int lines;
   int case_streams;
@@ -54,19 +56,21 @@ module tb_tcm_chain;
     for (int i = 0; i < MAX_LINES; i++) sym_mem[i] = 16'h8000;
     for (int i = 0; i < MAX_STEPS; i++) llr_mem[i] = '0;
     $readmemh({case_dir, "/", case_name, ".sym"}, sym_mem);
-    $readmemh({case_dir, "/", case_name, ".llr"}, llr_mem);
+    $readmemh({case_dir, "/", words_prefix, case_name, ".llr"}, llr_mem);
     $readmemh({vector_dir, "/", case_name, ".counts.hex"}, count_mem);
     $readmemh({vector_dir, "/", case_name, ".steps.hex"}, step_mem, 0, int'(count_mem[0]) - 1);
     $readmemh({vector_dir, "/", case_name, ".passes.hex"}, pass_mem, 0, int'(count_mem[1]) - 1);
     if (int'(count_mem[4]) != UPDATE_DEPTH)
       $fatal(1, "case %s was made for UPDATE_DEPTH %0d, bench has %0d", case_name, count_mem[4], UPDATE_DEPTH);
+    if (int'(count_mem[6]) != DMEM_BANKS)
+      $fatal(1, "case %s was made for %0d decision memory banks, bench has %0d", case_name, count_mem[6], DMEM_BANKS);
     lines = 0;
     while (lines < MAX_LINES && sym_mem[lines] != 16'h8000) lines++;
     expected_words = 0;
     while (expected_words < MAX_STEPS && llr_mem[expected_words][48]) expected_words++;
     expected_cuts = int'(count_mem[5]);
     // the stream and drop counts are in the third header line of the case
-    file = $fopen({case_dir, "/", case_name, ".llr"}, "r");
+    file = $fopen({case_dir, "/", words_prefix, case_name, ".llr"}, "r");
     expected_drops = -1;
     while (file != 0 && !$feof(file) && expected_drops < 0) begin
       void'($fgets(header, file));
@@ -255,9 +259,9 @@ module tb_tcm_chain;
   );
 
   logic [7:0]   slot_busy;
-  logic         dmem_rd_en;
-  logic [9:0]   dmem_rd_addr;
-  logic [127:0] dmem_rd_data;
+  logic [DMEM_BANKS-1:0]                dmem_rd_en;
+  logic [DMEM_BANKS*(11-DMEM_BANKS)-1:0] dmem_rd_addr;
+  logic [DMEM_BANKS*128-1:0]            dmem_rd_data;
   logic         smem_rd_en;
   logic [9:0]   smem_rd_addr;
   logic [31:0]  smem_rd_data;
@@ -274,7 +278,8 @@ module tb_tcm_chain;
 
   tcm_trace #(
     .UPDATE_DEPTH (UPDATE_DEPTH),
-    .READ_BUDGET  (READ_BUDGET)
+    .READ_BUDGET  (READ_BUDGET),
+    .DMEM_BANKS   (DMEM_BANKS)
   ) u_trace (
     .clk           (clk),
     .rst_n         (rst_n),
@@ -413,19 +418,30 @@ module tb_tcm_chain;
     end
   endtask
 
-  // The memories answer at the edge after the read.
+  // The memories answer at the edge after the read. With two banks bank h
+  // reads group {h, word} at {position, word}.
   always @(posedge clk) begin
     dmem_rd_data <= 'x;
     smem_rd_data <= 'x;
-    if (rst_n && dmem_rd_en) begin
-      automatic int group = int'(dmem_rd_addr[1:0]);
-      if (!ring_ready[dmem_rd_addr[9:2]]) fail($sformatf("decision read at position %0d before its step is written",
-                                                         dmem_rd_addr[9:2]));
-      check_read("decision", dmem_rd_addr[9:2]);
-      for (int m = 0; m < 4; m++) begin
-        for (int lane = 0; lane < 4; lane++) begin
-          automatic int state = 8 * (2 * group + lane / 2) + 2 * m + lane % 2;
-          dmem_rd_data[32 * m + 8 * lane +: 8] <= ring[dmem_rd_addr[9:2]][8 * state +: 8];
+    for (int h = 0; h < DMEM_BANKS; h++) begin
+      if (rst_n && dmem_rd_en[h]) begin
+        automatic logic [7:0] position;
+        automatic int group;
+        if (DMEM_BANKS == 2) begin
+          position = dmem_rd_addr[9 * h + 1 +: 8];
+          group = 2 * h + int'(dmem_rd_addr[9 * h]);
+        end else begin
+          position = dmem_rd_addr[9:2];
+          group = int'(dmem_rd_addr[1:0]);
+        end
+        if (!ring_ready[position]) fail($sformatf("decision read at position %0d before its step is written",
+                                                  position));
+        check_read("decision", position);
+        for (int m = 0; m < 4; m++) begin
+          for (int lane = 0; lane < 4; lane++) begin
+            automatic int state = 8 * (2 * group + lane / 2) + 2 * m + lane % 2;
+            dmem_rd_data[128 * h + 32 * m + 8 * lane +: 8] <= ring[position][8 * state +: 8];
+          end
         end
       end
     end

@@ -4,6 +4,7 @@ module tb_trace;
 
   parameter int UPDATE_DEPTH = 24;
   parameter int READ_BUDGET = 224;
+  parameter int DMEM_BANKS = 1;
 
   localparam int MAX_STEPS = 1 << 16;
   localparam int MAX_PASSES = 1 << 11;
@@ -19,7 +20,7 @@ module tb_trace;
   logic [95:0]  pass_mem [MAX_PASSES];
   logic [23:0]  read_mem [MAX_READS];
   logic [63:0]  word_mem [MAX_STEPS];
-  logic [31:0]  count_mem [6];
+  logic [31:0]  count_mem [7];
 
   int step_count;
   int pass_count;
@@ -40,6 +41,8 @@ module tb_trace;
     case_cuts = int'(count_mem[5]);
     if (int'(count_mem[4]) != UPDATE_DEPTH)
       $fatal(1, "case %s was made for UPDATE_DEPTH %0d, bench has %0d", case_name, count_mem[4], UPDATE_DEPTH);
+    if (int'(count_mem[6]) != DMEM_BANKS)
+      $fatal(1, "case %s was made for %0d decision memory banks, bench has %0d", case_name, count_mem[6], DMEM_BANKS);
     $readmemh({vector_dir, "/", case_name, ".steps.hex"}, step_mem, 0, step_count - 1);
     $readmemh({vector_dir, "/", case_name, ".passes.hex"}, pass_mem, 0, pass_count - 1);
     $readmemh({vector_dir, "/", case_name, ".reads.hex"}, read_mem, 0, read_count - 1);
@@ -77,9 +80,9 @@ module tb_trace;
   logic         pass_take;
   logic [7:0]   slot_busy = 8'd0;
   logic         slot_wait;
-  logic         dmem_rd_en;
-  logic [9:0]   dmem_rd_addr;
-  logic [127:0] dmem_rd_data;
+  logic [DMEM_BANKS-1:0]                dmem_rd_en;
+  logic [DMEM_BANKS*(11-DMEM_BANKS)-1:0] dmem_rd_addr;
+  logic [DMEM_BANKS*128-1:0]            dmem_rd_data;
   logic         smem_rd_en;
   logic [9:0]   smem_rd_addr;
   logic [31:0]  smem_rd_data;
@@ -96,7 +99,8 @@ module tb_trace;
 
   tcm_trace #(
     .UPDATE_DEPTH (UPDATE_DEPTH),
-    .READ_BUDGET  (READ_BUDGET)
+    .READ_BUDGET  (READ_BUDGET),
+    .DMEM_BANKS   (DMEM_BANKS)
   ) dut (
     .clk           (clk),
     .rst_n         (rst_n),
@@ -142,6 +146,10 @@ module tb_trace;
   int word_base = 0;
   int subset_reads;
   int passes_done = 0;
+  int issuing = 0;                       // cycles since the pass was taken, with two banks
+  int take_cycle;
+  int span_first = -1;                   // cycles from take to pass end, less twice the nodes
+  int span_errors = 0;
 
   task automatic fail(string what);
     errors++;
@@ -160,8 +168,45 @@ module tb_trace;
   endfunction
 
   // Both memories answer at the edge after the read, as the wrappers do.
+  // With two banks every cycle of the pass is checked against the model's
+  // schedule, two cycles a node, and bank h answers with group {h, word}.
   always @(posedge clk) begin
-    if (rst_n && dmem_rd_en) begin
+    if (DMEM_BANKS == 2) begin
+      if (rst_n && issuing > 0 && read_next < read_end) begin
+        automatic logic [23:0] expected = read_mem[read_next];
+        automatic int node = int'(expected >> 5);
+        automatic logic [3:0] seen = 4'd0;
+        automatic int step;
+        for (int h = 0; h < DMEM_BANKS; h++) begin
+          seen[3 - 2 * h -: 2] = {dmem_rd_en[h], dmem_rd_en[h] & dmem_rd_addr[9 * h]};
+          if (dmem_rd_en[h]) begin
+            step = step_at(dmem_rd_addr[9 * h + 1 +: 8]);
+            if (step + 1 != node)
+              fail($sformatf("bank %0d reads node %0d in cycle %0d of node %0d", h, step + 1, expected[4], node));
+          end
+        end
+        if (seen != expected[3:0])
+          fail($sformatf("node %0d cycle %0d: banks read %b, expected %b (read, word of bank 0 and 1)",
+                         node, expected[4], seen, expected[3:0]));
+        read_next++;
+      end else if (rst_n && (|dmem_rd_en)) begin
+        fail("decision read outside the cycles of the pass's nodes");
+      end
+      for (int h = 0; h < DMEM_BANKS; h++) begin
+        if (rst_n && dmem_rd_en[h]) begin
+          automatic int step = step_at(dmem_rd_addr[9 * h + 1 +: 8]);
+          automatic int group = 2 * h + int'(dmem_rd_addr[9 * h]);
+          for (int m = 0; m < 4; m++) begin
+            for (int lane = 0; lane < 4; lane++) begin
+              automatic int state = 8 * (2 * group + lane / 2) + 2 * m + lane % 2;
+              dmem_rd_data[128 * h + 32 * m + 8 * lane +: 8] <= entry(step, state);
+            end
+          end
+        end else begin
+          dmem_rd_data[128 * h +: 128] <= 'x;
+        end
+      end
+    end else if (rst_n && dmem_rd_en) begin
       automatic int step = step_at(dmem_rd_addr[9:2]);
       automatic int group = int'(dmem_rd_addr[1:0]);
       for (int m = 0; m < 4; m++) begin
@@ -193,6 +238,13 @@ module tb_trace;
 
   always @(posedge clk) begin
     if (rst_n && slot_wait && (pass_take || !pass_valid)) fail("slot_wait without a waiting pass");
+    if (rst_n && pass_take) begin
+      issuing <= 1;
+      take_cycle <= cycle;
+    end else if (issuing > 0) begin
+      issuing <= issuing + 1;
+    end
+    if (rst_n && pass_done) issuing <= 0;
     if (rst_n && current >= 0) begin
       pass_cycles++;
       cuts_seen += int'(cut_count);
@@ -274,6 +326,16 @@ module tb_trace;
       if (int'(done_slot) != int'(pass_mem[p][10:8]) || done_two != (outputs > 64) ||
           int'(done_top) != (outputs - 1) % 64 || done_last != pass_mem[p][7])
         fail("pass end fields");
+      // With two banks every pass takes the same time over its nodes.
+      if (DMEM_BANKS == 2) begin
+        automatic int span = cycle - take_cycle - 2 * pass_nodes(p);
+        if (span_first < 0) span_first = span;
+        if (span != span_first) begin
+          span_errors++;
+          fail($sformatf("pass over %0d nodes took %0d cycles, %0d more than twice its nodes (first pass: %0d)",
+                         pass_nodes(p), cycle - take_cycle, span, span_first));
+        end
+      end
       if (cuts_seen != int'(pass_mem[p][48:41]))
         fail($sformatf("%0d cuts, expected %0d", cuts_seen, pass_mem[p][48:41]));
       total_cuts += int'(pass_mem[p][48:41]);
@@ -287,8 +349,10 @@ module tb_trace;
       if (gap_mode != 0) repeat (random_below(gap_mode)) @(posedge clk);
     end
     repeat (10) @(posedge clk);
-    $display("tb_trace %s: %0d passes, %0d group reads, %0d words, %0d cuts, longest pass %0d cycles (pass %0d), %0d errors",
-             case_name, passes_done, read_count, word_base, total_cuts, longest, longest_pass, errors);
+    $display("tb_trace %s: %0d passes, %0d %s, %0d words, %0d cuts, longest pass %0d cycles (pass %0d), %0d errors",
+             case_name, passes_done, read_count, DMEM_BANKS == 2 ? "read cycles" : "group reads", word_base,
+             total_cuts, longest, longest_pass, errors);
+    if (DMEM_BANKS == 2) $display("tb_trace %s: every pass ends %0d cycles after twice its nodes", case_name, span_first);
     if (errors != 0 || total_cuts != case_cuts) $fatal(1, "tb_trace %s FAILED", case_name);
     $display("tb_trace %s PASSED", case_name);
     $finish;

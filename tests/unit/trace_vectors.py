@@ -5,6 +5,10 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent.parent
 BLOCK_STEPS = 64
+PREFIXES = {1: "", 2: "b_"}                # dump and case file prefix of each build
+
+sys.path.insert(0, str(ROOT / "model"))
+import tcm_sova_model as model  # noqa: E402
 
 
 def parse_dump(path):
@@ -57,9 +61,21 @@ def write_hex(path, words, digits):
     path.write_text("".join(f"{word:0{digits}X}\n" for word in words))
 
 
-def convert(name, dump_dir, out_dir, corrupt=None):
+def bank_reads(node, groups):
+    """The two read cycles of a node with two banks, each {node, cycle, read and word bit of bank 0 and 1}."""
+    entries = []
+    for cycle, pair in enumerate(model.node_schedule(node, groups)):
+        entry = node << 5 | cycle << 4
+        for bank, group in enumerate(pair):
+            if group is not None:
+                entry |= (2 | group & 1) << (2 - 2 * bank)
+        entries.append(entry)
+    return entries
+
+
+def convert(name, dump_dir, out_dir, corrupt=None, banks=1):
     """Global step k of the case sits at ring position k mod 256, as the array writes it."""
-    header, streams = parse_dump(dump_dir / f"{name}.dump")
+    header, streams = parse_dump(dump_dir / f"{PREFIXES[banks]}{name}.dump")
     steps, passes, reads, words = [], [], [], []
     base = 0
     slot = 0
@@ -78,6 +94,9 @@ def convert(name, dump_dir, out_dir, corrupt=None):
                           | slot << 8 | int(last_pass) << 7 | nodes)
             for depth, groups in enumerate(traced["groups"]):
                 node = start - depth
+                if banks == 2:
+                    reads.extend(bank_reads(node, groups))
+                    continue
                 for group in groups:
                     reads.append(node << 2 | group)
             for step, word in traced["words"]:
@@ -92,7 +111,7 @@ def convert(name, dump_dir, out_dir, corrupt=None):
     write_hex(out_dir / f"{name}.passes.hex", passes, 24)
     write_hex(out_dir / f"{name}.reads.hex", reads, 6)
     write_hex(out_dir / f"{name}.words.hex", words, 16)
-    counts = [len(steps), len(passes), len(reads), len(words), header.get("depth", 0), header.get("cuts", 0)]
+    counts = [len(steps), len(passes), len(reads), len(words), header.get("depth", 0), header.get("cuts", 0), banks]
     write_hex(out_dir / f"{name}.counts.hex", counts, 8)
     return counts
 
@@ -119,17 +138,21 @@ def main(argv=None):
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--corrupt", type=int, help="flip a delta bit in every entry of this global step")
     parser.add_argument("--depth", type=int, help="run the model at this UPDATE_DEPTH into the output folder")
+    parser.add_argument("--banks", type=int, choices=(1, 2), default=1,
+                        help="decision memory banks of the build: 2 for the words and reads of tcm_sova_b")
     parser.add_argument("cases", nargs="+")
     args = parser.parse_args(argv)
     for name in args.cases:
         dump_dir = args.dump
         if args.depth is not None:
             dump_dir = model_case(name, args.depth, args.out)
-        if not (dump_dir / f"{name}.dump").exists():
-            sys.exit(f"missing dump {dump_dir / name}.dump: run python3 model/gen_cases.py first")
-        counts = convert(name, dump_dir, args.out, args.corrupt)
-        print(f"{name}: steps {counts[0]}, passes {counts[1]}, group reads {counts[2]}, words {counts[3]}, "
-              f"depth {counts[4]}, cuts {counts[5]}")
+        dump = dump_dir / f"{PREFIXES[args.banks]}{name}.dump"
+        if not dump.exists():
+            sys.exit(f"missing dump {dump}: run python3 model/gen_cases.py first")
+        counts = convert(name, dump_dir, args.out, args.corrupt, args.banks)
+        reads = "read cycles" if args.banks == 2 else "group reads"
+        print(f"{name}: steps {counts[0]}, passes {counts[1]}, {reads} {counts[2]}, words {counts[3]}, "
+              f"depth {counts[4]}, cuts {counts[5]}, banks {counts[6]}")
 
 
 if __name__ == "__main__":
