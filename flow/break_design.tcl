@@ -7,7 +7,16 @@ set block [ord::get_db_block]
 
 # Memory moved into the keep-out
 lassign [keepout_box] keepout_x0 keepout_y0
-set memory [$block findInst u_dmem3.u_macro]
+set memory ""
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match *u_dmem3.* [$inst getName]]} {
+        set memory $inst
+        break
+    }
+}
+if {$memory eq ""} {
+    error "break_design: no decision memory u_dmem3"
+}
 $memory setPlacementStatus PLACED
 $memory setLocation [ord::microns_to_dbu $keepout_x0] [ord::microns_to_dbu [expr {$keepout_y0 + 10.0}]]
 $memory setPlacementStatus FIRM
