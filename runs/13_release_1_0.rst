@@ -133,7 +133,9 @@ Hold at the fast corner is thinnest at the memory write inputs (group
 What was not run
 ----------------
 
-The DRC deck ran with its main rules only, as in every earlier whole run;
-the kit's density rules ran once on their own for the chip (run record 11),
-and the extra rules were not run. The sky130 reference netlist was compared
+The release run's DRC left out the kit's extra rules, as it does above
+10,000 cells, and the density rules ran once on their own for the chip (run
+record 11). Correction: an earlier version of this record said that no run
+had the extra rules. The whole run of ``make signoff`` runs them, and run
+record ``14_release_1_0_1`` says which run ran which rules. The sky130 reference netlist was compared
 on the workload case only.

@@ -14,3 +14,5 @@ run,date,commit or state,stage reached,WNS_ns,TNS_ns,hold_WNS_ns,overflow,DRC co
 09_trace_change,2026-12-24,db5d056,final and GDS; sign-off checks by group (all but whole run),0.677,0,0.060,0,0,819445
 11_views_and_density,2026-12-24,1f258c2 (clean checkout),views read back; density rules for the chip,,,,,,
 13_release_1_0,2026-12-24,1f258c2 (clean checkout),make signoff and signoff --release: SIGNOFF PASS,0.677,0,0.060,0,0,819445
+14_release_1_0_1,2026-12-24,c585464 (clean checkout beside the locked limits),make signoff and signoff --release: SIGNOFF PASS with lock,0.677,0,0.060,0,0,819445
+15_memory_collision,2026-12-24,working tree after 66c5021 (RTL of release 1.0),SRAM test models; mutant 92 caught,,,,,,

@@ -18,37 +18,50 @@ north-east corner, and the logic band between them.
 
 ## Release
 
-Release 1.0 was made on 2026-12-24 from a clean checkout at commit 1f258c2:
-`make signoff` and then `signoff run signoff/tcm_sova.toml --release` both
-ended in **SIGNOFF PASS** (29 checks), and `make views` with its read-back
-checks and `make refmatch` passed on the same routed layout (run record
-`runs/13_release_1_0.rst`). Later commits change documents and the CI script only.
+Release 1.0.1 was made on 2026-12-24 from a clean checkout at commit c585464,
+placed where the locked limits are found: `make signoff` and then
+`signoff run signoff/tcm_sova.toml --release` both ended in **SIGNOFF PASS**
+(30 checks, `lock` among them), and `make views views-selftest`,
+`make refmatch`, `make clock-report` and `make path-groups` passed on the
+same routed layout (run record `runs/14_release_1_0_1.rst`). The layout and
+the RTL are those of release 1.0 (commit 1f258c2, run record 13). Since 1.0:
+
+- the Liberty views bound the block's own derated timing on every arc, and
+  `make views` fails where a view is more than 5 ps optimistic (the
+  un-derated view of 1.0 is a self-test case);
+- the benches use the project's own SRAM models, in which a two-port read
+  of a word written at the same edge returns undefined data, so mutant 92
+  is caught (run record 15);
+- the run records say which sign-off run ran which DRC rules.
 
 ## Targets and results
 
 Figures come from the `make signoff` run from a clean checkout at commit
-1f258c2 (run record `runs/13_release_1_0.rst`) unless another run is named.
+c585464 (run record `runs/14_release_1_0_1.rst`) unless another run is named.
+They equal those of release 1.0, since the layout did not change.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner with OCV | 100 MHz, setup slack >= 0 | +0.677 ns setup slack | 13 |
-| hold, fast corner | slack >= 0 | +0.060 ns hold slack | 13 |
-| scan shift | 25 MHz, slack >= 0 | +5.055 ns setup, +0.079 ns hold | 13 |
-| throughput | >= 200 Mb/s | 200.0 Mb/s | 13 (bench) |
-| latency, symbol in to LLR out | <= 1,600 cycles | 661 cycles | 13 (bench) |
-| static IR drop per rail | <= 3% | 0.060% | 13 |
-| utilization of the free area | 46%, outline fixed at RTL freeze | 46.8% routed, outline frozen | 13, floorplan check |
+| core clock, slow corner with OCV | 100 MHz, setup slack >= 0 | +0.677 ns setup slack | 14 |
+| hold, fast corner | slack >= 0 | +0.060 ns hold slack | 14 |
+| scan shift | 25 MHz, slack >= 0 | +5.055 ns setup, +0.079 ns hold | 14 |
+| throughput | >= 200 Mb/s | 200.0 Mb/s | 14 (bench) |
+| latency, symbol in to LLR out | <= 1,600 cycles | 661 cycles | 14 (bench) |
+| static IR drop per rail | <= 3% | 0.060% | 14 |
+| utilization of the free area | 46%, outline fixed at RTL freeze | 46.8% routed, outline frozen | 14, floorplan check |
 | outline | 1.6:1, keep-out 30% x 25% north-east | 2479.68 x 1549.80 um, keep-out clear | floorplan check |
-| signal layers | Metal1 to Metal5 | Metal1 to Metal5 only (floorplan check) | 13 |
-| DRC (IHP, no waiver) | 0 | 0 markers (main rules) | 13 |
-| LVS | clean | clean (SRAMs as black boxes) | 13 |
-| reference match | bit for bit | 2,112 of 2,112 words equal | 13 (`make refmatch`) |
-| instances | about 32,000 (estimate) | 44,225 synthesized, 52,760 placed and routed | 13 |
-| power, typical, workload | none | 74.2 mW | 13 |
+| signal layers | Metal1 to Metal5 | Metal1 to Metal5 only (floorplan check) | 14 |
+| DRC (IHP, no waiver) | 0 | 0 markers: 862 rules with the extra rules in `make signoff`, main decks only in the release run | 14 |
+| LVS | clean | clean (SRAMs as black boxes) | 14 |
+| reference match | bit for bit | 2,112 of 2,112 words equal | 14 (`make refmatch`) |
+| instances | about 32,000 (estimate) | 44,225 synthesized, 52,760 placed and routed | 14 |
+| power, typical, workload | none | 74.2 mW | 14 |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | 14 |
+| timing views | bound the block | every arc within 0 to +3 ps of the block's derated timing | 14 (`make views`) |
 
 ## Status
 
-The block is signed off. Both sign-off runs of the release passed, and the
+The block is signed off at release 1.0.1. Both sign-off runs of the release passed, and the
 project's own checks passed on the same routed layout: scan shift through all
 eight chains, reset-from-X simulation, the floorplan check (frozen outline,
 keep-out, pin sides, 46.8% of the free area) and the reference match, in
@@ -71,13 +84,15 @@ Open, and listed:
   reads cuts paths there and counts them in CHAIN_CUTS. The workload and
   every case at 12.5 dB match word for word. This stands in
   `signoff/pending` as the project's own row.
-- Five mutants survive as equivalent, each with its reason (record 12).
-- The DRC ran with the kit's main rules; the extra rules were not run, and
-  the density rules ran once for the chip's fill, which the block alone does
-  not meet (integration notes).
-- The Liberty views' clock-to-output arcs and clock latency carry no derate,
-  87 and 93 ps earlier than the block's own timing at the slow corner
-  (integration notes).
+- Four mutants survive as equivalent, each with its reason (records 12
+  and 15).
+- The whole `make signoff` run ran the DRC deck with its extra rules; the
+  release run leaves them out above 10,000 cells. The density rules ran once
+  for the chip's fill, which the block alone does not meet (integration
+  notes).
+- The timing views' output arcs are moved as whole tables, so at loads well
+  above the 20 fF port budget their load-dependent part carries no derate
+  (integration notes, an estimate of about 60 ps at 0.3 pF).
 
 The RTL was frozen at commit 7224d17; the trace change after it was made for
 review findings S1 and S2, with the review as the reason in each commit.
