@@ -1,14 +1,35 @@
 include tools/flow.mk
 
-SYNTH_DIR := build/synth
-FLOW_DIR := build/flow
+# DESIGN
+# tcm_sova builds in build/. The derivative builds with DESIGN=tcm_sova_b (or make signoff-b)
+# in a folder of its own, from its own file list, settings and sign-off configuration. The
+# layout scripts read the design's name from FLOW_DESIGN.
+DESIGN ?= tcm_sova
+export FLOW_DESIGN := $(DESIGN)
+ifeq ($(DESIGN),tcm_sova)
+BUILD_DIR := build
+FILE_LIST := rtl/ihp.f
+LAYOUT_DOC_PICTURE := doc/layout.png
+else ifeq ($(DESIGN),tcm_sova_b)
+BUILD_DIR := build/tcm_sova_b
+FILE_LIST := rtl/ihp_b.f
+LAYOUT_DOC_PICTURE :=
+EXTRA_MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist
+SIM_DEFINES := +define+BUILD_B
+else
+$(error DESIGN is tcm_sova or tcm_sova_b, not '$(DESIGN)')
+endif
+
+SYNTH_DIR := $(BUILD_DIR)/synth
+FLOW_DIR := $(BUILD_DIR)/flow
 REFERENCE_DIR := build/reference
-NETLIST := $(SYNTH_DIR)/tcm_sova.v
+NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 STAMP := python3 flow/stamp.py
-STAGE_COMMON := flow/settings.tcl flow/lib.tcl constraints/tcm_sova.sdc /opt/signoff/sdc.tcl
+DESIGN_SETTINGS := flow/designs/$(DESIGN).tcl
+STAGE_COMMON := flow/settings.tcl $(DESIGN_SETTINGS) flow/lib.tcl constraints/tcm_sova.sdc /opt/signoff/sdc.tcl
 
 .PHONY: all synth units floorplan scan pdn place stitch cts route final gds layout picture \
-	layout-picture timing checks final-checks clock-report path-groups check-floorplan check-selftest ci-flow \
+	congestion-picture layout-picture timing checks final-checks clock-report path-groups check-floorplan check-selftest ci-flow \
 	reference clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -18,21 +39,21 @@ all: stitch
 synth: $(NETLIST)
 
 $(SYNTH_DIR)/synth.key: FORCE
-	@$(STAMP) $@ --list rtl/ihp.f tools/synth.tcl constraints/tcm_sova.sdc /opt/signoff/sdc.tcl \
+	@$(STAMP) $@ --list $(FILE_LIST) tools/synth.tcl constraints/tcm_sova.sdc /opt/signoff/sdc.tcl \
 		--text "$(SYNTH_VERSION)"
 
 $(NETLIST): $(SYNTH_DIR)/synth.key
-	$(call synthesize,ihp,rtl/ihp.f,$(SYNTH_DIR))
+	$(call synthesize,ihp,$(FILE_LIST),$(SYNTH_DIR))
 
 # Cell counts by unit, from a build that keeps the units' borders.
 units: $(SYNTH_DIR)/units/cells.txt
 
 $(SYNTH_DIR)/units/synth.key: FORCE
-	@$(STAMP) $@ --list rtl/ihp.f tools/synth.tcl constraints/tcm_sova.sdc /opt/signoff/sdc.tcl \
+	@$(STAMP) $@ --list $(FILE_LIST) tools/synth.tcl constraints/tcm_sova.sdc /opt/signoff/sdc.tcl \
 		--text "$(SYNTH_VERSION)"
 
 $(SYNTH_DIR)/units/cells.txt: $(SYNTH_DIR)/units/synth.key
-	$(call synthesize,ihp,rtl/ihp.f,$(SYNTH_DIR)/units,keep-units)
+	$(call synthesize,ihp,$(FILE_LIST),$(SYNTH_DIR)/units,keep-units)
 
 reference: $(REFERENCE_DIR)/tcm_sova.v
 
@@ -52,7 +73,8 @@ place: $(FLOW_DIR)/4_place.odb
 stitch: $(FLOW_DIR)/5_stitch.odb
 
 $(FLOW_DIR)/1_floorplan.key: $(NETLIST) FORCE
-	@$(STAMP) $@ flow/floorplan.tcl $(STAGE_COMMON) $(NETLIST) --text "$(PNR_VERSION)"
+	@$(STAMP) $@ flow/floorplan.tcl flow/designs/$(DESIGN)_floorplan.tcl $(STAGE_COMMON) $(NETLIST) \
+		--text "$(PNR_VERSION)"
 $(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/1_floorplan.key
 	$(call run_stage,floorplan,$(NETLIST),$@)
 
@@ -81,7 +103,7 @@ cts: $(FLOW_DIR)/6_cts.odb
 route: $(FLOW_DIR)/8_detail_route.odb
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
-layout: gds layout-picture signoff/tcm_sova.sources.toml
+layout: gds layout-picture signoff/$(DESIGN).sources.toml
 
 $(FLOW_DIR)/6_cts.key: $(FLOW_DIR)/5_stitch.odb FORCE
 	@$(STAMP) $@ flow/cts.tcl $(STAGE_COMMON) $(FLOW_DIR)/5_stitch.odb --text "$(PNR_VERSION)"
@@ -115,31 +137,41 @@ $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.key
 	$(call run_stage,final,$(FLOW_DIR)/10_eco.odb,$@)
 
 # The GDS is merged from the final DEF and the cells' own layouts.
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds.py flow/settings.tcl
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds.py flow/settings.tcl $(DESIGN_SETTINGS)
 	klayout -b -r flow/gds.py -rd def_file=$(FLOW_DIR)/final.def -rd settings_file=flow/settings.tcl -rd gds_file=$@ \
 		> $(FLOW_DIR)/logs/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/gds.log; exit 1; }
 	@tail -3 $(FLOW_DIR)/logs/gds.log
 
 # Supply sources for the drop analysis, at the chip's TopMetal2 straps.
-signoff/tcm_sova.sources.toml: $(FLOW_DIR)/final.odb flow/power_sources.py
+signoff/$(DESIGN).sources.toml: $(FLOW_DIR)/final.odb flow/power_sources.py
 	python3 flow/power_sources.py $(FLOW_DIR)/final.def $@
 
 # REPORTS AND CHECKS
-picture: $(FLOW_DIR)/tcm_sova.png
+picture: $(FLOW_DIR)/$(DESIGN).png
 
-$(FLOW_DIR)/tcm_sova.png: $(FLOW_DIR)/5_stitch.odb flow/picture.tcl
+$(FLOW_DIR)/$(DESIGN).png: $(FLOW_DIR)/5_stitch.odb flow/picture.tcl
 	FLOW_DEF=$(FLOW_DIR)/5_stitch.def FLOW_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 		openroad -threads 4 -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1 \
 		|| { tail -20 $(FLOW_DIR)/logs/picture.log; exit 1; }
 
-# Routed picture; the copy in doc/ has its colours cut to keep it small.
+# Congestion map of a global route after the clock tree, to compare floorplans. The GUI that
+# draws it writes only to absolute paths.
+congestion-picture: $(FLOW_DIR)/congestion.png
+
+$(FLOW_DIR)/congestion.png: $(FLOW_DIR)/6_cts.odb flow/picture.tcl
+	FLOW_DEF=$(abspath $(FLOW_DIR)/6_cts.def) FLOW_PICTURE=$(abspath $@) \
+	FLOW_CONGESTION=$(abspath $(FLOW_DIR)/reports/congestion_picture.rpt) QT_QPA_PLATFORM=offscreen \
+		openroad -gui -threads 4 -no_splash flow/picture.tcl > $(FLOW_DIR)/logs/congestion_picture.log 2>&1 \
+		|| { tail -20 $(FLOW_DIR)/logs/congestion_picture.log; exit 1; }
+
+# Routed picture; tcm_sova's copy in doc/ has its colours cut to keep it small.
 layout-picture: $(FLOW_DIR)/layout.png
 
 $(FLOW_DIR)/layout.png: $(FLOW_DIR)/final.odb flow/picture.tcl
 	FLOW_DEF=$(FLOW_DIR)/final.def FLOW_PICTURE=$@ FLOW_PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
 		openroad -threads 4 -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/logs/layout_picture.log 2>&1 \
 		|| { tail -20 $(FLOW_DIR)/logs/layout_picture.log; exit 1; }
-	convert $@ -colors 64 doc/layout.png
+	$(if $(LAYOUT_DOC_PICTURE),convert $@ -colors 64 $(LAYOUT_DOC_PICTURE))
 
 timing: $(FLOW_DIR)/5_stitch.odb
 	$(call run_stage,report_timing,$(FLOW_DIR)/5_stitch.odb,,func)

@@ -24,6 +24,7 @@ foreach {plain scan} $scan_swaps {
     puts "scan_master\t$scan"
 }
 puts "sync_first_stages\t[join $sync_first_stages { }]"
+puts "axi_gap_slots\t[join $axi_gap_slots { }]"
 foreach {pattern master row orient halo} $macro_slots {
     puts "slot\t$pattern\t$master\t$row\t$orient\t[join $halo { }]"
 }
@@ -63,6 +64,7 @@ class Settings:
         self.signal_layers = values["signal_layer_names"].split()
         self.lefs = [values["tech_lef"], values["cell_lef"]] + values["macro_lefs"].split()
         self.first_stages = values["sync_first_stages"].split()
+        self.axi_gap_slots = values["axi_gap_slots"].split()
         self.pin_patterns = {side: values[f"{side}_pins"].split() for side in ("west", "east", "south")}
         # The keep-out is snapped outwards to the site and row grid, as in the floorplan.
         x0 = self.core[0] + int((self.die[2] * (1 - number("keepout_width_share")) - self.core[0])
@@ -367,10 +369,11 @@ class Checker:
     def check_pins(self):
         die = self.settings.die
         core = self.settings.core
-        dmem1 = next((box for name, master, status, box, orient in self.macros()
-                      if self.slot_of(name) and self.slot_of(name)[0].startswith("u_dmem1")), None)
-        smem = next((box for name, master, status, box, orient in self.macros()
-                     if self.slot_of(name) and self.slot_of(name)[0].startswith("u_smem")), None)
+        gap_west, gap_east = (next((box for name, master, status, box, orient in self.macros()
+                                    if self.slot_of(name) and self.slot_of(name)[0] == pattern), None)
+                              for pattern in self.settings.axi_gap_slots)
+        if gap_west is None or gap_east is None:
+            self.fail(f"no macros in the AXI gap's slots {self.settings.axi_gap_slots}")
         counts = collections.Counter()
         for name, info in self.design.pins.items():
             if info["use"] in ("POWER", "GROUND"):
@@ -395,8 +398,9 @@ class Checker:
                 self.fail(f"pin {name} at y {y:.2f} is outside the east span")
             elif side == "east" and y >= self.settings.keepout[1]:
                 self.fail(f"pin {name} is beside the keep-out")
-            elif side == "south" and dmem1 and smem and not (dmem1[2] <= x <= smem[0]):
-                self.fail(f"pin {name} at x {x:.2f} is outside the gap between u_dmem1 and u_smem")
+            elif side == "south" and gap_west and gap_east and not (gap_west[2] <= x <= gap_east[0]):
+                self.fail(f"pin {name} at x {x:.2f} is outside the AXI gap between "
+                          f"{' and '.join(self.settings.axi_gap_slots)}")
             counts[edge] += 1
         self.notes.append("signal pins by edge: " + ", ".join(f"{edge} {count}" for edge, count in sorted(counts.items())))
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import collections
+import os
 import pathlib
 import re
 import sys
@@ -8,7 +9,8 @@ import sys
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 from check_floorplan import Settings  # noqa: E402
 
-DESIGN = "tcm_sova"
+# The layout scripts' design, as make exports it
+DESIGN = os.environ.get("FLOW_DESIGN") or "tcm_sova"
 CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 MODES = {"func": "0", "shift": "1"}
 OBSTRUCTED = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]

@@ -44,15 +44,15 @@ proc names {objects} {
 }
 
 # Path-metric registers of the ACS array: the metric bank and the predecessor registers that
-# the units read it through
-set acs_patterns {u_acs*.metric\\[* u_acs*.pred\\[*}
+# the units read it through. The patterns hold in a derivative's top, which adds a level.
+set acs_patterns {*u_acs*.metric\\[* *u_acs*.pred\\[*}
 foreach pattern $acs_patterns {
     must "ACS path-metric registers ($pattern)" [registers_matching [list $pattern]]
 }
 set acs_metric [registers_matching $acs_patterns]
 
-# Memories, the decision memories among them, and the trace unit's registers that capture
-# the decision memories' read data
+# Memories, the decision memories among them, and the registers that capture the decision
+# memories' read data
 set memories {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -60,7 +60,7 @@ foreach inst [$block getInsts] {
     }
 }
 must "memories" $memories
-set decision_memories [must "decision memories (u_dmem*)" [lsearch -all -inline -glob [names $memories] u_dmem*]]
+set decision_memories [must "decision memories (u_dmem*)" [lsearch -all -inline -glob [names $memories] *u_dmem*]]
 set decision_data [must "decision memory read data pins (B_DOUT)" \
     [get_pins -quiet [lmap memory $decision_memories {string cat $memory /B_DOUT*}]]]
 set decision_address [must "decision memory read address pins (B_ADDR)" \
@@ -68,11 +68,18 @@ set decision_address [must "decision memory read address pins (B_ADDR)" \
 set trace_capture {}
 foreach pin [get_fanout -from $decision_data -endpoints_only -flat] {
     set cell [get_cells -of_objects $pin]
-    if {[string match u_trace* [get_full_name $cell]] && [get_full_name $cell] ni [names $trace_capture]} {
+    if {[get_full_name $cell] ni [names $trace_capture]} {
         lappend trace_capture $cell
     }
 }
-must "trace unit registers fed by the decision memories (u_trace*)" $trace_capture
+must "registers fed by the decision memories" $trace_capture
+# The trace's loop closes at the read address pins, or at registers where every read address
+# comes from a register (trace_loop_end).
+if {$trace_loop_end eq "address"} {
+    set trace_loop_ends $decision_address
+} else {
+    set trace_loop_ends [all_registers -data_pins]
+}
 
 set clock_ports [get_ports {clk axi_clk llr_clk}]
 set data_inputs {}
@@ -98,8 +105,8 @@ dict set groups acs_loop {
 }
 dict set groups trace_loop {
     label "trace select loop"
-    setup {{list -from $trace_capture -to $decision_address}}
-    hold {{list -from $trace_capture -to $decision_address}}
+    setup {{list -from $trace_capture -to $trace_loop_ends}}
+    hold {{list -from $trace_capture -to $trace_loop_ends}}
 }
 dict set groups memory_reads {
     label "memory reads"
@@ -139,7 +146,7 @@ proc group_of {path_end} {
     if {$start_cell in $::acs_metric_names && $end_cell in $::acs_metric_names} {
         return acs_loop
     }
-    if {$start_cell in $::trace_capture_names && $end in $::decision_address_names} {
+    if {$start_cell in $::trace_capture_names && $end in $::trace_loop_end_names} {
         return trace_loop
     }
     if {$start_cell in $::memory_names} {
@@ -189,14 +196,15 @@ foreach clock {clk axi_clk llr_clk} {
 }
 set acs_metric_names [names $acs_metric]
 set trace_capture_names [names $trace_capture]
-set decision_address_names [names $decision_address]
+set trace_loop_end_names [names $trace_loop_ends]
 set memory_names [names $memories]
 set data_input_names [names $data_inputs]
 set output_names [names [all_outputs]]
 
 set lines [list "worst paths by group, final database, function mode"]
 lappend lines "groups: ACS metric loop [llength $acs_metric] registers, trace select loop\
-[llength $trace_capture] capture registers to [llength $decision_address] address pins,\
+[llength $trace_capture] capture registers to [llength $trace_loop_ends]\
+[expr {$trace_loop_end eq "address" ? "address pins" : "register inputs"}],\
 [llength $memories] memories, [llength $data_inputs] data inputs, [llength [all_outputs]] outputs"
 
 # WORST OVERALL

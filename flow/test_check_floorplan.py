@@ -31,13 +31,17 @@ def main():
     cell = component_line(text, r"_\d+_ sg13g2_inv_1")
     inside = f"{cell.group(1)}{width - 100000} {height - 100000}{cell.group(4)}"
     cases["cell in keep-out"] = (text.replace(cell.group(0), inside, 1), "lies in the keep-out")
-    memory = re.search(r"^( +- u_dmem2\S* RM_\S+ \+ FIXED \( \d+ \d+ \) )N( ;)$", text, re.M)
+    memory = re.search(r"^( +- \S*u_dmem2\S* RM_\S+ \+ FIXED \( \d+ \d+ \) )N( ;)$", text, re.M)
     cases["memory flipped"] = (text.replace(memory.group(0), f"{memory.group(1)}FS{memory.group(2)}", 1),
                                "its slot wants R0")
     pin = re.search(r"^( +- clk \+ NET clk .*\n(?: +\+ (?:PORT|LAYER).*\n)*? +\+ PLACED \( )(\d+) (\d+)( \) \S+ ;)$",
                     text, re.M)
     cases["pin off its edge"] = (text.replace(pin.group(0), f"{pin.group(1)}{width // 2} {height - 360}{pin.group(4)}", 1),
                                  "edge, not west")
+    axi = re.search(r"^( +- s_axi_awvalid \+ NET s_axi_awvalid .*\n(?: +\+ (?:PORT|LAYER).*\n)*? +\+ PLACED \( )(\d+) (\d+)"
+                    r"( \) \S+ ;)$", text, re.M)
+    cases["AXI pin outside its gap"] = (text.replace(axi.group(0), f"{axi.group(1)}{width // 8} {axi.group(3)}{axi.group(4)}", 1),
+                                        "outside the AXI gap")
     nets = text.index("\nNETS ")
     cut = text[:nets] + text[nets:].replace("( PIN scan_out[3] )", "( PIN scan_out_cut )", 1)
     cases["chain cut"] = (cut, "chain 3")

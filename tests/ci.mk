@@ -2,7 +2,7 @@
 # make test is the landing check: model tests, the bench with coverage and mutants through
 # sign-off, the flow through global placement and stitching, equivalence of that netlist, and
 # the early sign-off run.
-SIGNOFF_CONFIG := signoff/tcm_sova.toml
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_THREADS := 8
 
 .PHONY: test test-model bench-signoff early-signoff
@@ -14,20 +14,22 @@ test-model:
 
 bench-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) \
-		--out build/signoff/ci_function
+		--out $(BUILD_DIR)/signoff/ci_function
 
 early-signoff: $(FLOW_DIR)/5_stitch.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/5_stitch.def -j $(SIGNOFF_THREADS) \
-		--out build/signoff/ci_early
+		--out $(BUILD_DIR)/signoff/ci_early
 
 # SIGN-OFF
 # Rebuilds the block to GDS from the committed files, runs the whole sign-off, then the
-# project's own checks on the routed layout. It runs outside CI.
-.PHONY: signoff check-floorplan-routed own-checks
+# project's own checks on the routed layout. It runs outside CI. The derivative has no sky130
+# reference to match, so its own checks take the clock and path reports and the views instead.
+.PHONY: signoff signoff-b check-floorplan-routed own-checks
 
 check-floorplan-routed: final
 	python3 flow/check_floorplan.py $(FLOW_DIR)/final.def flow/settings.tcl
 
+ifeq ($(DESIGN),tcm_sova)
 own-checks: layout
 	$(MAKE) scan-sim xreset-sim VERIFY_STAGE=final
 	$(MAKE) check-floorplan-routed refmatch
@@ -35,3 +37,15 @@ own-checks: layout
 signoff: layout
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
 	$(MAKE) own-checks
+else
+own-checks: layout
+	$(MAKE) scan-sim xreset-sim VERIFY_STAGE=final
+	$(MAKE) check-floorplan-routed clock-report path-groups views
+
+signoff: layout
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(BUILD_DIR)/signoff/$(DESIGN)
+	$(MAKE) own-checks
+endif
+
+signoff-b:
+	$(MAKE) DESIGN=tcm_sova_b signoff

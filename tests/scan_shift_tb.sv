@@ -1,5 +1,12 @@
 `timescale 1ns/1ps
 
+// BUILD_B tests the derivative tcm_sova_b
+`ifdef BUILD_B
+  `define DUT tcm_sova_b
+`else
+  `define DUT tcm_sova
+`endif
+
 module scan_shift_tb;
 
   localparam int  CHAINS = 8;
@@ -17,7 +24,7 @@ module scan_shift_tb;
   wire         s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid, m_llr_valid;
 
   // Every domain shifts on one clock, and every reset is released.
-  tcm_sova dut (
+  `DUT dut (
     .clk           (clk),
     .rst_n         (1'b1),
     .sym_i         (6'd0),

@@ -1,5 +1,14 @@
 `timescale 1ns/1ps
 
+// BUILD_B tests the derivative tcm_sova_b
+`ifdef BUILD_B
+  `define DUT tcm_sova_b
+  `define ID_VALUE 32'h534F_5642
+`else
+  `define DUT tcm_sova
+  `define ID_VALUE 32'h534F_5641
+`endif
+
 module xreset_tb;
 
   localparam real CLK_PERIOD = 10.0;
@@ -38,7 +47,7 @@ module xreset_tb;
   wire  [47:0] m_llr_data;
   wire         m_llr_valid;
 
-  tcm_sova dut (
+  `DUT dut (
     .clk           (clk),
     .rst_n         (rst_n),
     .sym_i         (sym_i),
@@ -193,7 +202,7 @@ module xreset_tb;
 
     // The read data and the LLR words must be known once their valid is seen.
     reg_read(8'h00, id);
-    if (id !== 32'h534F_5641) begin
+    if (id !== `ID_VALUE) begin
       $display("ERROR read: ID is %h", id);
       errors++;
     end
