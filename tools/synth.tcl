@@ -1,5 +1,8 @@
 lassign $argv kit file_list sdc out_dir units
 set top tcm_sova
+if {[info exists ::env(FLOW_DESIGN)] && $::env(FLOW_DESIGN) ne ""} {
+    set top $::env(FLOW_DESIGN)
+}
 set pdk $::env(PDK_ROOT)
 set platforms $::env(FLOW_HOME)/platforms
 file mkdir $out_dir
@@ -10,10 +13,12 @@ switch $kit {
         set cell_libs [list $platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
         set macro_libs [list \
             $pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib \
+            $pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
             $pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib]
         set tech_lef $platforms/ihp-sg13g2/lef/sg13g2_tech.lef
         set lefs [list $platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
             $pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef \
+            $pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
             $pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef]
         # Plain flops only: the layout swaps every one for its scan twin.
         set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf*}

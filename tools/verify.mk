@@ -5,7 +5,7 @@ ifeq ($(FLOW_DIR),)
 $(error tools/verify.mk must be included after FLOW_DIR is set)
 endif
 
-VERIFY_DIR := build/verify
+VERIFY_DIR := $(BUILD_DIR)/verify
 VERIFY_STAGE ?= 5_stitch
 VERIFY_NETLIST ?= $(VERIFY_DIR)/$(VERIFY_STAGE).v
 VERIFY_THREADS := 4
@@ -14,10 +14,14 @@ SCAN_CHAINS := $(FLOW_DIR)/reports/scan_chains.txt
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_LIB := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 MEMORY_LIBS := $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib \
-	$(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
+	$(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib \
+	$(foreach macro,$(EXTRA_MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 MEMORY_MODELS := $(addprefix $(KIT_REF)/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	RM_IHPSG13_1P_256x48_c2_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-	RM_IHPSG13_2P_1024x32_c2_bm_bist.v)
+	RM_IHPSG13_2P_1024x32_c2_bm_bist.v $(addsuffix .v,$(EXTRA_MACROS)))
+# The reset simulation's models of the extra macros, where its model list lacks them
+XRESET_MODELS := $(foreach macro,$(EXTRA_MACROS),\
+	$(if $(findstring $(macro),$(file < tb/ihp_models.f)),,tests/models/$(macro).sv))
 
 .PHONY: verify equivalence eqcheck scan-sim xreset-sim
 
@@ -40,10 +44,10 @@ EQCHECK_WALL := 1200
 eqcheck: $(VERIFY_NETLIST) tools/verify/eqcheck_inputs.py
 	@rm -rf $(EQCHECK_DIR) && mkdir -p $(EQCHECK_DIR)/in
 	@run=$$(readlink -f $(EQCHECK_DIR)); \
-	$(SYNTH) ref --top tcm_sova $(addprefix --lib ,$(CELL_LIB) $(MEMORY_LIBS)) --remove-port scan_out \
-		--threads $(VERIFY_THREADS) --findings $$run/in/findings.txt -o $$run/in/ref.v $$(cat rtl/ihp.f) \
+	$(SYNTH) ref --top $(DESIGN) $(addprefix --lib ,$(CELL_LIB) $(MEMORY_LIBS)) --remove-port scan_out \
+		--threads $(VERIFY_THREADS) --findings $$run/in/findings.txt -o $$run/in/ref.v $$(cat $(FILE_LIST)) \
 		> $$run/ref.log 2>&1 || { tail -20 $$run/ref.log; exit 1; }; \
-	python3 tools/verify/eqcheck_inputs.py $(VERIFY_NETLIST) $$run --top tcm_sova \
+	python3 tools/verify/eqcheck_inputs.py $(VERIFY_NETLIST) $$run --top $(DESIGN) \
 		$(addprefix --lib ,$(CELL_LIB) $(MEMORY_LIBS)) --clock clk --clock axi_clk --clock llr_clk \
 		--hold scan_en=0 --hold test_mode=0 --remove-port scan_out --wall $(EQCHECK_WALL) \
 		--threads $(VERIFY_THREADS) || exit 1; \
@@ -67,7 +71,8 @@ scan-sim: $(VERIFY_NETLIST) $(FLOW_DIR)/5_stitch.odb $(VERIFY_DIR)/cells.v tests
 	test -n "$$lengths" || { echo "scan-sim: no chains in $(SCAN_CHAINS)"; exit 1; }; \
 	log=$(VERIFY_DIR)/logs/scan_sim_$(VERIFY_STAGE).log; \
 	poppy sim --top scan_shift_tb -nospecify --threads $(VERIFY_THREADS) $(VERIFY_DIR)/cells.v \
-		tests/clock_gate_model.sv $(MEMORY_MODELS) $(VERIFY_NETLIST) tests/scan_shift_tb.sv $$lengths \
+		tests/clock_gate_model.sv $(MEMORY_MODELS) $(VERIFY_NETLIST) $(SIM_DEFINES) tests/scan_shift_tb.sv \
+		$$lengths \
 		> $$log 2>&1; status=$$?; \
 	grep -E "^chain|ERROR|FAIL|PASS|error" $$log | head -40; \
 	test $$status -eq 0 && grep -q "SCAN PASS" $$log
@@ -77,7 +82,7 @@ scan-sim: $(VERIFY_NETLIST) $(FLOW_DIR)/5_stitch.odb $(VERIFY_DIR)/cells.v tests
 xreset-sim: $(VERIFY_NETLIST) tests/xreset_tb.sv tb/ihp_models.f
 	@mkdir -p $(VERIFY_DIR)/logs
 	@log=$(VERIFY_DIR)/logs/xreset_sim_$(VERIFY_STAGE).log; \
-	poppy sim --top xreset_tb -nospecify --seed 1 --threads $(VERIFY_THREADS) -f tb/ihp_models.f \
-		$(VERIFY_NETLIST) tests/xreset_tb.sv > $$log 2>&1; status=$$?; \
+	poppy sim --top xreset_tb -nospecify --seed 1 --threads $(VERIFY_THREADS) -f tb/ihp_models.f $(XRESET_MODELS) \
+		$(VERIFY_NETLIST) $(SIM_DEFINES) tests/xreset_tb.sv > $$log 2>&1; status=$$?; \
 	grep -E "ERROR|FAIL|PASS|error" $$log | head -40; \
 	test $$status -eq 0 && grep -q "XRESET PASS" $$log
