@@ -87,7 +87,7 @@ Byte strobes are honoured. Unused addresses read as 0 and ignore writes.
 =======  ==============  ====  ===========  ==================================================
 offset   name            type  reset        fields
 =======  ==============  ====  ===========  ==================================================
-0x00     ID              RO    0x534F5641   block identifier
+0x00     ID              RO    see below    block identifier
 0x04     CONTROL         RW    0            [0] ENABLE
 0x08     STATUS          RW    0            [0] OVERFLOW (write 1 to clear), [1] RUNNING (RO),
                                             [2] DRAINING (RO)
@@ -104,9 +104,14 @@ offset   name            type  reset        fields
 * RUNNING is 1 while a stream is in progress or DRAINING is 1. DRAINING is 1
   from the end of a stream until its last word has been read from the
   reorder memories, and stays 1 while streams follow each other.
+* ID reads 0x534F5641 in tcm_sova and 0x534F5642 in the derivative
+  tcm_sova_b, so that software tells the builds apart.
 * CHAIN_CUTS counts each partner path that a trace pass stops following
-  because its read budget is spent (block plan, Trace section). It counts 0
-  at one symbol a cycle and Es/N0 12.5 dB in the workload case.
+  because its read budget is spent (block plan, Trace section). In tcm_sova
+  it counts 0 at one symbol a cycle and Es/N0 12.5 dB in the workload case.
+  In tcm_sova_b no path is ever cut, so it always reads 0, and the read
+  budget has no effect there. Everything else on this page holds for both
+  builds.
 * CONFIG ignores writes while ENABLE or RUNNING is 1.
 * STEPS counts each complete step of a stream as its fourth symbol is taken.
 

@@ -682,6 +682,42 @@ near 2,600 x 1,620 um, 8 to 10% more area than tcm_sova. The outline is fixed
 at the derivative's own RTL freeze from its measured cell area, as for
 tcm_sova.
 
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A die sized for 46% of the free area has room along its edges for five of
+the nine two-port macros with their pins towards the logic, so the banks of
+each decision memory share a place. D_g,0 stands on the core's edge and
+D_g,1 directly above it (below it in the north row), the two facing each
+other across a channel of 90.72 um of rows. Both read ports and the write
+port of a bank pair open into that channel, so the capture registers, the
+bank's address select and the write steering sit in it, and the 2:1 select
+between the banks is local to each memory. Pairs stand 60.48 um apart, so
+each channel opens at both ends into rows that lead to the centre. The rows
+keep the roles of tcm_sova's floorplan:
+
+* the D0 and D1 pairs and S in the south row, with the 80 um AXI gap between
+  the D1 pair and S;
+* the D2 and D3 pairs in the north row west of the keep-out;
+* R1 and R0 under the keep-out on the east side, pins down, with the 60 um
+  reorder channel;
+* the ACS array and the trace unit in the centre band between the rows,
+  the branch-metric unit west beside the symbol pins.
+
+We placed the trial netlist in five arrangements and judged them at global
+route. Splitting the banks between the south and north rows needs more edge
+length than the die has, overflowed global route by about 2,200 tracks and
+missed setup by 0.5 ns, because each write buffer then feeds two distant
+macros. Both banks of a pair facing the core, stacked, overflowed by about
+the same, and a pair gap of 100.8 um by about 1,500 tracks. The face-to-face
+pairs left 10 tracks of overflow after repair on the real netlist, against 4
+for tcm_sova, with 1.7 ns of slack on the decision reads after placement.
+
+The outline was fixed at the derivative's RTL freeze from its netlist's cell
+area after global route (846,158 um2): 427 rows, a die of 2582.40 x 1614.06
+um with the keep-out of 774.7 x 403.5 um. The die, the macro slots and the
+channels are in ``flow/designs/tcm_sova_b.tcl``.
+
 Build and tests of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

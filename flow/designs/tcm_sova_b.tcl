@@ -69,7 +69,7 @@ set east_pin_span {400 700}
 set layer_adjustments {Metal2 0.65 Metal3 0.45 Metal4 0.15 Metal5 0.15}
 
 # REPORTS
-# Every read address comes from a register, so the loop from the capture registers ends at
+# Every read address is selected from registers, so the loop from the capture registers ends at
 # registers.
 set trace_loop_end registers
 
