@@ -13,7 +13,7 @@ LAYOUT_DOC_PICTURE := doc/layout.png
 else ifeq ($(DESIGN),tcm_sova_b)
 BUILD_DIR := build/tcm_sova_b
 FILE_LIST := rtl/ihp_b.f
-LAYOUT_DOC_PICTURE :=
+LAYOUT_DOC_PICTURE := doc/layout_b.png
 EXTRA_MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist
 SIM_DEFINES := +define+BUILD_B
 else

@@ -1,13 +1,13 @@
 # TESTS
 # make test is the landing check: model tests, the bench with coverage and mutants through
-# sign-off, the flow through global placement and stitching, equivalence of that netlist, and
-# the early sign-off run.
+# sign-off on both builds, the flow through global placement and stitching, equivalence of that
+# netlist, and the early sign-off run.
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_THREADS := 8
 
-.PHONY: test test-model bench-signoff early-signoff
+.PHONY: test test-model bench-signoff bench-signoff-b early-signoff
 
-test: test-model bench-signoff ci-flow check-selftest equivalence early-signoff
+test: test-model bench-signoff bench-signoff-b ci-flow check-selftest equivalence early-signoff
 
 test-model:
 	python3 -m pytest -q tests/test_model.py
@@ -15,6 +15,9 @@ test-model:
 bench-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) \
 		--out $(BUILD_DIR)/signoff/ci_function
+
+bench-signoff-b:
+	$(MAKE) DESIGN=tcm_sova_b bench-signoff
 
 early-signoff: $(FLOW_DIR)/5_stitch.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/5_stitch.def -j $(SIGNOFF_THREADS) \
