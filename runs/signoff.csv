@@ -15,3 +15,19 @@ tcm_sova,setup_slack_ns,0.676772
 tcm_sova,synth_cells,44225
 tcm_sova,timed_endpoints,24085
 tcm_sova,wire_length_um,3.58498e+06
+tcm_sova_b,bench_cycles,9511
+tcm_sova_b,bench_latency_cycles,669
+tcm_sova_b,bench_throughput_mbps,200
+tcm_sova_b,cell_area_um2,846753
+tcm_sova_b,core_area_um2,3.98776e+06
+tcm_sova_b,die_area_um2,4.16815e+06
+tcm_sova_b,excepted_endpoints,1086
+tcm_sova_b,exceptions,10
+tcm_sova_b,hold_slack_ns,0.058277
+tcm_sova_b,max_delays_ns,8
+tcm_sova_b,period_ns,10
+tcm_sova_b,power_mw,57.7588
+tcm_sova_b,setup_slack_ns,0.822325
+tcm_sova_b,synth_cells,45728
+tcm_sova_b,timed_endpoints,24699
+tcm_sova_b,wire_length_um,4.12606e+06
