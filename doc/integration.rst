@@ -5,8 +5,8 @@ The block is hardened flat on IHP SG13G2 and delivered as GDS with its LEF
 abstract, a Liberty view for each corner, the routed netlist with and without
 supply pins, SPEF for each corner and the constraints of each mode
 (``make views``). These notes list what the chip must provide around it.
-Figures come from the layout of run record ``13_release_1_0`` unless another
-record is named.
+Figures come from the layout of run record ``14_release_1_0_1``, which is the
+layout of release 1.0, unless another record is named.
 
 Clocks
 ------
@@ -232,3 +232,27 @@ The chip's fill must therefore:
 * be drawn in the chip's GDS with the kit's spacing to the block's own shapes.
   The abstract obstructs the block's area in coarse rectangles, so a fill
   that reads only the abstract finds no room inside the outline.
+
+Derivative tcm_sova_b
+---------------------
+
+The derivative tcm_sova_b is a block of its own with the same ports, pin
+edges, clocks, resets, port budgets, supply scheme, keep-out rule and scan,
+so everything above holds for it except the figures of its own layout (run
+record ``16_derivative_b``):
+
+============================  ==========================================
+item                          tcm_sova_b
+============================  ==========================================
+outline                       2582.40 x 1614.06 um, keep-out north-east
+                              of 30% by 25%
+ID register                   0x534F5642
+``clk`` insertion, slow       1.596 to 1.938 ns, skew 0.175 ns
+``clk`` insertion, fast       0.690 to 0.899 ns, skew 0.137 ns
+static IR drop                0.147% VDD, 0.097% VSS
+============================  ==========================================
+
+Its views come from ``make DESIGN=tcm_sova_b views``, named ``tcm_sova_b``,
+with the same checks and self-test as tcm_sova's, and its supply sources for
+the drop analysis from ``signoff/tcm_sova_b.sources.toml``. Its own fill
+figures were not measured.
