@@ -8,7 +8,8 @@ follows the survivor path and the partner path of every step over the update
 window and computes each step's LLR word. Registers sit behind AXI4-Lite and
 the LLR words leave through an asynchronous FIFO on the outer stage's clock.
 The same RTL also builds a synthesized sky130hd reference netlist, which
-gives the same LLR stream bit for bit.
+gives the same LLR stream bit for bit, and a derivative, `tcm_sova_b`, whose
+decision memories let the trace follow every partner path (below).
 
 ![routed layout](doc/layout.png)
 
@@ -94,8 +95,50 @@ Open, and listed:
   above the 20 fF port budget their load-dependent part carries no derate
   (integration notes, an estimate of about 60 ps at 0.3 pF).
 
+Since release 1.0.1 the RTL carries the derivative's parameter. tcm_sova's
+netlist differs from the release's only in the names of its four decision
+memory instances, one level down, its equivalence with the RTL passes, and
+its routed DEF, rebuilt, equals the release's apart from those names.
+
 The RTL was frozen at commit 7224d17; the trace change after it was made for
 review findings S1 and S2, with the review as the reason in each commit.
+
+## Derivative tcm_sova_b
+
+`tcm_sova_b` is built from the same units with `DMEM_BANKS` = 2: each
+decision memory is two 512x32 macros split by a[2], the trace reads one group
+from each bank a cycle and gives every node two cycles, so no partner path is
+ever cut and its words equal the reference rule on every case, `lowsnr` and
+`noise` among them. Ports, clocks, registers (ID 0x534F5642, CHAIN_CUTS
+always 0) and every target are tcm_sova's. It has eleven macros, stacked as
+face-to-face bank pairs in tcm_sova's rows. No sky130 reference of it is
+built. `make signoff-b` builds it to GDS, the whole sign-off and the
+project's own checks in `build/tcm_sova_b/`.
+
+![routed layout of tcm_sova_b](doc/layout_b.png)
+
+Figures from the `make signoff-b` run in the working checkout (run record
+`runs/16_derivative_b.rst`, RTL of commit 050be6d, figures recorded at
+f0a4c97):
+
+| target | specification | measured |
+|---|---|---|
+| core clock, slow corner with OCV | 100 MHz, setup slack >= 0 | +0.822 ns |
+| hold, fast corner | slack >= 0 | +0.058 ns |
+| throughput | >= 200 Mb/s | 200.0 Mb/s |
+| latency | <= 1,600 cycles | 669 cycles |
+| static IR drop per rail | <= 3% | 0.147% |
+| utilization of the free area | 46%, outline fixed at RTL freeze | 46.0%, outline 2582.40 x 1614.06 um |
+| partner paths cut | none | 0 on every case; reads a pass wants up to 321, bound 384 |
+| DRC, LVS | 0, clean | 0 markers (862 rules), clean |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 |
+| cells | at most 92,000 (twice the estimate) | 45,728 synthesized |
+| power, typical, workload | none | 57.8 mW |
+
+Every check of that run passed except `record`, which had no row for
+tcm_sova_b until its figures were recorded by check groups. A whole run from
+a clean checkout with the committed figures, and release 1.1, have not been
+made yet.
 
 ## Documents
 
@@ -123,6 +166,7 @@ in `$PDK_ROOT`.
 | `make test` | the landing check: model tests, the bench, coverage and mutants through sign-off, the flow through placement and scan stitching with its checks, equivalence of that netlist with the RTL, and the early sign-off run |
 | `make layout` | synthesis to the routed, filled GDS and the layout picture |
 | `make signoff` | everything to GDS, the whole sign-off run and the project's own checks on the routed layout |
+| `make signoff-b` | the same for the derivative tcm_sova_b (also `make DESIGN=tcm_sova_b TARGET`) |
 | `make views` | the hand-off views with their read-back checks: GDS, abstract LEF, Liberty per corner, netlists, SPEF and SDC by mode |
 | `make views-selftest` | damaged copies of the views, each of which the checks must reject |
 | `make views-density` | the kit's density rules on the hand-off GDS, for the chip's fill |
