@@ -91,6 +91,10 @@ Open, and listed:
   release run leaves them out above 10,000 cells. The density rules ran once
   for the chip's fill, which the block alone does not meet (integration
   notes).
+- tcm_sova_b: no whole sign-off run from a clean checkout and no release 1.1
+  yet; its five mutant survivors are not yet answered with tests; its
+  read-address select is not reported as a path group of its own (run record
+  16).
 - The timing views' output arcs are moved as whole tables, so at loads well
   above the 20 fF port budget their load-dependent part carries no derate
   (integration notes, an estimate of about 60 ps at 0.3 pF).
@@ -163,7 +167,7 @@ in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make test` | the landing check: model tests, the bench, coverage and mutants through sign-off, the flow through placement and scan stitching with its checks, equivalence of that netlist with the RTL, and the early sign-off run |
+| `make test` | the landing check: model tests, the bench, coverage and mutants through sign-off on both builds, the flow through placement and scan stitching with its checks, equivalence of that netlist with the RTL, and the early sign-off run |
 | `make layout` | synthesis to the routed, filled GDS and the layout picture |
 | `make signoff` | everything to GDS, the whole sign-off run and the project's own checks on the routed layout |
 | `make signoff-b` | the same for the derivative tcm_sova_b (also `make DESIGN=tcm_sova_b TARGET`) |
