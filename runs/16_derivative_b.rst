@@ -144,5 +144,14 @@ Not done
   other paths, whose worst setup in the flow's timing is +0.711 ns (in the
   ACS array).
 * The derivative's mutant survivors (6, 10, 19, 93 and 110 of its own draw)
-  were not answered with tests here; the check's bars are met.
+  are not yet answered with tests; the check's bars are met. Worked out from
+  the RTL and run by hand on a copy with all 12 bench runs (all passed):
+  6, 19, 93 and 110 appear equivalent at the ports in function mode, by
+  reasoning and counters, not by proof. 10 (``aw_word_held[0]`` stuck at 1
+  in the register block) is a test gap, also in tcm_sova's bench: a write
+  whose address comes before its data lands one word off (ID onto CONTROL,
+  STATUS onto CONFIG), and the bench makes such writes only to CONFIG and an
+  unused address. A write of ID with its data three cycles after the address,
+  then a read of CONTROL, catches it on a copy of the bench; it is not in the
+  committed bench.
 * No sky130 reference of tcm_sova_b is built.
