@@ -155,3 +155,24 @@ Not done
   then a read of CONTROL, catches it on a copy of the bench; it is not in the
   committed bench.
 * No sky130 reference of tcm_sova_b is built.
+
+Clean checkout
+--------------
+
+``make signoff-b PNR_THREADS=8`` from a clean clone at commit cd42f79,
+beside the locked limits, with no build folder, ended in SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 924 s
+   PASS  drc          3 of 3 items passed, 1976 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS tcm_sova_b: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SCAN PASS: 8 chains
+   XRESET PASS: control outputs known after each reset, 4 LLR words known
+   cell area 846753 um2 over a free area of 1839686 um2: utilization 46.0% (outline frozen at 46.0%, now +0.0 points)
+
+Its figures equal those recorded. The own checks after the floorplan check
+(clock report, path groups, views) were still running when this record was
+written, and the ``--release`` run was not made.

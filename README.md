@@ -91,8 +91,7 @@ Open, and listed:
   release run leaves them out above 10,000 cells. The density rules ran once
   for the chip's fill, which the block alone does not meet (integration
   notes).
-- tcm_sova_b: no whole sign-off run from a clean checkout and no release 1.1
-  yet; its five mutant survivors are not yet answered with tests; its
+- tcm_sova_b: no release 1.1 yet; its five mutant survivors are not yet answered with tests; its
   read-address select is not reported as a path group of its own (run record
   16).
 - The timing views' output arcs are moved as whole tables, so at loads well
@@ -139,10 +138,11 @@ f0a4c97):
 | cells | at most 92,000 (twice the estimate) | 45,728 synthesized |
 | power, typical, workload | none | 57.8 mW |
 
-Every check of that run passed except `record`, which had no row for
-tcm_sova_b until its figures were recorded by check groups. A whole run from
-a clean checkout with the committed figures, and release 1.1, have not been
-made yet.
+`make signoff-b` from a clean checkout at commit cd42f79 then ended in
+**SIGNOFF PASS** (30 checks, `lock` and `record` among them), with scan
+shift, reset-from-X and the floorplan check passing. Release 1.1 (the
+`--release` runs of both builds from one clean checkout) has not been made
+yet.
 
 ## Documents
 
