@@ -65,6 +65,10 @@ set decision_data [must "decision memory read data pins (B_DOUT)" \
     [get_pins -quiet [lmap memory $decision_memories {string cat $memory /B_DOUT*}]]]
 set decision_address [must "decision memory read address pins (B_ADDR)" \
     [get_pins -quiet [lmap memory $decision_memories {string cat $memory /B_ADDR*}]]]
+# The read address and read enable of each decision memory, which in a banked build pass the
+# bank select on their way from the trace's registers to the macro pins
+set decision_read [must "decision memory read address and enable pins" \
+    [get_pins -quiet [concat {*}[lmap memory $decision_memories {list $memory/B_ADDR* $memory/B_MEN $memory/B_REN}]]]]
 set trace_capture {}
 foreach pin [get_fanout -from $decision_data -endpoints_only -flat] {
     set cell [get_cells -of_objects $pin]
@@ -108,6 +112,11 @@ dict set groups trace_loop {
     setup {{list -from $trace_capture -to $trace_loop_ends}}
     hold {{list -from $trace_capture -to $trace_loop_ends}}
 }
+dict set groups read_address {
+    label "read address select"
+    setup {{list -from [all_registers -clock_pins] -to $decision_read}}
+    hold {{list -from [all_registers -clock_pins] -to $decision_read}}
+}
 dict set groups memory_reads {
     label "memory reads"
     setup {{list -from $memories -to [all_registers -data_pins]}}
@@ -148,6 +157,9 @@ proc group_of {path_end} {
     }
     if {$start_cell in $::trace_capture_names && $end in $::trace_loop_end_names} {
         return trace_loop
+    }
+    if {$end in $::decision_read_names} {
+        return read_address
     }
     if {$start_cell in $::memory_names} {
         return memory_reads
@@ -198,6 +210,7 @@ set acs_metric_names [names $acs_metric]
 set trace_capture_names [names $trace_capture]
 set trace_loop_end_names [names $trace_loop_ends]
 set memory_names [names $memories]
+set decision_read_names [names $decision_read]
 set data_input_names [names $data_inputs]
 set output_names [names [all_outputs]]
 
@@ -205,6 +218,7 @@ set lines [list "worst paths by group, final database, function mode"]
 lappend lines "groups: ACS metric loop [llength $acs_metric] registers, trace select loop\
 [llength $trace_capture] capture registers to [llength $trace_loop_ends]\
 [expr {$trace_loop_end eq "address" ? "address pins" : "register inputs"}],\
+[llength $decision_read] read address and enable pins of the decision memories,\
 [llength $memories] memories, [llength $data_inputs] data inputs, [llength [all_outputs]] outputs"
 
 # WORST OVERALL
