@@ -115,6 +115,35 @@ offset   name            type  reset        fields
 * CONFIG ignores writes while ENABLE or RUNNING is 1.
 * STEPS counts each complete step of a stream as its fourth symbol is taken.
 
+Write order
+~~~~~~~~~~~
+
+Between writes, the register block takes a write address or write data at
+the first ``axi_clk`` edge where it is valid and holds it until the other
+half has come. The order of the two halves and the number of idle cycles between them
+make no difference to the outcome.
+
+==========================  =================================  ==============================
+order                       the write takes effect at          idle cycles between the halves
+==========================  =================================  ==============================
+address and data together   the edge of both handshakes        none
+address first               the edge of the data handshake     any number
+data first                  the edge of the address handshake  any number
+==========================  =================================  ==============================
+
+CONTROL and CONFIG hold the new value from that edge, so a read whose address
+is taken at the next edge returns it. In every order ``s_axi_bvalid`` rises
+in the cycle after that edge with OKAY and stays 1 until ``s_axi_bready``.
+The ready of a half stays 0 from its handshake until the response has been
+accepted, and both readies are 0 while ``s_axi_bvalid`` is 1, so the next
+write is taken at the earliest at the edge after the one that accepts the
+response.
+
+A write to ID, STEPS, WORD_DROPS, SYMBOL_DROPS, CHAIN_CUTS or an unused
+address is answered in the same way with OKAY and changes no register. The
+same holds for a write with ``s_axi_wstrb[0]`` at 0, because every writable
+field lies in byte 0.
+
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
