@@ -228,3 +228,4 @@ include tools/verify.mk
 include tools/refmatch.mk
 include tools/views.mk
 include tests/ci.mk
+include tools/power.mk
