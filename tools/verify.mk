@@ -23,7 +23,7 @@ MEMORY_MODELS := $(addprefix $(KIT_REF)/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_
 XRESET_MODELS := $(foreach macro,$(EXTRA_MACROS),\
 	$(if $(findstring $(macro),$(file < tb/ihp_models.f)),,tests/models/$(macro).sv))
 
-.PHONY: verify equivalence eqcheck scan-sim xreset-sim
+.PHONY: verify equivalence eqcheck scan-sim scan-sim-selftest xreset-sim
 
 verify: eqcheck scan-sim xreset-sim
 
@@ -64,18 +64,40 @@ $(VERIFY_DIR)/cells.v: $(CELL_LIB)
 	@mkdir -p $(VERIFY_DIR)
 	TMPDIR=/tmp yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@"
 
-scan-sim: $(VERIFY_NETLIST) $(FLOW_DIR)/5_stitch.odb $(VERIFY_DIR)/cells.v tests/scan_shift_tb.sv \
-		tests/clock_gate_model.sv
+# Every memory must stay idle through the shift: a checker bound to each memory model fails on
+# a port enabled at a clock edge, and each must report.
+# scan_sim NETLIST LOG
+define scan_sim
 	@mkdir -p $(VERIFY_DIR)/logs
 	@lengths=$$(awk '$$1 == "chain" { printf "+length%d=%d ", $$2, $$4 }' $(SCAN_CHAINS)); \
 	test -n "$$lengths" || { echo "scan-sim: no chains in $(SCAN_CHAINS)"; exit 1; }; \
-	log=$(VERIFY_DIR)/logs/scan_sim_$(VERIFY_STAGE).log; \
+	memories=$$(grep -c '^ *RM_IHPSG13_' $(1)); \
 	poppy sim --top scan_shift_tb -nospecify --threads $(VERIFY_THREADS) $(VERIFY_DIR)/cells.v \
-		tests/clock_gate_model.sv $(MEMORY_MODELS) $(VERIFY_NETLIST) $(SIM_DEFINES) tests/scan_shift_tb.sv \
-		$$lengths \
-		> $$log 2>&1; status=$$?; \
-	grep -E "^chain|ERROR|FAIL|PASS|error" $$log | head -40; \
-	test $$status -eq 0 && grep -q "SCAN PASS" $$log
+		tests/clock_gate_model.sv $(MEMORY_MODELS) $(1) $(SIM_DEFINES) tests/scan_shift_tb.sv \
+		tests/memory_idle_check.sv $$lengths \
+		> $(2) 2>&1; status=$$?; \
+	grep -E "^chain|^MEMORY|ERROR|FAIL|PASS|error" $(2) | head -40; \
+	reported=$$(grep -c "^MEMORY IDLE .*, 0 with a port enabled" $(2)); \
+	echo "scan-sim: $$reported of $$memories memories idle through the shift"; \
+	test $$status -eq 0 && grep -q "SCAN PASS" $(2) && test "$$memories" -gt 0 && test "$$reported" -eq "$$memories"
+endef
+
+scan-sim: $(VERIFY_NETLIST) $(FLOW_DIR)/5_stitch.odb $(VERIFY_DIR)/cells.v tests/scan_shift_tb.sv \
+		tests/clock_gate_model.sv tests/memory_idle_check.sv
+	$(call scan_sim,$(VERIFY_NETLIST),$(VERIFY_DIR)/logs/scan_sim_$(VERIFY_STAGE).log)
+
+# The memory check must fail on a copy of the netlist whose first memory takes its write enable
+# from a scan input.
+scan-sim-selftest: $(VERIFY_NETLIST) $(FLOW_DIR)/5_stitch.odb $(VERIFY_DIR)/cells.v tests/scan_shift_tb.sv \
+		tests/clock_gate_model.sv tests/memory_idle_check.sv
+	@mkdir -p $(VERIFY_DIR)/selftest
+	sed '0,/\.A_MEN([^)]*)/s//.A_MEN(scan_in[0])/' $(VERIFY_NETLIST) > $(VERIFY_DIR)/selftest/memory_enable.v
+	@! cmp -s $(VERIFY_NETLIST) $(VERIFY_DIR)/selftest/memory_enable.v || { echo "scan-sim-selftest: no memory enable to break"; exit 1; }
+	@if $(MAKE) --no-print-directory scan-sim VERIFY_NETLIST=$(VERIFY_DIR)/selftest/memory_enable.v \
+		VERIFY_STAGE=selftest_memory_enable; then echo "scan-sim-selftest: the enabled memory went unseen"; exit 1; fi
+	@grep -q "port A enable is" $(VERIFY_DIR)/logs/scan_sim_selftest_memory_enable.log \
+		|| { echo "scan-sim-selftest: the run failed for another reason"; exit 1; }
+	@echo "scan-sim-selftest: the enabled memory was found"
 
 # RESETS FROM X
 # Four states, the kit's cell and memory models, no timing.
