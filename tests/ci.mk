@@ -34,7 +34,7 @@ check-floorplan-routed: final
 
 ifeq ($(DESIGN),tcm_sova)
 own-checks: layout
-	$(MAKE) scan-sim xreset-sim VERIFY_STAGE=final
+	$(MAKE) scan-sim scan-sim-selftest xreset-sim VERIFY_STAGE=final
 	$(MAKE) check-floorplan-routed refmatch
 
 signoff: layout
@@ -42,7 +42,7 @@ signoff: layout
 	$(MAKE) own-checks
 else
 own-checks: layout
-	$(MAKE) scan-sim xreset-sim VERIFY_STAGE=final
+	$(MAKE) scan-sim scan-sim-selftest xreset-sim VERIFY_STAGE=final
 	$(MAKE) check-floorplan-routed clock-report path-groups views
 
 signoff: layout
