@@ -26,7 +26,7 @@ early-signoff: $(FLOW_DIR)/5_stitch.odb
 # SIGN-OFF
 # Rebuilds the block to GDS from the committed files, runs the whole sign-off, then the
 # project's own checks on the routed layout. It runs outside CI. The derivative has no sky130
-# reference to match, so its own checks take the clock and path reports and the views instead.
+# reference, so it has no reference match.
 .PHONY: signoff signoff-b check-floorplan-routed own-checks
 
 check-floorplan-routed: final
@@ -35,7 +35,8 @@ check-floorplan-routed: final
 ifeq ($(DESIGN),tcm_sova)
 own-checks: layout
 	$(MAKE) scan-sim scan-sim-selftest xreset-sim VERIFY_STAGE=final
-	$(MAKE) check-floorplan-routed refmatch
+	$(MAKE) check-floorplan-routed refmatch clock-report path-groups views views-selftest
+	$(MAKE) power-table power-table-selftest
 
 signoff: layout
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
@@ -43,7 +44,8 @@ signoff: layout
 else
 own-checks: layout
 	$(MAKE) scan-sim scan-sim-selftest xreset-sim VERIFY_STAGE=final
-	$(MAKE) check-floorplan-routed clock-report path-groups views
+	$(MAKE) check-floorplan-routed clock-report path-groups views views-selftest
+	$(MAKE) power-table power-table-selftest
 
 signoff: layout
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(BUILD_DIR)/signoff/$(DESIGN)
