@@ -229,3 +229,4 @@ include tools/refmatch.mk
 include tools/views.mk
 include tests/ci.mk
 include tools/power.mk
+include tests/equivalence/survivors.mk

@@ -1,0 +1,34 @@
+# SURVIVOR PROOFS
+# Every proof also runs on a mutation that is not equivalent, which has to fail. Run with
+# make -j 4 at most.
+EQUIVALENCE_DIR := tests/equivalence
+SURVIVOR_DIR ?= build/survivors
+
+# run name, proof set-up, patch, expected result
+SURVIVOR_RUNS := \
+	sova-6:reorder:reorder_rmem1_read_on:PASS \
+	sova-6-selftest:reorder:reorder_rmem1_read_off:FAIL \
+	sova-7:ctrl:ctrl_drop_pending_reset:PASS \
+	sova-7-selftest:ctrl:ctrl_drop_pending_reset_one:FAIL \
+	sova-13:reorder:reorder_bank1_load_always:PASS \
+	sova-13-selftest:reorder:reorder_bank1_load_never:FAIL
+
+survivor_field = $(word $(2),$(subst :, ,$(1)))
+SURVIVOR_TARGETS := $(foreach run,$(SURVIVOR_RUNS),survivor-$(call survivor_field,$(run),1))
+
+.PHONY: survivor-proofs survivor-formal-proofs $(SURVIVOR_TARGETS)
+
+survivor-proofs: survivor-formal-proofs survivor-netlist-proofs survivor-bench-checks
+
+survivor-formal-proofs: $(SURVIVOR_TARGETS)
+
+define survivor_rule
+survivor-$(call survivor_field,$(1),1):
+	@$(EQUIVALENCE_DIR)/run_proof.sh $(EQUIVALENCE_DIR)/$(call survivor_field,$(1),2).sby \
+		$(EQUIVALENCE_DIR)/patches/$(call survivor_field,$(1),3).patch \
+		$(SURVIVOR_DIR)/$(call survivor_field,$(1),1) $(call survivor_field,$(1),4)
+endef
+
+$(foreach run,$(SURVIVOR_RUNS),$(eval $(call survivor_rule,$(run))))
+
+include tools/survivors.mk
