@@ -553,7 +553,7 @@ macros                     seven                           eleven
 partner paths              cut under 224 group reads       every path followed
 LLR words                  budgeted rule                   the reference rule
 trace pass                 up to 232 cycles                2N + 8 cycles over N nodes
-outline                    2479.68 x 1549.80 um            fixed at its own RTL freeze
+outline                    2479.68 x 1549.80 um            2582.40 x 1614.06 um
 ID register                0x534F5641                      0x534F5642
 sky130 reference netlist   yes                             not built
 =========================  ==============================  ==============================

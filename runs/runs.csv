@@ -16,3 +16,6 @@ run,date,commit or state,stage reached,WNS_ns,TNS_ns,hold_WNS_ns,overflow,DRC co
 13_release_1_0,2026-12-24,1f258c2 (clean checkout),make signoff and signoff --release: SIGNOFF PASS,0.677,0,0.060,0,0,819445
 14_release_1_0_1,2026-12-24,c585464 (clean checkout beside the locked limits),make signoff and signoff --release: SIGNOFF PASS with lock,0.677,0,0.060,0,0,819445
 15_memory_collision,2026-12-24,working tree after 66c5021 (RTL of release 1.0),SRAM test models; mutant 92 caught,,,,,,
+16_derivative_b (tcm_sova_b),2026-12-24,cd42f79 (clean checkout beside the locked limits),make signoff-b: SIGNOFF PASS with lock and record,0.822,0,0.058,0,0,846753
+17_release_1_1 (tcm_sova),2026-12-24,88dea5a (clean checkout beside the locked limits),make signoff and signoff --release: SIGNOFF PASS with lock,0.677,0,0.060,0,0,819445
+17_release_1_1 (tcm_sova_b),2026-12-24,88dea5a (clean checkout beside the locked limits),make signoff-b and signoff --release: SIGNOFF PASS with lock,0.822,0,0.058,0,0,846753
