@@ -40,7 +40,7 @@ read data is then a random word that differs from both the old and the new
 contents of that word. The write itself completes. The two ports run in
 separate processes, and each process notes its own access. The process
 that runs second finds the other's note, so the collision is seen in either
-order. Verilator ran the writing port second in our test and Poppy ran the
+order. Verilator ran the writing port second in our test and the four-state simulator ran the
 reading port second. Both returned a random word, and both held it until the
 next read. Because the benches run on a two-state simulator, a random word is
 used instead of ``'x``. Two writes to one word at the same edge are not
@@ -182,5 +182,5 @@ What was not checked
   for the derivative.
 * ``RM_IHPSG13_2P_512x32_c2_bm_bist`` was tested only by the collision test
   of the core, in both simulators. No design uses it yet.
-* The ``'x`` result for a four-state simulator was not written. Poppy also
+* The ``'x`` result for a four-state simulator was not written. The project's four-state simulator also
   gets the random word.
