@@ -29,8 +29,8 @@ define run_views
 		|| { tail -30 $(VIEWS_DIR)/logs/$(1)$(3).log; exit 1; }
 endef
 
-# view_check SCRIPT VIEWS [VARIABLES]: a read-back in OpenROAD
-view_check = $(3) VIEWS_DIR=$(2) VIEWS_DEF=$(FLOW_DIR)/final.def openroad -threads $(VIEWS_THREADS) -no_splash -exit \
+# view_check SCRIPT VIEWS [VARIABLES]: a read-back in laypnr
+view_check = $(3) VIEWS_DIR=$(2) VIEWS_DEF=$(FLOW_DIR)/final.def $(PNR) -threads $(VIEWS_THREADS) -no_splash -exit \
 	flow/$(1).tcl
 
 # run_view_check SCRIPT [VARIABLES] [LOG_SUFFIX]
@@ -57,9 +57,9 @@ $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEW_LAYOUT) flow/views_timing.tcl flow/views_wr
 	$(call run_views,views_timing,VIEWS_CORNER=$*,_$*)
 
 # CHECKS
-# Every view must be there, and each is read back by a second tool: the abstract, the timing
-# views, the netlist, the parasitics and the constraints in OpenROAD, the abstract and the
-# constraints once more by script.
+# Every view must be there, and each is read back: the abstract, the timing views, the netlist,
+# the parasitics and the constraints in laypnr, the abstract and the constraints once more by
+# script.
 .NOTPARALLEL: $(VIEWS_DIR)/summary.txt
 
 $(VIEWS_DIR)/summary.txt: $(VIEWS_DIR)/$(DESIGN).gds $(VIEW_LAYOUT) $(VIEW_LIBS) $(VIEW_CHECKS)
