@@ -68,6 +68,20 @@ modes = ["shift"]
 input_ns = [0.0, 3.2]
 output_ns = [0.0, 3.2]
 
+# TEST MODE AND STATUS CLEAR
+# The memory idle check fails on any memory access, so only the test mode run binds it.
+[[extra_bench]]
+top = "test_mode_tb"
+files = ["tests/test_mode_tb.sv", "tests/memory_idle_check.sv"]
+defines = ["BUILD_B", "MEMORY_IDLE_CHECK"]
+plusargs = ["+test=test_mode"]
+
+[[extra_bench]]
+top = "test_mode_tb"
+files = ["tests/test_mode_tb.sv"]
+defines = ["BUILD_B"]
+plusargs = ["+test=after_test", "+test=status_clear"]
+
 # STRUCTURE
 [[allow]]
 what = "constant_output"
