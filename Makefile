@@ -230,3 +230,4 @@ include tools/views.mk
 include tests/ci.mk
 include tools/power.mk
 include tests/equivalence/survivors.mk
+include tests/port_compare.mk
