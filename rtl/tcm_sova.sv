@@ -224,6 +224,7 @@ module tcm_sova #(
   localparam int DMEM_ADDR_BITS = 11 - DMEM_BANKS;
 
   logic [DMEM_BANKS-1:0]                dmem_rd_en;
+  logic [3:0]                           dmem_rd_memories;
   logic [DMEM_BANKS*DMEM_ADDR_BITS-1:0] dmem_rd_addr;
   logic [DMEM_BANKS*128-1:0]            dmem_rd_data;
   logic [DMEM_BANKS*32-1:0]             dmem_memory_data [4];
@@ -238,7 +239,7 @@ module tcm_sova #(
       .wr_en   (dec_we[0]),
       .wr_addr (dec_addr[9:0]),
       .wr_data (dec_data[31:0]),
-      .rd_en   (dmem_rd_en[0]),
+      .rd_en   (dmem_rd_en[0] & dmem_rd_memories[0]),
       .rd_addr (dmem_rd_addr),
       .rd_data (dmem_memory_data[0])
     );
@@ -273,7 +274,7 @@ module tcm_sova #(
       .wr_en   (dec_we[1]),
       .wr_addr (dec_addr[19:10]),
       .wr_data (dec_data[63:32]),
-      .rd_en   (dmem_rd_en[0]),
+      .rd_en   (dmem_rd_en[0] & dmem_rd_memories[1]),
       .rd_addr (dmem_rd_addr),
       .rd_data (dmem_memory_data[1])
     );
@@ -308,7 +309,7 @@ module tcm_sova #(
       .wr_en   (dec_we[2]),
       .wr_addr (dec_addr[29:20]),
       .wr_data (dec_data[95:64]),
-      .rd_en   (dmem_rd_en[0]),
+      .rd_en   (dmem_rd_en[0] & dmem_rd_memories[2]),
       .rd_addr (dmem_rd_addr),
       .rd_data (dmem_memory_data[2])
     );
@@ -343,7 +344,7 @@ module tcm_sova #(
       .wr_en   (dec_we[3]),
       .wr_addr (dec_addr[39:30]),
       .wr_data (dec_data[127:96]),
-      .rd_en   (dmem_rd_en[0]),
+      .rd_en   (dmem_rd_en[0] & dmem_rd_memories[3]),
       .rd_addr (dmem_rd_addr),
       .rd_data (dmem_memory_data[3])
     );
@@ -424,6 +425,7 @@ module tcm_sova #(
     .dmem_rd_en    (dmem_rd_en),
     .dmem_rd_addr  (dmem_rd_addr),
     .dmem_rd_data  (dmem_rd_data),
+    .dmem_rd_memories (dmem_rd_memories),
     .smem_rd_en    (smem_rd_en),
     .smem_rd_addr  (smem_rd_addr),
     .smem_rd_data  (smem_rd_data),

@@ -19,6 +19,7 @@ module tcm_trace #(
   output logic [DMEM_BANKS-1:0]                dmem_rd_en,
   output logic [DMEM_BANKS*(11-DMEM_BANKS)-1:0] dmem_rd_addr,   // {position, group}, or {position, group[0]} a bank
   input  logic [DMEM_BANKS*128-1:0]            dmem_rd_data,
+  output logic [3:0]                           dmem_rd_memories, // of one bank, the memories that read
   output logic         smem_rd_en,
   output logic [9:0]   smem_rd_addr,
   input  logic [31:0]  smem_rd_data,
@@ -354,17 +355,45 @@ module tcm_trace #(
   logic [127:0] dmem_q;
   logic [127:0] upper_q;
   logic [127:0] bank_q [2];
-  logic         capture_clk;
 
-  tcm_clock_gate u_capture_gate (
-    .clk     (clk),
-    .enable  (capture_load[0]),
-    .test_en (test_en),
-    .gclk    (capture_clk)
-  );
+  // Without banks each memory's word is taken only when that memory read.
+  if (BANKED) begin : g_bank_capture
+    logic capture_clk;
 
-  always_ff @(posedge capture_clk) begin
-    dmem_q <= dmem_rd_data[127:0];
+    tcm_clock_gate u_capture_gate (
+      .clk     (clk),
+      .enable  (capture_load[0]),
+      .test_en (test_en),
+      .gclk    (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
+      dmem_q <= dmem_rd_data[127:0];
+    end
+  end else begin : g_word_capture
+    logic [3:0] memories1;                       // memories read in stage 1
+
+    always_ff @(posedge stage1_clk) begin
+      memories1 <= dmem_rd_memories;
+    end
+
+    for (genvar g = 0; g < 4; g++) begin : g_word
+      logic        word_clk;
+      logic [31:0] word_q;
+
+      tcm_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (capture_load[0] & memories1[g]),
+        .test_en (test_en),
+        .gclk    (word_clk)
+      );
+
+      always_ff @(posedge word_clk) begin
+        word_q <= dmem_rd_data[32 * g +: 32];
+      end
+
+      assign dmem_q[32 * g +: 32] = word_q;
+    end
   end
 
   if (BANKED) begin : g_upper_capture
@@ -502,28 +531,97 @@ module tcm_trace #(
     .gclk    (slot_clk)
   );
 
-  always_ff @(posedge slot_clk) begin
+  // The states and valid flags after this cycle also give the read enables.
+  logic [5:0] state_next [SLOTS];
+  logic       valid_next [SLOTS];
+  logic       cut_next [SLOTS];
+
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      state_next[i] = slot_state[i];
+      valid_next[i] = slot_valid[i];
+      cut_next[i] = slot_cut[i];
+    end
     if (start) begin
       for (int i = 0; i < SLOTS; i++) begin
-        slot_valid[i] <= 1'b0;
+        valid_next[i] = 1'b0;
       end
     end else if (surv_data) begin
-      slot_state[0] <= {surv_state[2:0], surv_x ^ 3'd1};
-      slot_delta[0] <= surv_entry[7:3];
-      slot_valid[0] <= chain2;
+      state_next[0] = {surv_state[2:0], surv_x ^ 3'd1};
+      valid_next[0] = chain2;
       for (int i = 1; i < SLOTS; i++) begin
-        slot_state[i] <= read_pre[i - 1] ? {slot_state[i - 1][2:0], slot_x[i - 1]} : slot_state[i - 1];
-        slot_delta[i] <= slot_delta[i - 1];
-        slot_valid[i] <= slot_valid[i - 1];
-        cut_held[i] <= slot_cut[i - 1] | cut_new[i - 1];
-        moved_held[i] <= read_pre[i - 1];
+        state_next[i] = read_pre[i - 1] ? {slot_state[i - 1][2:0], slot_x[i - 1]} : slot_state[i - 1];
+        valid_next[i] = slot_valid[i - 1];
+        cut_next[i] = slot_cut[i - 1] | cut_new[i - 1];
       end
-    end else begin
+    end else if (read2) begin
       for (int i = 1; i < SLOTS; i++) begin
         if (read_other[i]) begin
-          slot_state[i] <= {slot_state[i][2:0], slot_x[i]};
+          state_next[i] = {slot_state[i][2:0], slot_x[i]};
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge slot_clk) begin
+    for (int i = 0; i < SLOTS; i++) begin
+      slot_state[i] <= state_next[i];
+      slot_valid[i] <= valid_next[i];
+    end
+    if (!start && surv_data) begin
+      slot_delta[0] <= surv_entry[7:3];
+      for (int i = 1; i < SLOTS; i++) begin
+        slot_delta[i] <= slot_delta[i - 1];
+        cut_held[i] <= cut_next[i];
+        moved_held[i] <= read_pre[i - 1];
+      end
+    end else if (!start) begin
+      for (int i = 1; i < SLOTS; i++) begin
+        if (read_other[i]) begin
           moved_held[i] <= 1'b1;
         end
+      end
+    end
+  end
+
+  // READ ENABLES
+  // Without banks a read opens only the memories that hold an entry its
+  // node will use, or all four where that is not yet known. The paths that
+  // read at a node were placed there by reads whose data is in the capture
+  // register by now, apart from the read still in stage 1. A survivor read
+  // right behind its own node's survivor read, or behind an other read that
+  // brings a path into the group, opens all four.
+  logic [3:0] group_memories [4];                // memories of the path states in each group
+
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      group_memories[g] = 4'd0;
+    end
+    for (int i = 0; i < SLOTS; i++) begin
+      if (valid_next[i] && !cut_next[i]) begin
+        group_memories[state_next[i][5:4]][state_next[i][2:1]] = 1'b1;
+      end
+    end
+  end
+
+  if (BANKED) begin : g_bank_memories
+    assign dmem_rd_memories = 4'hf;
+  end else begin : g_group_memories
+    logic [1:0] issue_group;
+    logic [1:0] surv_memory;
+    logic       unknown;
+
+    assign issue_group = dmem_rd_addr[1:0];
+    assign surv_memory = surv_data ? surv_x[2:1] : surv_state[2:1];
+    assign unknown = read1 & (~other1 | group_memories[group1][issue_group]);
+
+    always_comb begin
+      if (other_go) begin
+        dmem_rd_memories = group_memories[issue_group];
+      end else if (unknown) begin
+        dmem_rd_memories = 4'hf;
+      end else begin
+        dmem_rd_memories = group_memories[issue_group] | (4'd1 << surv_memory);
       end
     end
   end
@@ -854,6 +952,34 @@ module tcm_trace #(
       assert (subset_reads <= int'(outputs));
       assert (!(pass_done && subset_reads != int'(outputs)));
       assert (!((|dmem_rd_en) && !busy));
+    end
+  end
+
+  // Every memory whose entry a node uses must have been read.
+  if (!BANKED) begin : g_read_check
+    logic [3:0] opened1;
+    logic [3:0] opened2;
+    logic [3:0] used;
+
+    always_ff @(posedge clk) begin
+      opened1 <= node_go ? dmem_rd_memories : 4'd0;
+      opened2 <= opened1;
+    end
+
+    always_comb begin
+      used = surv_data ? 4'd1 << surv_state[2:1] : 4'd0;
+      for (int i = 0; i < SLOTS; i++) begin
+        if (surv_data ? read_pre[i] : read_other[i]) begin
+          used[slot_state[i][2:1]] = 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst_n && read2) begin
+        assert ((used & ~opened2) == 4'd0)
+          else $error("trace read at group %0d used memories %b, opened %b", group2, used, opened2);
+      end
     end
   end
 
