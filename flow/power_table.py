@@ -326,8 +326,33 @@ def macro_pins(path):
     return pins
 
 
-def check_enable_nets(pins):
-    """Two-port macros must have MEN and WEN (port A), MEN and REN (port B) on one net."""
+def buffer_roots(nets_path, instances):
+    """Each net's source once buffers are passed, so that a repair buffer does not split an enable."""
+    cells = {row["instance"]: row["cell"] for row in instances}
+    driver_of = {}
+    input_of = {}
+    with open(nets_path) as reader:
+        for line in reader:
+            fields = re.sub(r"\\(.)", r"\1", line.rstrip("\n")).split("\t")
+            net_drivers = fields[1].split() if len(fields) > 1 else []
+            if len(net_drivers) == 1:
+                driver_of[fields[0]] = net_drivers[0]
+            for load in (fields[2].split() if len(fields) > 2 else []):
+                if cells.get(load, "").startswith("sg13g2_buf_"):
+                    input_of[load] = fields[0]
+
+    def root(net):
+        seen = set()
+        while net in driver_of and driver_of[net] in input_of and net not in seen:
+            seen.add(net)
+            net = input_of[driver_of[net]]
+        return net
+    return root
+
+
+def check_enable_nets(pins, root=lambda net: net):
+    """Two-port macros must have MEN and WEN (port A), MEN and REN (port B) on one net, or on nets
+    that buffers split from one."""
     for instance, by_pin in sorted(pins.items()):
         cell = next(iter(by_pin.values()))["cell"]
         if not cell.startswith("RM_IHPSG13_2P_"):
@@ -335,7 +360,7 @@ def check_enable_nets(pins):
         for port, signal in (("A", "WEN"), ("B", "REN")):
             men = by_pin.get(f"{port}_MEN", {}).get("net", "-")
             other = by_pin.get(f"{port}_{signal}", {}).get("net", "-")
-            if men == "-" or men != other:
+            if men == "-" or root(men) != root(other):
                 raise TableError(f"{instance}: {port}_MEN is on net {men} and {port}_{signal} on {other}, "
                                  "not one net")
 
@@ -418,7 +443,7 @@ def build(args):
     check_table(rows, args.groups, whole)
 
     pins = macro_pins(os.path.join(directory, "macros.tsv"))
-    check_enable_nets(pins)
+    check_enable_nets(pins, buffer_roots(os.path.join(directory, "nets.tsv"), instances))
     energies = {}
     for path in args.liberty:
         cell, by_port = clock_energies(path)
@@ -590,7 +615,8 @@ def selftest(args):
     pins = macro_pins(os.path.join(directory, "macros.tsv"))
     instance = next(name for name, by_pin in sorted(pins.items()) if "B_MEN" in by_pin)
     pins[instance]["A_WEN"] = dict(pins[instance]["A_WEN"], net="split_wen")
-    must_fail("enable_split", lambda: check_enable_nets(pins), "not one net")
+    root = buffer_roots(os.path.join(directory, "nets.tsv"), instances)
+    must_fail("enable_split", lambda: check_enable_nets(pins, root), "not one net")
     print("power-table-selftest: every damaged input failed")
 
 
