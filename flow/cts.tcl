@@ -37,7 +37,7 @@ detailed_placement
 
 # TREE
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -max_slew $cts_max_slew
 
 # MEMORY CLOCKS
 # Each memory clock pin must hang on a net of the tree, like a register.
@@ -107,6 +107,7 @@ report_stage cts_tree
 # REPAIR
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+repair_timing -recover_power 100 -setup_margin $recovery_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

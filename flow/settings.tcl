@@ -101,10 +101,15 @@ set scan_swaps {
 # The skew bound holds the builder's own estimate and a reserve for routing. The estimate
 # reads the long clock wires slower than the extraction does, by 0.03 to 0.17 ns a gated
 # branch, so with the memories in the tree a bound of 0.15 ns ended at 0.30 ns of spread at
-# the slow corner. With 0.05 ns and clusters of 8 it ends at 0.21 ns.
+# the slow corner. With 0.05 ns and clusters of 8 it ended at 0.21 ns, but the balancing
+# took 1.4 mW of the tree's 9.6 mW on the workload. 0.10 ns ends at about 0.3 ns.
+# The builder's own slew aim, 84 ps at the slow corner, gave registers 52 ps at the typical
+# corner against a limit of 150 ps, with buffers of 8 and 16 drives at most leaves. An aim of
+# 200 ps gives 124 ps there and takes 2.7 mW off the tree.
 set cts_cluster_size 8
 set clock_fanout_limit 8
-set cts_max_skew 0.05
+set cts_max_skew 0.10
+set cts_max_slew 0.20
 set memory_clock_pins {A_CLK B_CLK}
 
 # TIMING REPAIR
@@ -113,6 +118,9 @@ set memory_clock_pins {A_CLK B_CLK}
 # setup 0.39 to 0.63 ns below sign-off's and the routed extraction 0.03 to 0.10 ns below, so
 # setup needs no margin.
 set setup_margin 0.0
+# Once the tree is built, slack above this is given back to power and area by smaller cells.
+# It is kept above the spread between the placement estimate and sign-off.
+set recovery_margin 0.3
 # That estimate put hold up to 0.12 ns above sign-off's, 0.03 to 0.06 ns on average over two
 # builds, since it reads the clock wires apart from their routes. The repairs before routing
 # take 0.06 ns, and the routed layout is repaired again for the rest.
@@ -121,8 +129,9 @@ set hold_margin 0.06
 # extra hold uncertainty on their clock pins on top of the constraints' own.
 set memory_hold_margin 0.06
 set sdc_hold_uncertainty 0.05
-# The extraction of the routed layout put hold at most 0.011 ns above sign-off's.
-set routed_hold_margin 0.02
+# The extraction of the routed layout put hold at most 0.011 ns above sign-off's. With the
+# slower clock edges of the tree (above), 0.02 ns left 0.026 ns at sign-off's fast corner.
+set routed_hold_margin 0.04
 
 # GLOBAL ROUTE
 set route_layer_high Metal5
