@@ -37,6 +37,7 @@ own-checks: layout
 	$(MAKE) scan-sim scan-sim-selftest xreset-sim VERIFY_STAGE=final
 	$(MAKE) check-floorplan-routed refmatch clock-report path-groups views views-selftest
 	$(MAKE) power-table power-table-selftest
+	$(MAKE) port-compare port-compare-selftest
 
 signoff: layout
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
@@ -46,6 +47,7 @@ own-checks: layout
 	$(MAKE) scan-sim scan-sim-selftest xreset-sim VERIFY_STAGE=final
 	$(MAKE) check-floorplan-routed clock-report path-groups views views-selftest
 	$(MAKE) power-table power-table-selftest
+	$(MAKE) port-compare port-compare-selftest
 
 signoff: layout
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(BUILD_DIR)/signoff/$(DESIGN)

@@ -10,8 +10,8 @@ SURVIVOR_RUNS := \
 	sova-6-selftest:reorder:reorder_rmem1_read_off:FAIL \
 	sova-7:ctrl:ctrl_drop_pending_reset:PASS \
 	sova-7-selftest:ctrl:ctrl_drop_pending_reset_one:FAIL \
-	sova-13:reorder:reorder_bank1_load_always:PASS \
-	sova-13-selftest:reorder:reorder_bank1_load_never:FAIL
+	sova-14:reorder:reorder_bank1_load_always:PASS \
+	sova-14-selftest:reorder:reorder_bank1_load_never:FAIL
 
 survivor_field = $(word $(2),$(subst :, ,$(1)))
 SURVIVOR_TARGETS := $(foreach run,$(SURVIVOR_RUNS),survivor-$(call survivor_field,$(run),1))
