@@ -21,8 +21,8 @@ survivor_quoted = $(subst $(space),$(comma)$(space),$(foreach item,$(1),'$(item)
 
 # run name, top, patch, expected exit of eqcheck
 SURVIVOR_NETLIST_RUNS := \
-	sova-13-netlist:tcm_reorder:reorder_bank1_load_always:0 \
-	sova-13-netlist-selftest:tcm_reorder:reorder_bank1_load_never:1 \
+	sova-14-netlist:tcm_reorder:reorder_bank1_load_always:0 \
+	sova-14-netlist-selftest:tcm_reorder:reorder_bank1_load_never:1 \
 	sova_b-6:tcm_acs_array:acs_unit12_stage_gate_on:0 \
 	sova_b-6-selftest:tcm_acs_array:acs_unit12_stage_gate_off:1 \
 	sova_b-19:tcm_acs_array:acs_array_pred15_bit8:0 \
