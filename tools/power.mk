@@ -65,3 +65,29 @@ power-table-selftest: $(POWER_DIR)/power_table.txt
 		--saif $(POWER_DIR)/activity.saif --groups $(POWER_GROUPS) \
 		--liberty $(foreach macro,$(filter RM_%,$(POWER_GROUPS)),$(KIT_REF)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib) \
 		--cell-liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+# POWER DETAIL
+# The power table taken down to the clock gates and the loads that keep their value, the ACS
+# array's parts and metric shuffle, and the clock network with its levels and insertion delay.
+# Every figure is tied to the table, and the self-test damages the inputs of each tie.
+POWER_DETAIL_DIR := $(BUILD_DIR)/power_detail
+POWER_DETAIL_ARGS := --power-dir $(POWER_DIR) --design $(DESIGN) --saif $(POWER_DIR)/activity.saif \
+	--groups $(POWER_GROUPS) --cell-liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	--clock-report $(FLOW_DIR)/reports/clock_report_slow.txt
+
+.PHONY: power-detail
+
+power-detail: $(POWER_DIR)/power_table.txt $(FLOW_DIR)/final.def flow/power_detail.tcl flow/power_detail.py
+	$(MAKE) clock-report
+	@mkdir -p $(POWER_DETAIL_DIR)/logs
+	@for corner in typical slow; do \
+		start=$$(date +%s); \
+		POWER_DETAIL_CORNER=$$corner POWER_DETAIL_DIR=$(POWER_DETAIL_DIR) POWER_DEF=$(FLOW_DIR)/final.def \
+		POWER_SPEF=$(FLOW_DIR)/final.spef POWER_SAIF=$(POWER_DIR)/activity.saif POWER_SCOPE=tcm_sova_tb/dut \
+		openroad -threads $(POWER_THREADS) -no_splash -exit flow/power_detail.tcl \
+			> $(POWER_DETAIL_DIR)/logs/power_detail_$$corner.log 2>&1 \
+			|| { tail -20 $(POWER_DETAIL_DIR)/logs/power_detail_$$corner.log; exit 1; }; \
+		echo "power-detail: $$corner corner in $$(( $$(date +%s) - start )) s"; \
+	done
+	python3 flow/power_detail.py report $(POWER_DETAIL_DIR) $(POWER_DETAIL_ARGS)
+	python3 flow/power_detail.py selftest $(POWER_DETAIL_DIR) $(POWER_DETAIL_ARGS)
