@@ -33,9 +33,9 @@ pin to the register and memory clock pins (``make clock-report``):
 ============  =========================  =========================
 clock         slow corner                fast corner
 ============  =========================  =========================
-``clk``       1.78 to 2.11 ns            0.78 to 0.94 ns
-``axi_clk``   0.57 to 0.66 ns            0.23 to 0.27 ns
-``llr_clk``   0.55 to 0.65 ns            0.22 to 0.28 ns
+``clk``       1.55 to 2.06 ns            0.68 to 0.96 ns
+``axi_clk``   0.48 to 0.61 ns            0.19 to 0.24 ns
+``llr_clk``   0.63 to 0.71 ns            0.25 to 0.30 ns
 ============  =========================  =========================
 
 Resets

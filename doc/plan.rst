@@ -267,6 +267,18 @@ survivor's decision from the node before: capture register, lane select and
 next address in one cycle, as in a plain trace. The other groups of node
 j - 1 are first wanted a cycle later, so the group set has two cycles.
 
+A group read opens only the memories that hold an entry its node will use,
+where that is known when the read is issued. The entry of state s lies in
+memory s[2:1], and the paths read at node j were put there by the reads of
+node j + 1, whose data is in the capture register by then, apart from the
+read still in stage 1. So an other group read opens the memories of the
+paths in its group, and a survivor read those and the survivor's own,
+unless the read in stage 1 is node j + 1's survivor read or one that brings
+a path into the group, when all four open. The capture register takes only
+the words read. On the workload this opens 13,856 of the 24,620 memory reads
+of four at every group read, where the entries used are in 8,059 (run record
+18). The read's timing, address and data path are unchanged.
+
 A pass may make at most R = 224 group reads (``READ_BUDGET``), and it
 always keeps one read for each node still to come. At node j, with r reads
 made before and n = j - F - 1 nodes still to come, the node reads its
