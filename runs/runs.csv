@@ -19,3 +19,9 @@ run,date,commit or state,stage reached,WNS_ns,TNS_ns,hold_WNS_ns,overflow,DRC co
 16_derivative_b (tcm_sova_b),2026-12-24,cd42f79 (clean checkout beside the locked limits),make signoff-b: SIGNOFF PASS with lock and record,0.822,0,0.058,0,0,846753
 17_release_1_1 (tcm_sova),2026-12-24,88dea5a (clean checkout beside the locked limits),make signoff and signoff --release: SIGNOFF PASS with lock,0.677,0,0.060,0,0,819445
 17_release_1_1 (tcm_sova_b),2026-12-24,88dea5a (clean checkout beside the locked limits),make signoff-b and signoff --release: SIGNOFF PASS with lock,0.822,0,0.058,0,0,846753
+18_trial memory enables with the old tree,2026-12-24,working tree after 2eeeff0 (trace read enables),final (flow figures),0.730,0,0.073,0,,842729
+18_trial slew aim 200 ps,2026-12-24,working tree (read enables),final (flow figures),0.678,0,0.051,0,,826862
+18_trial slew aim 200 ps and power recovery,2026-12-24,working tree (read enables),final (flow figures),0.365,0,0.053,0,,808894
+18_trial slew aim 200 ps and skew 0.10 ns,2026-12-24,working tree (read enables),final (flow figures),0.766,0,0.038,0,,821696
+18_release_1_2 (tcm_sova),2026-12-24,bfcb26d (clean checkout beside the locked limits),make signoff and signoff --release: SIGNOFF PASS with lock,0.536,0,0.065,0,0,809620
+18_release_1_2 (tcm_sova_b),2026-12-24,bfcb26d (clean checkout beside the locked limits),make signoff-b and signoff --release: SIGNOFF PASS with lock,0.650,0,0.038,0,0,828725

@@ -19,63 +19,69 @@ north-east corner, and the logic band between them.
 
 ## Release
 
-Release 1.1 was made on 2026-12-24 from one clean checkout at commit
-88dea5a, placed where the locked limits are found, and carries both builds,
+Release 1.2 was made on 2026-12-24 from one clean checkout at commit
+bfcb26d, placed where the locked limits are found, and carries both builds,
 tcm_sova and the derivative tcm_sova_b (below): `make signoff`,
 `make signoff-b`, and then `signoff run signoff/tcm_sova.toml --release` and
 `signoff run signoff/tcm_sova_b.toml --release` all ended in
 **SIGNOFF PASS** (30 checks each, `lock` among them), and the project's own
 checks passed on the same routed layouts (run record
-`runs/17_release_1_1.rst`). Neither layout changed. Since 1.0.1:
+`runs/18_release_1_2.rst`). It is a power recovery of tcm_sova with the
+function of release 1.1. Since 1.1:
 
-- the derivative tcm_sova_b is released, with its outline in the locked
-  limits;
-- the bench writes every register with address and data in either order and
-  with idle cycles between, and `doc/interface.rst` states the outcome;
-- `make path-groups` reports the read address select of the decision
-  memories as a group of its own;
-- `make power-table` breaks the power of each build down by group and counts
-  the memories' accesses (see Power below);
-- the scan shift simulation fails on a memory port enabled in test;
-- `make survivor-proofs` proves five mutant survivors equivalent.
+- a decision memory read opens only the memories whose entries the trace
+  uses where that is known at issue, and the capture register takes only the
+  words read: 15,968 memory reads on the workload instead of 26,732;
+- the clock tree is built for the 150 ps slew limit with a skew bound of
+  0.10 ns, and spare setup slack above 0.3 ns is given back to power;
+- tcm_sova's power on the workload, with the memories' accesses counted, is
+  73.8 mW instead of 83.4 mW, and 64.6 mW instead of 74.2 mW at sign-off;
+- `make port-compare` shows the activity at every port equal to release
+  1.1's, cycle by cycle, on every bench run of both builds;
+- a second bench runs the block in test mode with the memory idle check and
+  writes the STATUS clear in every order;
+- `make power-detail` takes the power table down to clock gates, the ACS
+  array's parts and the clock network;
+- the view checks run in the layout tool (`tools/README.rst`).
 
 ## Targets and results
 
-Figures come from the `make signoff` run of release 1.1 from a clean
-checkout at commit 88dea5a (run record `runs/17_release_1_1.rst`) unless
-another run is named. They equal those of releases 1.0 and 1.0.1, since the
-layout did not change; the mutant figures moved with the RTL change that
-gave the derivative its parameter.
+Figures come from the `make signoff` run of release 1.2 from a clean
+checkout at commit bfcb26d (run record `runs/18_release_1_2.rst`) unless
+another run is named.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner with OCV | 100 MHz, setup slack >= 0 | +0.677 ns setup slack | 17 |
-| hold, fast corner | slack >= 0 | +0.060 ns hold slack | 17 |
-| scan shift | 25 MHz, slack >= 0 | +5.055 ns setup (slow corner), +0.079 ns hold (fast corner) | 17 |
-| throughput | >= 200 Mb/s | 200.0 Mb/s | 17 (bench) |
-| latency, symbol in to LLR out | <= 1,600 cycles | 661 cycles | 17 (bench) |
-| static IR drop per rail | <= 3% | 0.060% | 17 |
-| utilization of the free area | 46%, outline fixed at RTL freeze | 46.8% routed, outline frozen | 17, floorplan check |
+| core clock, slow corner with OCV | 100 MHz, setup slack >= 0 | +0.536 ns setup slack | 18 |
+| hold, fast corner | slack >= 0 | +0.065 ns hold slack | 18 |
+| scan shift | 25 MHz, slack >= 0 | +1.617 ns setup (slow corner), +0.065 ns hold (fast corner), shift mode | 18 |
+| throughput | >= 200 Mb/s | 200.0 Mb/s | 18 (bench) |
+| latency, symbol in to LLR out | <= 1,600 cycles | 661 cycles | 18 (bench) |
+| static IR drop per rail | <= 3% | 0.043% | 18 |
+| utilization of the free area | 46%, outline fixed at RTL freeze | 46.2% routed, outline frozen | 18, floorplan check |
 | outline | 1.6:1, keep-out 30% x 25% north-east | 2479.68 x 1549.80 um, keep-out clear | floorplan check |
-| signal layers | Metal1 to Metal5 | Metal1 to Metal5 only (floorplan check) | 17 |
-| DRC (IHP, no waiver) | 0 | 0 markers: 862 rules with the extra rules in `make signoff`, main decks only in the release run | 17 |
-| LVS | clean | clean (SRAMs as black boxes) | 17 |
-| reference match | bit for bit | 2,112 of 2,112 words equal | 17 (`make refmatch`) |
-| instances | about 32,000 (estimate) | 44,225 synthesized, 52,760 placed and routed | 17 |
-| power, typical, workload | none | 74.2 mW (sign-off); about 83.4 mW with the memories' accesses counted, an estimate (`make power-table`) | 17 |
-| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | 17 |
-| timing views | bound the block | every arc within 0 to +3 ps of the block's derated timing | 17 (`make views`) |
+| signal layers | Metal1 to Metal5 | Metal1 to Metal5 only (floorplan check) | 18 |
+| DRC (IHP, no waiver) | 0 | 0 markers: 862 rules with the extra rules in `make signoff`, main decks only in the release run | 18 |
+| LVS | clean | clean (SRAMs as black boxes) | 18 |
+| reference match | bit for bit | 2,112 of 2,112 words equal (sky130 reference rebuilt from the new RTL) | 18 (`make refmatch`) |
+| port activity against release 1.1 | equal | equal at every port and clock edge on all 12 bench runs | 18 (`make port-compare`) |
+| instances | about 32,000 (estimate) | 45,283 synthesized, 54,088 placed and routed | 18 |
+| power, typical, workload | at most 75.0 mW with the memories' accesses counted (10% below release 1.1's 83.4 mW) | 73.8 mW with the accesses counted, an estimate (`make power-table`); 64.6 mW at sign-off | 18 |
+| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 by the locked bench; 27 of 30, 19 of 20 with the test-mode bench | 18 |
+| timing views | bound the block | 16 port arcs at 3 corners bound the block's derated timing, optimism at most 0.01 ps | 18 (`make views`) |
 
 ## Status
 
-Both builds are signed off at release 1.1. All four sign-off runs of the
+Both builds are signed off at release 1.2. All four sign-off runs of the
 release passed, and the project's own checks passed on the same routed
 layouts: scan shift through all eight chains with every memory idle,
 reset-from-X simulation, the floorplan check (frozen outline, keep-out, pin
-sides, 46.8% of the free area for tcm_sova), the clock report, the path
-groups, the views with their self-test, the power table and, for tcm_sova,
-the reference match, in which the sky130 reference netlist and the routed
-IHP netlist give the same 2,112 LLR words as the model.
+sides, 46.2% of the free area for tcm_sova), the clock report, the path
+groups, the views with their self-test, the power table with its self-test,
+the port comparison with release 1.1 with its self-test and, for tcm_sova,
+the reference match, in which the sky130 reference netlist, rebuilt from the
+new RTL, and the routed IHP netlist give the same 2,112 LLR words as the
+model.
 
 Since the first signed-off pass the trace follows the partner path of every
 step over the whole update window, and a new stream starts at once after
@@ -86,17 +92,24 @@ for the chip recorded (record 11).
 
 ### Power
 
-The sign-off's power figure weights the memories' clock energy by the
-product of the enable pins' probabilities, as if they were independent,
-while each memory's enable and its write or read enable are one net. This
-understates the two-port memories by the enable rate, 7.8 mW in tcm_sova
-and 15.9 mW in the derivative, whose banks are enabled half as often.
-`make power-table` counts every access at the clock edges: both builds make
-the same accesses, and with them counted tcm_sova draws about 83.4 mW and
-tcm_sova_b about 74.7 mW. These are estimates on the typical corner. The
-derivative's 10% is real, from the lower access energy of its 512x32
-macros (run record 17). No limit applies to power, and the figures in the
-tables are the sign-off's.
+Release 1.2 took tcm_sova's power on the workload from 83.4 mW to 73.8 mW
+with the memories' accesses counted (`make power-table`, typical corner), and
+from 74.2 mW to 64.6 mW at sign-off. The memory reads fell from 26,732 to
+15,968 (5.5 mW), the clock network from 9.6 mW to 5.7 mW, and the logic
+sized beyond its timing gave back the rest (run record 18). The derivative
+went from 57.8 mW to 54.5 mW at sign-off, and from 74.7 mW to 71.4 mW with its
+accesses counted.
+
+The sign-off's figure weights each memory's clock energy by the product of
+its enable pins' probabilities, as if they were independent, while the
+enable and the write or read enable are one signal. It therefore understates
+the two-port memories by the enable rate (8.3 mW in tcm_sova at release
+1.2). `make power-table` counts every access at the clock edges, so its
+totals are the ones the power target was measured with. Both are estimates
+at the typical corner. The timer also appears to count the registers'
+clock pins about 3 mW high, by an edge count from the Liberty (`make
+power-detail`), in both figures and both releases. No limit of the
+specification applies to power.
 
 ### Open, and listed
 
@@ -108,17 +121,18 @@ tables are the sign-off's.
   every case at 12.5 dB match word for word. This stands in
   `signoff/pending` as tcm_sova's own row. tcm_sova_b follows every path
   and matches the reference rule on every case.
-- Mutant survivors not caught and not proven (run record 17): tcm_sova's
-  104 (`use_b` in the branch-metric unit, which appears equivalent under
-  the slot rule that the bench asserts; the formal run did not finish),
-  12 and 106 (a decision memory written while `test_en` is high, which no
-  functional test drives; the scan shift simulation now checks that the
-  memories stay idle in test, but it was not run on these mutants), and the
-  derivative's 93 and 110 (both appear equivalent; 110 held a bounded
-  check over a whole pass). tcm_sova's 6, 7
-  and 13 and the derivative's 6 and 19 are proven equivalent by
-  `make survivor-proofs`.
+- Mutant survivors not caught and not proven (run records 17 and 18):
+  tcm_sova's 104 (`use_b` in the branch-metric unit, which appears
+  equivalent under the slot rule that the bench asserts; the formal run did
+  not finish), and the derivative's 93 and 111 (both appear equivalent; 111,
+  numbered 110 before, held a bounded check over a whole pass on the RTL of
+  release 1.1). tcm_sova's 6, 7 and 14 and the derivative's 6 and 19 are
+  proven equivalent by `make survivor-proofs`. tcm_sova's 12 and 106 are
+  caught by the test-mode bench, which does not count at a release.
 - The sign-off power figure understates the memories (above).
+- The derivative's utilization is 45.0% of the free area, at the lower edge
+  of the 1-point range, since the power recovery took cell area and the
+  derivative gained no logic.
 - The whole `make signoff` run ran the DRC deck with its extra rules; the
   release run leaves them out above 10,000 cells. The density rules ran once
   for the chip's fill, which the block alone does not meet (integration
@@ -128,14 +142,10 @@ tables are the sign-off's.
   (integration notes, an estimate of about 60 ps at 0.3 pF).
 - No sky130 reference of tcm_sova_b is built.
 
-Since release 1.0.1 the RTL carries the derivative's parameter. tcm_sova's
-netlist differs from the release's only in the names of its four decision
-memory instances, one level down, its equivalence with the RTL passes, and
-its routed layout equals the release's apart from those names, with the same
-figures.
-
-The RTL was frozen at commit 7224d17; the trace change after it was made for
-review findings S1 and S2, with the review as the reason in each commit.
+The RTL was frozen at commit 7224d17. The trace change after it was made for
+review findings S1 and S2, with the review as the reason in each commit, and
+the read enables of release 1.2 for power, with the power table as the
+reason.
 
 ## Derivative tcm_sova_b
 
@@ -151,24 +161,24 @@ project's own checks in `build/tcm_sova_b/`.
 
 ![routed layout of tcm_sova_b](doc/layout_b.png)
 
-Figures from the `make signoff-b` run of release 1.1 from a clean checkout
-at commit 88dea5a (run record `runs/17_release_1_1.rst`); they equal those
-recorded for the derivative in run record 16:
+Figures from the `make signoff-b` run of release 1.2 from a clean checkout
+at commit bfcb26d (run record `runs/18_release_1_2.rst`):
 
 | target | specification | measured |
 |---|---|---|
-| core clock, slow corner with OCV | 100 MHz, setup slack >= 0 | +0.822 ns |
-| hold, fast corner | slack >= 0 | +0.058 ns |
+| core clock, slow corner with OCV | 100 MHz, setup slack >= 0 | +0.650 ns |
+| hold, fast corner | slack >= 0 | +0.038 ns |
 | throughput | >= 200 Mb/s | 200.0 Mb/s |
 | latency | <= 1,600 cycles | 669 cycles |
-| static IR drop per rail | <= 3% | 0.147% |
-| utilization of the free area | 46%, outline fixed at RTL freeze | 46.0% |
+| static IR drop per rail | <= 3% | 0.185% |
+| utilization of the free area | 46%, outline fixed at RTL freeze | 45.0% |
 | outline | 4,167,000 to 4,169,000 um2 (locked) | 2582.40 x 1614.06 um, 4,168,149 um2 |
 | partner paths cut | none | 0 on every case; reads a pass wants up to 321, bound 384 |
 | DRC, LVS | 0, clean | 0 markers (862 rules), clean |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 |
-| cells | at most 92,000 (twice the estimate) | 45,728 synthesized |
-| power, typical, workload | none | 57.8 mW (sign-off); about 74.7 mW with the memories' accesses counted, an estimate |
+| port activity against release 1.1 | equal | equal on all 12 bench runs |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 by the locked bench; 28 of 30 with the test-mode bench |
+| cells | at most 92,000 (twice the estimate) | 45,891 synthesized |
+| power, typical, workload | none | 54.5 mW (sign-off); about 71.4 mW with the memories' accesses counted, an estimate |
 
 ## Documents
 
@@ -195,7 +205,7 @@ in `$PDK_ROOT`.
 |---|---|
 | `make test` | the landing check: model tests, the bench, coverage and mutants through sign-off on both builds, the flow through placement and scan stitching with its checks, equivalence of that netlist with the RTL, and the early sign-off run |
 | `make layout` | synthesis to the routed, filled GDS and the layout picture |
-| `make signoff` | everything to GDS, the whole sign-off run and the project's own checks on the routed layout (scan shift, reset from X, floorplan, clock report, path groups, views, power table, reference match) |
+| `make signoff` | everything to GDS, the whole sign-off run and the project's own checks on the routed layout (scan shift, reset from X, floorplan, clock report, path groups, views, power table, port comparison, reference match) |
 | `make signoff-b` | the same for the derivative tcm_sova_b (also `make DESIGN=tcm_sova_b TARGET`) |
 | `make views` | the hand-off views with their read-back checks: GDS, abstract LEF, Liberty per corner, netlists, SPEF and SDC by mode |
 | `make views-selftest` | damaged copies of the views, each of which the checks must reject |
@@ -205,6 +215,8 @@ in `$PDK_ROOT`.
 | `make clock-report` | clock skew and insertion delay of each clock at both corners |
 | `make path-groups` | the worst paths by group at both corners |
 | `make power-table` | power by group of the routed layout at the typical corner, with the memories' accesses counted (`power-table-selftest` damages its inputs) |
+| `make power-detail` | the power table taken down to clock gates and their kept loads, the ACS array's parts and the clock network's, with tree levels and insertion delay |
+| `make port-compare` | every bench run on release 1.1's RTL and on the current RTL, compared at every port and clock edge (`port-compare-selftest` delays a read response) |
 | `make survivor-proofs` | equivalence proofs of mutant survivors, each with a mutation that must fail |
 | `make scan-sim`, `make xreset-sim` | scan shift through every chain with the memories idle, and reset from unknown state, on a layout stage's netlist |
 
