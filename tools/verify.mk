@@ -9,7 +9,9 @@ VERIFY_DIR := $(BUILD_DIR)/verify
 VERIFY_STAGE ?= 5_stitch
 VERIFY_NETLIST ?= $(VERIFY_DIR)/$(VERIFY_STAGE).v
 VERIFY_THREADS := 4
-SCAN_CHAINS := $(FLOW_DIR)/reports/scan_chains.txt
+# The chains are stitched in STITCH_DIR's layout (tcm_sova's for revision A1, which keeps them).
+STITCH_DIR ?= $(FLOW_DIR)
+SCAN_CHAINS := $(STITCH_DIR)/reports/scan_chains.txt
 
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_LIB := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -82,13 +84,13 @@ define scan_sim
 	test $$status -eq 0 && grep -q "SCAN PASS" $(2) && test "$$memories" -gt 0 && test "$$reported" -eq "$$memories"
 endef
 
-scan-sim: $(VERIFY_NETLIST) $(FLOW_DIR)/5_stitch.odb $(VERIFY_DIR)/cells.v tests/scan_shift_tb.sv \
+scan-sim: $(VERIFY_NETLIST) $(STITCH_DIR)/5_stitch.odb $(VERIFY_DIR)/cells.v tests/scan_shift_tb.sv \
 		tests/clock_gate_model.sv tests/memory_idle_check.sv
 	$(call scan_sim,$(VERIFY_NETLIST),$(VERIFY_DIR)/logs/scan_sim_$(VERIFY_STAGE).log)
 
 # The memory check must fail on a copy of the netlist whose first memory takes its write enable
 # from a scan input.
-scan-sim-selftest: $(VERIFY_NETLIST) $(FLOW_DIR)/5_stitch.odb $(VERIFY_DIR)/cells.v tests/scan_shift_tb.sv \
+scan-sim-selftest: $(VERIFY_NETLIST) $(STITCH_DIR)/5_stitch.odb $(VERIFY_DIR)/cells.v tests/scan_shift_tb.sv \
 		tests/clock_gate_model.sv tests/memory_idle_check.sv
 	@mkdir -p $(VERIFY_DIR)/selftest
 	sed '0,/\.A_MEN([^)]*)/s//.A_MEN(scan_in[0])/' $(VERIFY_NETLIST) > $(VERIFY_DIR)/selftest/memory_enable.v
