@@ -39,6 +39,13 @@ detailed_placement
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -max_slew $cts_max_slew
 
+# The spare flops are sinks of the tree now; no repair may resize or remove them.
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 # MEMORY CLOCKS
 # Each memory clock pin must hang on a net of the tree, like a register.
 set report [open $::env(FLOW_REPORTS)/cts_memory_clocks.txt w]

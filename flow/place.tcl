@@ -11,4 +11,7 @@ remove_buffers
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
+# SPARE CELLS
+source flow/spares.tcl
+
 write_db $::env(FLOW_OUT)

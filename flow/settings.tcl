@@ -133,6 +133,46 @@ set sdc_hold_uncertainty 0.05
 # slower clock edges of the tree (above), 0.02 ns left 0.026 ns at sign-off's fast corner.
 set routed_hold_margin 0.04
 
+# SPARE CELLS
+# Groups spread over the standard-cell area, each within reach of the cells it covers, for a
+# metal-only fix: gating, an enable or a read multiplexer bit (NAND, NOR, an inverter, a 2:1
+# multiplexer, AND-OR, OR-AND-invert, XOR), a repeater and a delay cell for hold. Inputs are
+# tied low, at most eight pins to a tie cell. A state bit is a register change, which this RTL
+# has only in its control units: their clusters hold the spare flops, each a scan flop of the
+# unit's clock domain, with the decode and crossing cells that a register change needs.
+set spare_reach 150.0
+set spare_lattice_share 1.0
+set spare_sample 1
+set spare_group_width 20.0
+set spare_flop_cell sg13g2_sdfrbpq_1
+set spare_tie_cell sg13g2_tielo
+set spare_tie_pin L_LO
+set spare_tie_fanout 8
+set spare_group_flops 0
+set spare_group_gates {
+    nand2 sg13g2_nand2_1 2
+    nor2 sg13g2_nor2_1 2
+    inv sg13g2_inv_1 1
+    mux2 sg13g2_mux2_1 1
+    ao21 sg13g2_a21o_1 1
+    oai21 sg13g2_o21ai_1 1
+    xor2 sg13g2_xor2_1 1
+    buf sg13g2_buf_1 1
+    dly sg13g2_dlygate4sd3_1 1
+}
+# Each cluster: name, the unit's register pattern, domain, flops and gates. The register
+# block and the status unit get the decode of a new address or field, and two delay cells for
+# each new crossing between clk and axi_clk.
+set spare_clusters {
+    regs *u_regs.* axi_clk 4 {nand2 sg13g2_nand2_1 4 nor2 sg13g2_nor2_1 6 inv sg13g2_inv_1 2
+        mux2 sg13g2_mux2_1 3 ao21 sg13g2_a21o_1 2 dly sg13g2_dlygate4sd3_1 2}
+    status *u_status.* clk 4 {nand2 sg13g2_nand2_1 2 nor2 sg13g2_nor2_1 2 inv sg13g2_inv_1 1
+        mux2 sg13g2_mux2_1 1 ao21 sg13g2_a21o_1 1 dly sg13g2_dlygate4sd3_1 2}
+    ctrl *u_ctrl.* clk 2 {}
+    trace *u_trace.* clk 2 {}
+    fifo *u_fifo.m_llr* llr_clk 2 {}
+}
+
 # GLOBAL ROUTE
 set route_layer_high Metal5
 

@@ -295,5 +295,15 @@ global_connect
 detailed_placement
 check_placement -verbose
 
+# Spare cells are legal now and keep their places from here on.
+set firm 0
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+        incr firm
+    }
+}
+puts "stitch: $firm spare cells fixed in place"
+
 write_db $::env(FLOW_OUT)
 write_def $::env(FLOW_DEF)
