@@ -2,10 +2,12 @@ include tools/flow.mk
 
 # DESIGN
 # tcm_sova builds in build/. The derivative builds with DESIGN=tcm_sova_b (or make signoff-b)
-# in a folder of its own, from its own file list, settings and sign-off configuration. The
-# layout scripts read the design's name from FLOW_DESIGN.
+# in a folder of its own, from its own file list, settings and sign-off configuration. Revision
+# A1 of tcm_sova (DESIGN=tcm_sova_a1) is a metal-only change of tcm_sova's routed layout: its
+# RTL is tcm_sova's with the patch in eco/, and its layout starts from tcm_sova's (eco/a1.mk).
+# The layout scripts read the layout's design name from FLOW_DESIGN.
 DESIGN ?= tcm_sova
-export FLOW_DESIGN := $(DESIGN)
+LAYOUT_DESIGN := $(DESIGN)
 ifeq ($(DESIGN),tcm_sova)
 BUILD_DIR := build
 FILE_LIST := rtl/ihp.f
@@ -16,16 +18,26 @@ FILE_LIST := rtl/ihp_b.f
 LAYOUT_DOC_PICTURE := doc/layout_b.png
 EXTRA_MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist
 SIM_DEFINES := +define+BUILD_B
+else ifeq ($(DESIGN),tcm_sova_a1)
+BUILD_DIR := build/a1
+FILE_LIST := build/a1/ihp.f
+LAYOUT_DOC_PICTURE := doc/layout_a1.png
+LAYOUT_DESIGN := tcm_sova
+STITCH_DIR := build/flow
 else
-$(error DESIGN is tcm_sova or tcm_sova_b, not '$(DESIGN)')
+$(error DESIGN is tcm_sova, tcm_sova_b or tcm_sova_a1, not '$(DESIGN)')
 endif
+export FLOW_DESIGN := $(LAYOUT_DESIGN)
+TOP := $(LAYOUT_DESIGN)
+# Revision A1 keeps tcm_sova's grid and its supply sources.
+LAYOUT_SOURCES := $(if $(filter tcm_sova_a1,$(DESIGN)),,signoff/$(DESIGN).sources.toml)
 
 SYNTH_DIR := $(BUILD_DIR)/synth
 FLOW_DIR := $(BUILD_DIR)/flow
 REFERENCE_DIR := build/reference
-NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+NETLIST := $(SYNTH_DIR)/$(TOP).v
 STAMP := python3 flow/stamp.py
-DESIGN_SETTINGS := flow/designs/$(DESIGN).tcl
+DESIGN_SETTINGS := flow/designs/$(LAYOUT_DESIGN).tcl
 STAGE_COMMON := flow/settings.tcl $(DESIGN_SETTINGS) flow/lib.tcl constraints/tcm_sova.sdc /opt/signoff/sdc.tcl
 
 .PHONY: all synth units floorplan scan pdn place stitch cts route final gds layout picture \
@@ -38,7 +50,7 @@ all: stitch
 # SYNTHESIS
 synth: $(NETLIST)
 
-$(SYNTH_DIR)/synth.key: FORCE
+$(SYNTH_DIR)/synth.key: $(FILE_LIST) FORCE
 	@$(STAMP) $@ --list $(FILE_LIST) tools/synth.tcl constraints/tcm_sova.sdc /opt/signoff/sdc.tcl \
 		--text "$(SYNTH_VERSION)"
 
@@ -66,14 +78,20 @@ $(REFERENCE_DIR)/tcm_sova.v: $(REFERENCE_DIR)/synth.key
 # LAYOUT STAGES
 # Each stage reads the previous database and writes its own. It is redone when the content
 # key of its inputs changes.
+cts: $(FLOW_DIR)/6_cts.odb
+route: $(FLOW_DIR)/8_detail_route.odb
+final: $(FLOW_DIR)/final.odb
+gds: $(FLOW_DIR)/final.gds
+layout: gds layout-picture $(LAYOUT_SOURCES)
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 scan: $(FLOW_DIR)/2_scan.odb
 pdn: $(FLOW_DIR)/3_pdn.odb
 place: $(FLOW_DIR)/4_place.odb
 stitch: $(FLOW_DIR)/5_stitch.odb
 
+ifneq ($(DESIGN),tcm_sova_a1)
 $(FLOW_DIR)/1_floorplan.key: $(NETLIST) FORCE
-	@$(STAMP) $@ flow/floorplan.tcl flow/designs/$(DESIGN)_floorplan.tcl $(STAGE_COMMON) $(NETLIST) \
+	@$(STAMP) $@ flow/floorplan.tcl flow/designs/$(LAYOUT_DESIGN)_floorplan.tcl $(STAGE_COMMON) $(NETLIST) \
 		--text "$(PNR_VERSION)"
 $(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/1_floorplan.key
 	$(call run_stage,floorplan,$(NETLIST),$@)
@@ -89,7 +107,7 @@ $(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/3_pdn.key
 	$(call run_stage,pdn,$(FLOW_DIR)/2_scan.odb,$@)
 
 $(FLOW_DIR)/4_place.key: $(FLOW_DIR)/3_pdn.odb FORCE
-	@$(STAMP) $@ flow/place.tcl $(STAGE_COMMON) $(FLOW_DIR)/3_pdn.odb --text "$(PNR_VERSION)"
+	@$(STAMP) $@ flow/place.tcl flow/spares.tcl $(STAGE_COMMON) $(FLOW_DIR)/3_pdn.odb --text "$(PNR_VERSION)"
 $(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/4_place.key
 	$(call run_stage,place,$(FLOW_DIR)/3_pdn.odb,$@)
 
@@ -99,12 +117,6 @@ $(FLOW_DIR)/5_stitch.odb: $(FLOW_DIR)/5_stitch.key
 	$(call run_stage,stitch,$(FLOW_DIR)/4_place.odb,$@)
 
 # Clock tree to GDS. Every stage from the tree on times both corners.
-cts: $(FLOW_DIR)/6_cts.odb
-route: $(FLOW_DIR)/8_detail_route.odb
-final: $(FLOW_DIR)/final.odb
-gds: $(FLOW_DIR)/final.gds
-layout: gds layout-picture signoff/$(DESIGN).sources.toml
-
 $(FLOW_DIR)/6_cts.key: $(FLOW_DIR)/5_stitch.odb FORCE
 	@$(STAMP) $@ flow/cts.tcl $(STAGE_COMMON) $(FLOW_DIR)/5_stitch.odb --text "$(PNR_VERSION)"
 $(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/6_cts.key
@@ -130,6 +142,7 @@ $(FLOW_DIR)/10_eco.key: $(FLOW_DIR)/9_fill.odb FORCE
 		$(FLOW_DIR)/8_detail_route.slow.spef $(FLOW_DIR)/8_detail_route.fast.spef --text "$(PNR_VERSION)"
 $(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/10_eco.key
 	$(call run_stage,eco,$(FLOW_DIR)/9_fill.odb,$@)
+endif
 
 $(FLOW_DIR)/final.key: $(FLOW_DIR)/10_eco.odb FORCE
 	@$(STAMP) $@ flow/final.tcl $(STAGE_COMMON) $(FLOW_DIR)/10_eco.odb --text "$(PNR_VERSION)"
@@ -168,7 +181,7 @@ $(FLOW_DIR)/congestion.png: $(FLOW_DIR)/6_cts.odb flow/picture.tcl
 layout-picture: $(FLOW_DIR)/layout.png
 
 $(FLOW_DIR)/layout.png: $(FLOW_DIR)/final.odb flow/picture.tcl
-	FLOW_DEF=$(FLOW_DIR)/final.def FLOW_PICTURE=$@ FLOW_PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
+	FLOW_DEF=$(FLOW_DIR)/final.def FLOW_PICTURE=$@ FLOW_PICTURE_WIDTH=900 $(LAYOUT_PICTURE_VARS) QT_QPA_PLATFORM=offscreen \
 		openroad -threads 4 -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/logs/layout_picture.log 2>&1 \
 		|| { tail -20 $(FLOW_DIR)/logs/layout_picture.log; exit 1; }
 	$(if $(LAYOUT_DOC_PICTURE),convert $@ -colors 64 $(LAYOUT_DOC_PICTURE))
@@ -224,6 +237,9 @@ clean-flow:
 	rm -rf $(FLOW_DIR)
 
 FORCE:
+include eco/a1.mk
+include flow/base_digest.mk
+include flow/check_spares.mk
 include tools/verify.mk
 include tools/refmatch.mk
 include tools/views.mk
@@ -231,3 +247,4 @@ include tests/ci.mk
 include tools/power.mk
 include tests/equivalence/survivors.mk
 include tests/port_compare.mk
+include tests/port_compare_a1.mk

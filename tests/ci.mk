@@ -5,9 +5,9 @@
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_THREADS := 8
 
-.PHONY: test test-model bench-signoff bench-signoff-b early-signoff
+.PHONY: test test-model bench-signoff bench-signoff-b bench-signoff-a1 early-signoff
 
-test: test-model bench-signoff bench-signoff-b ci-flow check-selftest equivalence early-signoff
+test: test-model bench-signoff bench-signoff-b bench-signoff-a1 ci-flow check-selftest equivalence early-signoff
 
 test-model:
 	python3 -m pytest -q tests/test_model.py
@@ -18,6 +18,10 @@ bench-signoff:
 
 bench-signoff-b:
 	$(MAKE) DESIGN=tcm_sova_b bench-signoff
+
+# Revision A1's patches apply, and its bench passes on its RTL.
+bench-signoff-a1:
+	$(MAKE) DESIGN=tcm_sova_a1 a1-sources bench-signoff
 
 early-signoff: $(FLOW_DIR)/5_stitch.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/5_stitch.def -j $(SIGNOFF_THREADS) \
@@ -32,18 +36,34 @@ early-signoff: $(FLOW_DIR)/5_stitch.odb
 check-floorplan-routed: final
 	python3 flow/check_floorplan.py $(FLOW_DIR)/final.def flow/settings.tcl
 
+# tcm_sova's run goes on to revision A1, whose layout starts from tcm_sova's. A rebuilt
+# tcm_sova must match the recorded digest of the released base layers.
 ifeq ($(DESIGN),tcm_sova)
 own-checks: layout
+	$(MAKE) base-digest-check base-digest-selftest check-spares check-spares-selftest
 	$(MAKE) scan-sim scan-sim-selftest xreset-sim VERIFY_STAGE=final
 	$(MAKE) check-floorplan-routed refmatch clock-report path-groups views views-selftest
 	$(MAKE) power-table power-table-selftest
 	$(MAKE) port-compare port-compare-selftest
 
 signoff: layout
+	$(MAKE) base-digest-check
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
+	$(MAKE) own-checks
+	$(MAKE) DESIGN=tcm_sova_a1 signoff
+else ifeq ($(DESIGN),tcm_sova_a1)
+own-checks: layout
+	$(MAKE) check-spares
+	$(MAKE) scan-sim scan-sim-selftest xreset-sim VERIFY_STAGE=final
+	$(MAKE) check-floorplan-routed refmatch clock-report path-groups
+	$(MAKE) DESIGN=tcm_sova port-compare-a1 port-compare-a1-selftest
+
+signoff: layout synth a1-sources
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(BUILD_DIR)/signoff/$(DESIGN)
 	$(MAKE) own-checks
 else
 own-checks: layout
+	$(MAKE) check-spares check-spares-selftest
 	$(MAKE) scan-sim scan-sim-selftest xreset-sim VERIFY_STAGE=final
 	$(MAKE) check-floorplan-routed clock-report path-groups views views-selftest
 	$(MAKE) power-table power-table-selftest

@@ -1,7 +1,9 @@
 # PORT COMPARISON
 # Every bench run of design.json (design_b.json for the derivative) is simulated on release 1.1's
 # RTL, taken from git, and on the current RTL, with every port of the top logged at each rising
-# clock edge. The two logs of a run must be equal line for line, and both runs must pass.
+# clock edge. The two logs of a run must be equal line for line, and both runs must pass. The
+# core's symbol drops and resets are logged beside the ports for port-compare-a1 and are not
+# compared here.
 PORT_COMPARE_DIR := $(BUILD_DIR)/port_compare/$(DESIGN)
 PORT_COMPARE_RELEASE := 88dea5a
 PORT_COMPARE_DESIGN := $(if $(filter tcm_sova_b,$(DESIGN)),design_b.json,design.json)

@@ -10,6 +10,7 @@ from pathlib import Path
 
 PREFIX = "PORTLOG "
 HEADER = "PORTLOG names "
+CORE_PREFIX = "CORELOG "
 
 
 # RUNS
@@ -51,7 +52,7 @@ def read_log(path):
                 header = line[len(HEADER):].split()
             elif line.startswith(PREFIX):
                 count += 1
-            elif line.strip() and not line.startswith("- "):
+            elif line.strip() and not line.startswith("- ") and not line.startswith(CORE_PREFIX):
                 words.append(line.strip())
 
     problems = []

@@ -74,3 +74,27 @@ bind tcm_sova_b port_log u_port_log (.*);
 `else
 bind tcm_sova port_log u_port_log (.*);
 `endif
+
+// Prints the core's symbol-drop increments and reset changes, which the ports do not show.
+module core_log (
+  input logic clk,
+  input logic rst_n,
+  input logic core_rst_n,
+  input logic symbol_drop_inc
+);
+
+  initial $display("CORELOG names time event rst_n core_rst_n");
+
+  // SYMBOL_DROPS takes the pulse at the clk edge that samples it, so that edge is the one logged.
+  always @(posedge clk)
+    if (symbol_drop_inc === 1'b1) $display("CORELOG %0.3f drop", $realtime);
+
+  // The edges are listed rather than the levels because one simulator runs $strobe in a
+  // level-sensitive block at time 0 only.
+  always @(posedge rst_n or negedge rst_n or posedge core_rst_n or negedge core_rst_n)
+    $strobe("CORELOG %0.3f reset %b %b", $realtime, rst_n, core_rst_n);
+
+endmodule
+
+// The derivative holds tcm_sova as well, so one bind serves both.
+bind tcm_sova core_log u_core_log (.*);

@@ -1,0 +1,38 @@
+# REVISION A1
+# A1's RTL and bench are tcm_sova's with the patches below, applied to copies in build/a1.
+# Its layout is the change list flow/eco_a1.tcl run on tcm_sova's routed database of the same
+# checkout, once that database matches the released base layers (flow/base_digest.mk). The
+# frozen check of A1's sign-off starts from a copy of that database's DEF.
+A1_DIR := build/a1
+A1_RTL_PATCH := eco/tcm_sova_a1_rtl.patch
+A1_TB_PATCH := eco/tcm_sova_a1_tb.patch
+A0_FLOW_DIR := build/flow
+
+.PHONY: a1-sources a0-layout
+
+a1-sources: $(A1_DIR)/ihp.f $(A1_DIR)/tb/tcm_sova_tb.sv
+
+$(A1_DIR)/ihp.f: rtl/ihp.f $(shell cat rtl/ihp.f) $(A1_RTL_PATCH)
+	rm -rf $(A1_DIR)/rtl && mkdir -p $(A1_DIR) && cp -r rtl $(A1_DIR)/rtl
+	patch -p1 -s -d $(A1_DIR) < $(A1_RTL_PATCH)
+	sed 's|^rtl/|$(A1_DIR)/rtl/|' rtl/ihp.f > $@
+
+$(A1_DIR)/tb/tcm_sova_tb.sv: tb/tcm_sova_tb.sv $(A1_TB_PATCH)
+	rm -rf $(A1_DIR)/tb && mkdir -p $(A1_DIR) && cp -r tb $(A1_DIR)/tb
+	patch -p1 -s -d $(A1_DIR) < $(A1_TB_PATCH)
+
+ifeq ($(DESIGN),tcm_sova_a1)
+# A1's picture shows the register block and the status unit with the rerouted nets marked.
+LAYOUT_PICTURE_VARS := FLOW_HIGHLIGHT=$(FLOW_DIR)/reports/eco_a1_nets.txt FLOW_PICTURE_AREA="1200 40 1800 700"
+
+a0-layout:
+	$(MAKE) --no-print-directory DESIGN=tcm_sova final base-digest-check
+
+$(FLOW_DIR)/10_eco.key: a0-layout FORCE
+	@$(STAMP) $@ flow/eco_a1.tcl $(STAGE_COMMON) $(A0_FLOW_DIR)/final.odb --text "$(PNR_VERSION)"
+
+$(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/10_eco.key
+	@mkdir -p $(A1_DIR)/start
+	cp $(A0_FLOW_DIR)/final.def $(A1_DIR)/start/final.def
+	$(call run_stage,eco_a1,$(A0_FLOW_DIR)/final.odb,$@)
+endif
