@@ -437,3 +437,83 @@ follow. Model counts come from the model's two-bank schedule.
        Both stay well inside the specification's 1,600 cycles.
      - top bench on tcm_sova_b, ``FIGURE latency_cycles`` held to 1,600, and
        the spread of the blocks' first words within one 200-cycle pass
+
+Spare cells and revision A1
+---------------------------
+
+The plan's section on spare cells and the metal-only fix of release 1.3 was
+reviewed before the scripts were written. Findings E1 to E5 follow; each
+names the test or run that answers it, with results in run record
+``19_release_1_3``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Spare flops with scan enable, scan input and clock tied stay out of
+       scan: stitching stops at a clock net driven by a tie cell, the scan
+       enable check counts flops it does not reach, and the floorplan check
+       fails on scan flops in no chain. A1 would then have to splice its
+       registers into a chain on metal.
+     - serious
+     - Spare flops are real scan flops: scan enable on the scan enable net,
+       clock on their domain's clock, stitched into their domain's chain in
+       A0; only D is tied.
+     - ``make scan-sim`` through every chain with every memory idle on A0
+       and again on A1; the routed floorplan check (chains by domain);
+       ``make check-spares`` (each spare flop's clock, reset, scan enable and
+       chain neighbours)
+   * - E2
+     - Flops hung on the tree's leaves after it is built break the leaf
+       fan-out of 8, the skew bound and the 0.35 ns hold uncertainty between
+       ``clk`` and ``axi_clk``; A1 needs about six of them (two on
+       ``axi_clk``: the clear request and write data bit 3 of a data-first
+       write, which synthesis dropped; four on ``clk``: the flag, a
+       clear-seen bit and two bits of drop history).
+     - serious
+     - Spare flops are sinks of their domain's tree when it is built, with
+       resets on the domain's synchronized reset; clusters of at least two on
+       ``axi_clk`` by the register block and four on ``clk`` by the status
+       unit; two delay cells for each new crossing.
+     - A1's sign-off timing in func and shift at both corners;
+       ``make DESIGN=tcm_sova_a1 eco-paths`` lists every new net with its
+       worst setup and hold slack
+   * - E3
+     - The frozen check opens its start with OpenROAD, which cannot read the
+       layout tool's database, so a start given as that database could not
+       be read and the check would fail.
+     - serious
+     - The start is a copy of A0's final DEF, kept apart from A1's own
+       ``files.def``.
+     - the frozen check in A1's sign-off passes (not N/A), with cells added,
+       removed, moved and resized held to 0 as goals
+   * - E4
+     - A tool or script update re-lays A0; the frozen check then compares A1
+       with the new A0 and passes although A1 no longer fits the released
+       masks.
+     - serious
+     - A digest of A0's base layers (every instance with master, place and
+       orientation, fill included) is recorded at the release, and the A1
+       build fails when a rebuilt A0 differs; the change list finds spares
+       and nets by query.
+     - ``make base-digest-check`` before A1's change list and in tcm_sova's
+       ``make signoff``; ``make base-digest-selftest`` (one cell moved by a
+       site, one flipped, a cut digest, a DEF without components: each
+       fails)
+   * - E5
+     - The register block holds the clear for one ``axi_clk`` cycle, which
+       the core sees for two ``clk`` cycles. A flag cleared in both core
+       cycles loses a drop that came in the first; one cleared once loses a
+       drop in the write's own core cycle. OVERFLOW keeps every drop from the
+       write's cycle on.
+     - serious
+     - SYMBOL_LOSS follows OVERFLOW's rule in ``axi_clk`` cycles exactly,
+       built with the same clear-seen bit and two bits of drop history.
+     - A1's bench: drops in each core cycle from two before the write's edge
+       to two after, in every write order

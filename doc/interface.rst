@@ -156,6 +156,41 @@ Requests that meet
 * ENABLE cleared and set again by two writes: the first write ends the
   stream, and the next valid symbol starts a new stream at once.
 
+Revisions
+~~~~~~~~~
+
+From release 1.3 the base layers of tcm_sova and tcm_sova_b carry spare cells
+(revision A0), so that a register change can be made on metal alone. Revision
+A1 of tcm_sova is such a change. In A1 everything else on this page holds
+cycle by cycle: the LLR stream, every other register bit and every handshake.
+tcm_sova_b stays at A0.
+
+========  ========  ==============================================================
+offset    revision  field
+========  ========  ==============================================================
+0x08 [3]  A1        SYMBOL_LOSS: set by every symbol that is not decoded (each
+                    SYMBOL_DROPS increment); write 1 to bit 3 with
+                    ``s_axi_wstrb[0]`` at 1 to clear. Reads 0 in A0.
+0x20      A1        REVISION (RO): reads 1 in A1. In A0 the address is unused and
+                    reads 0. A write is answered with OKAY and changes nothing.
+========  ========  ==============================================================
+
+SYMBOL_LOSS keeps OVERFLOW's rules in ``axi_clk`` cycles, with symbol drops
+in place of word drops:
+
+* the clear follows from the edge where the write takes effect (Write
+  order) and acts once, in the first core cycle after that edge;
+* a symbol drop in the ``axi_clk`` cycle that ends at that edge (its two core
+  cycles) or later leaves the flag set, as a word drop does for OVERFLOW; a
+  drop before it is cleared;
+* the three write orders behave alike: for a data-first write, bit 3 of the
+  write data is held with the data until the address comes;
+* ``rst_n`` clears it, as it clears OVERFLOW; ``axi_rst_n`` and ``llr_rst_n``
+  do not;
+* bit 0 and bit 3 of a STATUS write clear OVERFLOW and SYMBOL_LOSS each on
+  its own: a write of 0x1 leaves SYMBOL_LOSS as it is, 0x8 leaves OVERFLOW,
+  and 0x9 clears both.
+
 Resets
 ------
 

@@ -540,6 +540,99 @@ Static drop is at most 3% of the supply on each rail, fed from the crossings
 of the block's TopMetal1 straps with the chip's TopMetal2 straps at the
 pitch that the integration notes state.
 
+Spare cells
+-----------
+
+From release 1.3 the base layers of both builds carry spare cells (revision
+A0), so that a late fix can be made on metal and vias alone. The mix follows
+the fixes that this RTL would need:
+
+=============================  ==========================================  =======================
+fix                            cells                                       where
+=============================  ==========================================  =======================
+a state bit (a flag, a held    scan flop with asynchronous reset, 2:1      the control units: the
+write bit, a history bit)      mux for its enable                          register block, status
+                                                                           unit, stream control,
+                                                                           trace, LLR FIFO
+a counter's gating, an enable  two-input NAND and NOR, inverter,           every group
+                               OR-AND-invert
+a read-multiplexer bit         AND-OR, NAND and NOR for the address        every group; more in
+                               decode                                      the register block
+a datapath or compare bit      XOR                                         every group
+hold on a new path, a port or  delay cell, buffer                          every group; two for
+a fan-out split                                                            each new clk/axi_clk
+                                                                           crossing by the
+                                                                           register block and the
+                                                                           status unit
+=============================  ==========================================  =======================
+
+Registers only change in the control units, so the spare flops stand in
+clusters there, each a scan flop of its unit's clock domain: four on
+``axi_clk`` by the register block, four on ``clk`` by the status unit, two on
+``clk`` by the stream control and two by the trace, and two on ``llr_clk`` by
+the FIFO's read side. The register block's cluster also holds four NAND, six
+NOR, two inverters, three muxes, two AND-OR and two delay cells, and the
+status unit's two NAND, two NOR, an inverter, a mux, an AND-OR and two delay
+cells: the decode of a new address and field and the crossing of a new
+flag. A group holds two NAND, two NOR, an inverter, a mux, an AND-OR, an
+OR-AND-invert, an XOR, a buffer and a delay cell, 13 cells, with its 23
+inputs on three tie-low cells (the kit's fan-out limit of 8 holds on tie
+nets too), 134 um2 in all.
+
+Spacing: every logic cell has a group within 150 um. The groups start from
+a triangular lattice of 260 um pitch (a covering radius of 150 um), each
+point moved to the mean place of the cells nearest it after global
+placement; points that cover no cell go, and a group is then added at the
+cell farthest from any group until every cell and every signal pin (where
+the port buffers will stand) is within 140 um, which leaves 10 um for
+legalization and the cells that repair adds later. tcm_sova gets 76 groups
+and tcm_sova_b 95 (its outline is larger and its macros leave more
+channels).
+
+Place and keeping: the spares are inserted after global placement and before
+the scan chains are stitched, each group as a block of rows 20 um wide
+centred on its point, and legalized with the stitched design. From there
+they are fixed (FIRM), and gates, tie cells and tie nets are marked
+do-not-touch, so that repair, power recovery, hold repair, the routed ECO
+stage and fill neither move, resize nor remove them. The spare flops' clock
+pins sit on their domain's clock net when the tree is built, so they are
+sinks of the tree like any register, and are marked do-not-touch after it.
+Each takes the reset leaf of the nearest register on its domain's
+synchronized reset, scan enable from the scan enable net, and is stitched
+into its domain's chain; only D is tied.
+
+Cost (run record 19): tcm_sova's spares take 11,474 um2, 0.65 points of the
+free area, and the routed block stands at 46.5% (814,386 um2 over
+1,752,406 um2); tcm_sova_b's take 14,025 um2 (0.76 points) and it stands at
+46.1%. A tied gate draws leakage only; each spare flop adds a clock pin to
+the tree.
+
+A check (``make check-spares``) holds each routed layout to this plan: the
+reach from every cell, the mix of every group and cluster, tie fan-out, and
+each spare's connections, with A1's used spares taken from its change
+report.
+
+Revision A1
+~~~~~~~~~~~
+
+A1 (tcm_sova only) adds STATUS[3] SYMBOL_LOSS and REVISION (interface
+document, Revisions) as a change on metal. Its RTL is the patch
+``eco/tcm_sova_a1_rtl.patch``: in the status unit a flag, a clear-seen bit
+and two bits of symbol-drop history on ``clk``, built like OVERFLOW's; in the
+register block the clear request and write data bit 3 held for a data-first
+write, both on ``axi_clk`` with the block's reset, and two read-mux bits. The
+change list ``flow/eco_a1.tcl`` runs on A0's routed database of the same
+checkout: it finds the registers by their RTL names, the ports behind their
+buffers, and the nearest unused spare of each kind, and connects 50 spares:
+the six cluster flops, the decode, two copies through spare buffer and
+inverter where a net is at its fan-out limit, a spare buffer at the unread
+``s_axi_wdata[3]`` port, and three delay cells from ``axi_clk`` into ``clk`` and
+two back. No cell is added, removed, moved or resized, fill stays, and only
+the nets whose pins changed are routed again. A digest of A0's base layers
+(``eco/tcm_sova_a0_base_layers.txt``, written by ``flow/base_digest.py``) is
+recorded at the release, and the A1 build fails when a rebuilt A0 differs
+from it.
+
 Derivative tcm_sova_b
 ---------------------
 

@@ -36,3 +36,10 @@ $(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/10_eco.key
 	cp $(A0_FLOW_DIR)/final.def $(A1_DIR)/start/final.def
 	$(call run_stage,eco_a1,$(A0_FLOW_DIR)/final.odb,$@)
 endif
+
+# The new paths' slack through every net of the change list, in both modes.
+.PHONY: eco-paths
+eco-paths: $(FLOW_DIR)/final.odb flow/eco_paths.tcl
+	$(call run_stage,eco_paths,$(FLOW_DIR)/final.odb,,func)
+	$(call run_stage,eco_paths,$(FLOW_DIR)/final.odb,,shift)
+	@tail -qn1 $(FLOW_DIR)/reports/eco_paths_func.txt $(FLOW_DIR)/reports/eco_paths_shift.txt
