@@ -375,8 +375,9 @@ feed $clear_flop D $clear_next
 
 # SYMBOL LOSS, ON clk
 # The clear reaches clk through three delay cells, for hold across the clocks: at the fast
-# corner axi_clk reaches the clear's flop 0.64 ns ahead of clk at the flag's, and the two
-# clocks' hold uncertainty is 0.35 ns, so two cells (0.62 ns) left -0.070 ns.
+# corner axi_clk reaches the clear's flop about 0.6 ns ahead of clk at the status unit, and
+# the two clocks' hold uncertainty is 0.35 ns; with two cells (0.62 ns) a first trial layout
+# missed hold there by 0.070 ns.
 set clear_d0 [gate loss_clear_d0 sg13g2_dlygate4sd3_1 $sx $sy [list A $clear]]
 set clear_d1 [gate loss_clear_d1 sg13g2_dlygate4sd3_1 $sx $sy [list A $clear_d0]]
 set clear_d [gate loss_clear_d2 sg13g2_dlygate4sd3_1 $sx $sy [list A $clear_d1]]
