@@ -180,9 +180,9 @@ in place of word drops:
 
 * the clear follows from the edge where the write takes effect (Write
   order) and acts once, in the first core cycle after that edge;
-* a symbol drop in the ``axi_clk`` cycle that ends at that edge (its two core
-  cycles) or later leaves the flag set, as a word drop does for OVERFLOW; a
-  drop before it is cleared;
+* a symbol drop counted at the core edge one ``clk`` cycle before that edge
+  or later leaves the flag set, as a word drop does for OVERFLOW; one
+  counted two or more ``clk`` cycles before it is cleared;
 * the three write orders behave alike: for a data-first write, bit 3 of the
   write data is held with the data until the address comes;
 * ``rst_n`` clears it, as it clears OVERFLOW; ``axi_rst_n`` and ``llr_rst_n``

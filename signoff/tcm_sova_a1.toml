@@ -101,6 +101,13 @@ top = "test_mode_tb"
 files = ["tests/test_mode_tb.sv"]
 plusargs = ["+test=after_test", "+test=status_clear"]
 
+# REVISION A1
+# The tests of SYMBOL_LOSS and REVISION that A1's bench adds (eco/tcm_sova_a1_tb.patch).
+[[extra_bench]]
+top = "tcm_sova_tb"
+files = ["build/a1/tb/tcm_sova_tb.sv"]
+plusargs = ["+test=symbol_loss", "+test=symbol_loss_edges", "+test=symbol_loss_resets", "+test=revision"]
+
 # STRUCTURE
 [[allow]]
 what = "constant_output"
