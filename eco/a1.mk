@@ -6,11 +6,12 @@
 A1_DIR := build/a1
 A1_RTL_PATCH := eco/tcm_sova_a1_rtl.patch
 A1_TB_PATCH := eco/tcm_sova_a1_tb.patch
+A1_TEST_MODE_PATCH := eco/tcm_sova_a1_test_mode_tb.patch
 A0_FLOW_DIR := build/flow
 
 .PHONY: a1-sources a0-layout
 
-a1-sources: $(A1_DIR)/ihp.f $(A1_DIR)/tb/tcm_sova_tb.sv
+a1-sources: $(A1_DIR)/ihp.f $(A1_DIR)/tb/tcm_sova_tb.sv $(A1_DIR)/tests/test_mode_tb.sv
 
 $(A1_DIR)/ihp.f: rtl/ihp.f $(shell cat rtl/ihp.f) $(A1_RTL_PATCH)
 	rm -rf $(A1_DIR)/rtl && mkdir -p $(A1_DIR) && cp -r rtl $(A1_DIR)/rtl
@@ -20,6 +21,10 @@ $(A1_DIR)/ihp.f: rtl/ihp.f $(shell cat rtl/ihp.f) $(A1_RTL_PATCH)
 $(A1_DIR)/tb/tcm_sova_tb.sv: tb/tcm_sova_tb.sv $(A1_TB_PATCH)
 	rm -rf $(A1_DIR)/tb && mkdir -p $(A1_DIR) && cp -r tb $(A1_DIR)/tb
 	patch -p1 -s -d $(A1_DIR) < $(A1_TB_PATCH)
+
+$(A1_DIR)/tests/test_mode_tb.sv: tests/test_mode_tb.sv $(A1_TEST_MODE_PATCH)
+	rm -rf $(A1_DIR)/tests && mkdir -p $(A1_DIR)/tests && cp tests/test_mode_tb.sv $(A1_DIR)/tests/
+	patch -p1 -s -d $(A1_DIR) < $(A1_TEST_MODE_PATCH)
 
 ifeq ($(DESIGN),tcm_sova_a1)
 # A1's picture shows the register block and the status unit with the rerouted nets marked.

@@ -89,16 +89,18 @@ input_ns = [0.0, 3.2]
 output_ns = [0.0, 3.2]
 
 # TEST MODE AND STATUS CLEAR
+# A1's copy of the test-mode bench expects STATUS bit 3 as A1 defines it
+# (eco/tcm_sova_a1_test_mode_tb.patch).
 # The memory idle check fails on any memory access, so only the test mode run binds it.
 [[extra_bench]]
 top = "test_mode_tb"
-files = ["tests/test_mode_tb.sv", "tests/memory_idle_check.sv"]
+files = ["build/a1/tests/test_mode_tb.sv", "tests/memory_idle_check.sv"]
 defines = ["MEMORY_IDLE_CHECK"]
 plusargs = ["+test=test_mode"]
 
 [[extra_bench]]
 top = "test_mode_tb"
-files = ["tests/test_mode_tb.sv"]
+files = ["build/a1/tests/test_mode_tb.sv"]
 plusargs = ["+test=after_test", "+test=status_clear"]
 
 # REVISION A1
