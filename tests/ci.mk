@@ -5,9 +5,11 @@
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_THREADS := 8
 
-.PHONY: test test-model bench-signoff bench-signoff-b bench-signoff-a1 early-signoff
+.PHONY: test test-model bench-signoff bench-signoff-b bench-signoff-a1 early-signoff early-signoff-netlist \
+	early-signoff-b early-signoff-a1
 
-test: test-model bench-signoff bench-signoff-b bench-signoff-a1 ci-flow check-selftest equivalence early-signoff
+test: test-model bench-signoff bench-signoff-b bench-signoff-a1 ci-flow check-selftest equivalence early-signoff \
+	early-signoff-b early-signoff-a1
 
 test-model:
 	python3 -m pytest -q tests/test_model.py
@@ -26,6 +28,16 @@ bench-signoff-a1:
 early-signoff: $(FLOW_DIR)/5_stitch.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/5_stitch.def -j $(SIGNOFF_THREADS) \
 		--out $(BUILD_DIR)/signoff/ci_early
+
+# The levels that CI does not place are held to their constraints on their synthesized netlists.
+early-signoff-netlist: synth
+	signoff run $(SIGNOFF_CONFIG) --early $(NETLIST) -j $(SIGNOFF_THREADS) --out $(BUILD_DIR)/signoff/ci_early
+
+early-signoff-b:
+	$(MAKE) DESIGN=tcm_sova_b early-signoff-netlist
+
+early-signoff-a1:
+	$(MAKE) DESIGN=tcm_sova_a1 early-signoff-netlist
 
 # SIGN-OFF
 # Rebuilds the block to GDS from the committed files, runs the whole sign-off, then the
