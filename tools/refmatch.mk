@@ -5,7 +5,7 @@ ifeq ($(VERIFY_DIR),)
 $(error tools/refmatch.mk must be included after tools/verify.mk)
 endif
 
-REFMATCH_DIR := build/refmatch
+REFMATCH_DIR := $(BUILD_DIR)/refmatch
 REFMATCH_CASE := tests/cases/workload
 REFMATCH_THREADS := 4
 REFMATCH_IHP_NETLIST ?= $(VERIFY_DIR)/final.v
