@@ -10,9 +10,9 @@ VIEWS_DIR := $(BUILD_DIR)/views
 VIEWS_THREADS := 4
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES := func shift
-VIEW_LAYOUT := $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef .v .pg.v $(foreach mode,$(VIEW_MODES),.$(mode).sdc) \
+VIEW_LAYOUT := $(addprefix $(VIEWS_DIR)/$(TOP),.lef .v .pg.v $(foreach mode,$(VIEW_MODES),.$(mode).sdc) \
 	$(foreach corner,$(VIEW_CORNERS),.$(corner).spef))
-VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
 VIEW_CHECKS := flow/views_check.tcl flow/views_wrapper.tcl flow/views_check_netlist.tcl flow/check_views.py \
 	flow/check_floorplan.py
 
@@ -44,7 +44,7 @@ $(VIEWS_DIR)/views.key: FORCE
 		flow/lib.tcl constraints/tcm_sova.sdc /opt/signoff/sdc.tcl --text "$(PNR_VERSION)"
 
 # GDS
-$(VIEWS_DIR)/$(DESIGN).gds: $(VIEWS_DIR)/views.key
+$(VIEWS_DIR)/$(TOP).gds: $(VIEWS_DIR)/views.key
 	cp $(FLOW_DIR)/final.gds $@
 
 # Abstract, netlists, parasitics and constraints
@@ -53,7 +53,7 @@ $(VIEW_LAYOUT) &: $(VIEWS_DIR)/views.key
 
 # Timing views, one session for each corner, with the block's own figures of the same arcs. The
 # writer's own output stays in reports/raw_CORNER.lib.
-$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEW_LAYOUT) flow/views_timing.tcl flow/views_wrapper.tcl flow/views_bound.py
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEW_LAYOUT) flow/views_timing.tcl flow/views_wrapper.tcl flow/views_bound.py
 	$(call run_views,views_timing,VIEWS_CORNER=$*,_$*)
 
 # CHECKS
@@ -62,27 +62,27 @@ $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEW_LAYOUT) flow/views_timing.tcl flow/views_wr
 # script.
 .NOTPARALLEL: $(VIEWS_DIR)/summary.txt
 
-$(VIEWS_DIR)/summary.txt: $(VIEWS_DIR)/$(DESIGN).gds $(VIEW_LAYOUT) $(VIEW_LIBS) $(VIEW_CHECKS)
+$(VIEWS_DIR)/summary.txt: $(VIEWS_DIR)/$(TOP).gds $(VIEW_LAYOUT) $(VIEW_LIBS) $(VIEW_CHECKS)
 	@for view in $(filter $(VIEWS_DIR)/%,$^); do \
 		test -s $$view || { echo "views: $$view is missing or empty"; exit 1; }; done
-	cmp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/$(DESIGN).gds
+	cmp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/$(TOP).gds
 	python3 flow/check_views.py $(VIEWS_DIR) $(FLOW_DIR)/final.def flow/settings.tcl --report $(VIEWS_DIR)/check_readback.txt
 	$(call run_view_check,views_check)
 	$(call run_view_check,views_check_netlist,VIEWS_MODE=func,_func)
 	$(call run_view_check,views_check_netlist,VIEWS_MODE=shift,_shift)
-	{ echo "views of $(DESIGN) from $(FLOW_DIR)/final.odb, key $$(cut -c1-12 $(VIEWS_DIR)/views.key)"; \
-	  printf "%-8s %-32s %s bytes, equal to %s\n" gds $(DESIGN).gds $$(stat -c %s $(VIEWS_DIR)/$(DESIGN).gds) \
+	{ echo "views of $(TOP) from $(FLOW_DIR)/final.odb, key $$(cut -c1-12 $(VIEWS_DIR)/views.key)"; \
+	  printf "%-8s %-32s %s bytes, equal to %s\n" gds $(TOP).gds $$(stat -c %s $(VIEWS_DIR)/$(TOP).gds) \
 		$(FLOW_DIR)/final.gds; \
 	  cat $(VIEWS_DIR)/check_readback.txt $(VIEWS_DIR)/check_views.txt \
 		$(VIEWS_DIR)/check_netlist_func.txt $(VIEWS_DIR)/check_netlist_shift.txt; \
-	  printf "%-8s %-32s %s instances with fill, supplies connected (not read back)\n" netlist $(DESIGN).pg.v \
-		$$(grep -c "^ *sg13g2_\|^ *RM_IHPSG13_" $(VIEWS_DIR)/$(DESIGN).pg.v); } > $@
+	  printf "%-8s %-32s %s instances with fill, supplies connected (not read back)\n" netlist $(TOP).pg.v \
+		$$(grep -c "^ *sg13g2_\|^ *RM_IHPSG13_" $(VIEWS_DIR)/$(TOP).pg.v); } > $@
 
 # SELF-TEST OF THE CHECKS
 # Each read-back must fail on a damaged copy of the views, for the reason named. A copy links
 # every view but the damaged one, so that the checks' reports stay inside the copy.
 VIEWS_SELFTEST_DIR := $(VIEWS_DIR)/selftest
-VIEW_FILES := $(notdir $(VIEW_LAYOUT) $(VIEW_LIBS)) $(DESIGN).gds timing_views.sdc reports
+VIEW_FILES := $(notdir $(VIEW_LAYOUT) $(VIEW_LIBS)) $(TOP).gds timing_views.sdc reports
 
 # damaged_views CASE FILE [COMMAND]: a copy of the views in which FILE is what COMMAND prints,
 # or is left out
@@ -109,41 +109,41 @@ readback = python3 flow/check_views.py $(VIEWS_SELFTEST_DIR)/$(1) $(FLOW_DIR)/fi
 # a missing SPEF and an empty netlist.
 obstruction_in_keepout = awk '/^MACRO/ {macro = 1} macro && /^ *SIZE/ {x = $$2; y = $$4} {print} \
 	/^ *OBS/ {printf "    LAYER Metal3 ;\n     RECT %.2f %.2f %.2f %.2f ;\n", x - 20, y - 20, x - 10, y - 10}' \
-	$(VIEWS_DIR)/$(DESIGN).lef
-pin_left_out = sed '/^  PIN sym_valid$$/,/^  END sym_valid$$/d' $(VIEWS_DIR)/$(DESIGN).lef
-narrower_die = sed 's/^\( *SIZE \)[0-9.]*/\11000/' $(VIEWS_DIR)/$(DESIGN).lef
-sourced_file = sed '1i source /opt/signoff/sdc.tcl' $(VIEWS_DIR)/$(DESIGN).func.sdc
-fast_as_slow = sed 's/$(DESIGN)_fast_1p32V_m40C/$(DESIGN)_slow_1p08V_125C/' $(VIEWS_DIR)/$(DESIGN)_fast_1p32V_m40C.lib
+	$(VIEWS_DIR)/$(TOP).lef
+pin_left_out = sed '/^  PIN sym_valid$$/,/^  END sym_valid$$/d' $(VIEWS_DIR)/$(TOP).lef
+narrower_die = sed 's/^\( *SIZE \)[0-9.]*/\11000/' $(VIEWS_DIR)/$(TOP).lef
+sourced_file = sed '1i source /opt/signoff/sdc.tcl' $(VIEWS_DIR)/$(TOP).func.sdc
+fast_as_slow = sed 's/$(TOP)_fast_1p32V_m40C/$(TOP)_slow_1p08V_125C/' $(VIEWS_DIR)/$(TOP)_fast_1p32V_m40C.lib
 no_latency = sed '/timing_type : max_clock_tree_path;/,/values(/ s/values("[-0-9.]*/values("0.001/' \
-	$(VIEWS_DIR)/$(DESIGN)_slow_1p08V_125C.lib
+	$(VIEWS_DIR)/$(TOP)_slow_1p08V_125C.lib
 raw_as_slow = cat $(VIEWS_DIR)/reports/raw_slow_1p08V_125C.lib
 
 views-selftest: $(VIEWS_DIR)/summary.txt
 	rm -rf $(VIEWS_SELFTEST_DIR)
-	$(call damaged_views,lef_keepout,$(DESIGN).lef,$(obstruction_in_keepout))
+	$(call damaged_views,lef_keepout,$(TOP).lef,$(obstruction_in_keepout))
 	$(call must_fail,lef_keepout,$(call readback,lef_keepout),shapes in the keep-out)
-	$(call damaged_views,lef_pin,$(DESIGN).lef,$(pin_left_out))
+	$(call damaged_views,lef_pin,$(TOP).lef,$(pin_left_out))
 	$(call must_fail,lef_pin,$(call readback,lef_pin),ports without a PIN.*sym_valid)
-	$(call damaged_views,lef_size,$(DESIGN).lef,$(narrower_die))
+	$(call damaged_views,lef_size,$(TOP).lef,$(narrower_die))
 	$(call must_fail,lef_size,$(call readback,lef_size),the abstract is 1000)
-	$(call damaged_views,sdc_source,$(DESIGN).func.sdc,$(sourced_file))
+	$(call damaged_views,sdc_source,$(TOP).func.sdc,$(sourced_file))
 	$(call must_fail,sdc_source,$(call readback,sdc_source),sources a file)
-	$(call damaged_views,lib_empty,$(DESIGN)_slow_1p08V_125C.lib,true)
+	$(call damaged_views,lib_empty,$(TOP)_slow_1p08V_125C.lib,true)
 	$(call must_fail,lib_empty,$(call view_check,views_check,$(VIEWS_SELFTEST_DIR)/lib_empty),\
-		$(DESIGN)_slow_1p08V_125C.lib is missing or empty)
-	$(call damaged_views,lib_corner,$(DESIGN)_slow_1p08V_125C.lib,$(fast_as_slow))
+		$(TOP)_slow_1p08V_125C.lib is missing or empty)
+	$(call damaged_views,lib_corner,$(TOP)_slow_1p08V_125C.lib,$(fast_as_slow))
 	$(call must_fail,lib_corner,$(call view_check,views_check,$(VIEWS_SELFTEST_DIR)/lib_corner),is for 1.32 V)
-	$(call damaged_views,lib_latency,$(DESIGN)_slow_1p08V_125C.lib,$(no_latency))
+	$(call damaged_views,lib_latency,$(TOP)_slow_1p08V_125C.lib,$(no_latency))
 	$(call must_fail,lib_latency,$(call view_check,views_check,$(VIEWS_SELFTEST_DIR)/lib_latency),\
 		optimistic: clk_latency_late at slow)
-	$(call damaged_views,lib_raw,$(DESIGN)_slow_1p08V_125C.lib,$(raw_as_slow))
+	$(call damaged_views,lib_raw,$(TOP)_slow_1p08V_125C.lib,$(raw_as_slow))
 	$(call must_fail,lib_raw,$(call view_check,views_check,$(VIEWS_SELFTEST_DIR)/lib_raw),\
 		optimistic: llr_output_max at slow)
-	$(call damaged_views,spef_missing,$(DESIGN).typ_1p20V_25C.spef)
+	$(call damaged_views,spef_missing,$(TOP).typ_1p20V_25C.spef)
 	$(call must_fail,spef_missing,$(call view_check,views_check_netlist,$(VIEWS_SELFTEST_DIR)/spef_missing,VIEWS_MODE=func),\
-		$(DESIGN).typ_1p20V_25C.spef is missing or empty)
-	$(call damaged_views,netlist_empty,$(DESIGN).v,true)
-	$(call must_fail,netlist_empty,$(call readback,netlist_empty),$(DESIGN).v is missing or empty)
+		$(TOP).typ_1p20V_25C.spef is missing or empty)
+	$(call damaged_views,netlist_empty,$(TOP).v,true)
+	$(call must_fail,netlist_empty,$(call readback,netlist_empty),$(TOP).v is missing or empty)
 	@echo "views-selftest: every check failed on its damaged view"
 
 # DENSITY FOR THE CHIP
@@ -153,10 +153,10 @@ views-selftest: $(VIEWS_DIR)/summary.txt
 DENSITY_DIR := $(VIEWS_DIR)/density
 DENSITY_RUNNER := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 
-views-density: $(VIEWS_DIR)/$(DESIGN).gds flow/density_summary.py
+views-density: $(VIEWS_DIR)/$(TOP).gds flow/density_summary.py
 	rm -rf $(DENSITY_DIR)
 	mkdir -p $(DENSITY_DIR)
-	-python3 $(DENSITY_RUNNER) --path=$(VIEWS_DIR)/$(DESIGN).gds --topcell=$(DESIGN) --density_only \
+	-python3 $(DENSITY_RUNNER) --path=$(VIEWS_DIR)/$(TOP).gds --topcell=$(TOP) --density_only \
 		--density_thr=$(VIEWS_THREADS) --run_dir=$(DENSITY_DIR) > $(DENSITY_DIR)/runner.log 2>&1
 	python3 flow/density_summary.py $(DENSITY_DIR) > $(DENSITY_DIR)/summary.txt \
 		|| { cat $(DENSITY_DIR)/summary.txt; tail -20 $(DENSITY_DIR)/runner.log; exit 1; }
