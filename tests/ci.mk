@@ -67,7 +67,7 @@ else ifeq ($(DESIGN),tcm_sova_a1)
 own-checks: layout
 	$(MAKE) check-spares
 	$(MAKE) scan-sim scan-sim-selftest xreset-sim VERIFY_STAGE=final
-	$(MAKE) check-floorplan-routed refmatch clock-report path-groups eco-paths
+	$(MAKE) check-floorplan-routed refmatch clock-report path-groups eco-paths views views-selftest
 	$(MAKE) DESIGN=tcm_sova port-compare-a1 port-compare-a1-selftest
 
 signoff: layout synth a1-sources
