@@ -21,7 +21,6 @@ SIM_DEFINES := +define+BUILD_B
 else ifeq ($(DESIGN),tcm_sova_a1)
 BUILD_DIR := build/a1
 FILE_LIST := build/a1/ihp.f
-LAYOUT_DOC_PICTURE := doc/layout_a1.png
 LAYOUT_DESIGN := tcm_sova
 STITCH_DIR := build/flow
 else
@@ -82,7 +81,7 @@ cts: $(FLOW_DIR)/6_cts.odb
 route: $(FLOW_DIR)/8_detail_route.odb
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
-layout: gds layout-picture $(LAYOUT_SOURCES)
+layout: gds layout-picture $(LAYOUT_SOURCES) $(if $(filter tcm_sova_a1,$(DESIGN)),eco-picture)
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 scan: $(FLOW_DIR)/2_scan.odb
 pdn: $(FLOW_DIR)/3_pdn.odb
@@ -181,7 +180,7 @@ $(FLOW_DIR)/congestion.png: $(FLOW_DIR)/6_cts.odb flow/picture.tcl
 layout-picture: $(FLOW_DIR)/layout.png
 
 $(FLOW_DIR)/layout.png: $(FLOW_DIR)/final.odb flow/picture.tcl
-	FLOW_DEF=$(FLOW_DIR)/final.def FLOW_PICTURE=$@ FLOW_PICTURE_WIDTH=900 $(LAYOUT_PICTURE_VARS) QT_QPA_PLATFORM=offscreen \
+	FLOW_DEF=$(FLOW_DIR)/final.def FLOW_PICTURE=$@ FLOW_PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
 		openroad -threads 4 -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/logs/layout_picture.log 2>&1 \
 		|| { tail -20 $(FLOW_DIR)/logs/layout_picture.log; exit 1; }
 	$(if $(LAYOUT_DOC_PICTURE),convert $@ -colors 64 $(LAYOUT_DOC_PICTURE))

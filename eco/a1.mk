@@ -27,8 +27,16 @@ $(A1_DIR)/tests/test_mode_tb.sv: tests/test_mode_tb.sv $(A1_TEST_MODE_PATCH)
 	patch -p1 -s -d $(A1_DIR) < $(A1_TEST_MODE_PATCH)
 
 ifeq ($(DESIGN),tcm_sova_a1)
-# A1's picture shows the register block and the status unit with the rerouted nets marked.
-LAYOUT_PICTURE_VARS := FLOW_HIGHLIGHT=$(FLOW_DIR)/reports/eco_a1_nets.txt FLOW_PICTURE_AREA="1200 40 1800 700"
+# A1's picture shows the wires of every net the change list touched and the spares it took,
+# around the register block and the status unit.
+.PHONY: eco-picture
+eco-picture: $(FLOW_DIR)/eco_a1.png
+
+$(FLOW_DIR)/eco_a1.png: $(FLOW_DIR)/final.odb flow/eco_picture.py
+	python3 flow/eco_picture.py $(FLOW_DIR)/final.def $(FLOW_DIR)/reports/eco_a1_nets.txt \
+		$(FLOW_DIR)/reports/eco_a1.txt $(FLOW_DIR)/eco_a1.svg --window 1150 0 1800 700
+	convert $(FLOW_DIR)/eco_a1.svg $@
+	cp $@ doc/layout_a1.png
 
 a0-layout:
 	$(MAKE) --no-print-directory DESIGN=tcm_sova final base-digest-check

@@ -39,18 +39,4 @@ if {[info exists ::env(FLOW_CONGESTION)] && $::env(FLOW_CONGESTION) ne ""} {
 }
 
 # PICTURE
-# FLOW_HIGHLIGHT names a file of nets to mark (an ECO's rerouted nets), and FLOW_PICTURE_AREA
-# a window in um to draw instead of the die.
-if {[info exists ::env(FLOW_HIGHLIGHT)] && $::env(FLOW_HIGHLIGHT) ne ""} {
-    set handle [open $::env(FLOW_HIGHLIGHT)]
-    foreach name [split [string trim [read $handle]] \n] {
-        select -type Net -name $name -highlight 0
-    }
-    close $handle
-}
-if {[info exists ::env(FLOW_PICTURE_AREA)] && $::env(FLOW_PICTURE_AREA) ne ""} {
-    lassign $::env(FLOW_PICTURE_AREA) x0 y0 x1 y1
-    save_image -resolution [expr {($x1 - $x0) / double($width)}] -area [list $x0 $y0 $x1 $y1] $::env(FLOW_PICTURE)
-} else {
-    save_image -resolution $resolution $::env(FLOW_PICTURE)
-}
+save_image -resolution $resolution $::env(FLOW_PICTURE)
