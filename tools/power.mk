@@ -53,7 +53,7 @@ $(POWER_DIR)/instances.tsv: $(POWER_DIR)/activity.saif $(FLOW_DIR)/final.odb flo
 
 # TABLE
 $(POWER_DIR)/power_table.txt: $(POWER_DIR)/instances.tsv flow/power_table.py
-	python3 flow/power_table.py table $(POWER_DIR) --design $(DESIGN) --log $(POWER_DIR)/logs/workload.log \
+	python3 flow/power_table.py table $(POWER_DIR) --design $(TOP) --log $(POWER_DIR)/logs/workload.log \
 		--saif $(POWER_DIR)/activity.saif --groups $(POWER_GROUPS) \
 		--liberty $(foreach macro,$(filter RM_%,$(POWER_GROUPS)),$(KIT_REF)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib) \
 		--cell-liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -61,7 +61,7 @@ $(POWER_DIR)/power_table.txt: $(POWER_DIR)/instances.tsv flow/power_table.py
 # SELF-TEST
 # The table check must fail on a group left out and on group totals that miss the whole.
 power-table-selftest: $(POWER_DIR)/power_table.txt
-	python3 flow/power_table.py selftest $(POWER_DIR) --design $(DESIGN) --log $(POWER_DIR)/logs/workload.log \
+	python3 flow/power_table.py selftest $(POWER_DIR) --design $(TOP) --log $(POWER_DIR)/logs/workload.log \
 		--saif $(POWER_DIR)/activity.saif --groups $(POWER_GROUPS) \
 		--liberty $(foreach macro,$(filter RM_%,$(POWER_GROUPS)),$(KIT_REF)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib) \
 		--cell-liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -71,7 +71,7 @@ power-table-selftest: $(POWER_DIR)/power_table.txt
 # array's parts and metric shuffle, and the clock network with its levels and insertion delay.
 # Every figure is tied to the table, and the self-test damages the inputs of each tie.
 POWER_DETAIL_DIR := $(BUILD_DIR)/power_detail
-POWER_DETAIL_ARGS := --power-dir $(POWER_DIR) --design $(DESIGN) --saif $(POWER_DIR)/activity.saif \
+POWER_DETAIL_ARGS := --power-dir $(POWER_DIR) --design $(TOP) --saif $(POWER_DIR)/activity.saif \
 	--groups $(POWER_GROUPS) --cell-liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	--clock-report $(FLOW_DIR)/reports/clock_report_slow.txt
 
