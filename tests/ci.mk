@@ -68,6 +68,7 @@ own-checks: layout
 	$(MAKE) check-spares
 	$(MAKE) scan-sim scan-sim-selftest xreset-sim VERIFY_STAGE=final
 	$(MAKE) check-floorplan-routed refmatch clock-report path-groups eco-paths views views-selftest
+	$(MAKE) power-table power-table-selftest
 	$(MAKE) DESIGN=tcm_sova port-compare-a1 port-compare-a1-selftest
 
 signoff: layout synth a1-sources
