@@ -28,14 +28,16 @@ between the two clocks, so a larger skew is not covered. ``axi_clk`` must
 not be inverted or shifted by half a ``clk`` period.
 
 Inside the block the clock trees add the following insertion delay from the
-pin to the register and memory clock pins (``make clock-report``):
+pin to the register and memory clock pins (``make clock-report``, layout of
+release 1.3, run record ``19_release_1_3``; revision A1 has the same trees,
+which its frozen check holds):
 
 ============  =========================  =========================
 clock         slow corner                fast corner
 ============  =========================  =========================
-``clk``       1.55 to 2.06 ns            0.68 to 0.96 ns
-``axi_clk``   0.48 to 0.61 ns            0.19 to 0.24 ns
-``llr_clk``   0.63 to 0.71 ns            0.25 to 0.30 ns
+``clk``       1.54 to 2.01 ns            0.70 to 0.90 ns
+``axi_clk``   0.54 to 0.62 ns            0.20 to 0.26 ns
+``llr_clk``   0.59 to 0.70 ns            0.24 to 0.30 ns
 ============  =========================  =========================
 
 Resets
@@ -87,8 +89,33 @@ every TopMetal1 strap they cross, and the block's static IR-drop analysis is
 fed at those crossings. The straps' offset is the chip's choice. The
 analysis takes VDD straps 25 um and VSS straps 75 um above each multiple of
 100 um from the block's lower edge. The block's own share of the drop is 3%
-of the supply on each rail, and it measured well below that (run record
-``13_release_1_0``).
+of the supply on each rail, and it measured well below that: 0.036% at
+release 1.3 (run record ``19_release_1_3``).
+
+Revisions A0 and A1
+-------------------
+
+From release 1.3 the block's base layers carry spare cells (revision A0):
+groups of gates within 150 um of every cell and scan flops by the control
+units, all placed, tied and stitched into the scan chains (block plan, Spare
+cells). They change no port, pin, timing budget or register. Revision A1 of
+tcm_sova is a metal-only change of those layers and differs from A0 in two
+registers only (interface document, Revisions):
+
+==========  ==========================================  =====================
+register    A1                                          A0
+==========  ==========================================  =====================
+STATUS[3]   SYMBOL_LOSS, set by each symbol not         reads 0
+            decoded, write 1 to clear
+REVISION    0x20, reads 1, writes ignored               unused, reads 0
+==========  ==========================================  =====================
+
+Software tells the revisions apart by REVISION. A1 has the same outline,
+pins, supply grid, clock trees and scan chains as A0; its hand-off views
+come from its own layout (``make DESIGN=tcm_sova_a1 views``), and they match
+A0's at the ports within the figures in run record ``19_release_1_3``. A1's
+base layers equal the released A0's instance for instance, which
+``eco/tcm_sova_a0_base_layers.txt`` records.
 
 Keep-out
 --------
@@ -239,7 +266,7 @@ Derivative tcm_sova_b
 The derivative tcm_sova_b is a block of its own with the same ports, pin
 edges, clocks, resets, port budgets, supply scheme, keep-out rule and scan,
 so everything above holds for it except the figures of its own layout (run
-record ``16_derivative_b``):
+record ``19_release_1_3``):
 
 ============================  ==========================================
 item                          tcm_sova_b
@@ -247,9 +274,11 @@ item                          tcm_sova_b
 outline                       2582.40 x 1614.06 um, keep-out north-east
                               of 30% by 25%
 ID register                   0x534F5642
-``clk`` insertion, slow       1.596 to 1.938 ns, skew 0.175 ns
-``clk`` insertion, fast       0.690 to 0.899 ns, skew 0.137 ns
-static IR drop                0.147% VDD, 0.097% VSS
+``clk`` insertion, slow       1.757 to 2.100 ns, skew 0.159 ns
+``clk`` insertion, fast       0.789 to 1.000 ns, skew 0.128 ns
+``axi_clk`` insertion         0.511 to 0.601 ns slow, 0.193 to 0.249 ns fast
+``llr_clk`` insertion         0.648 to 0.736 ns slow, 0.259 to 0.307 ns fast
+static IR drop                0.261% (worst rail)
 ============================  ==========================================
 
 Its views come from ``make DESIGN=tcm_sova_b views``, named ``tcm_sova_b``,

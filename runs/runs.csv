@@ -25,3 +25,21 @@ run,date,commit or state,stage reached,WNS_ns,TNS_ns,hold_WNS_ns,overflow,DRC co
 18_trial slew aim 200 ps and skew 0.10 ns,2026-12-24,working tree (read enables),final (flow figures),0.766,0,0.038,0,,821696
 18_release_1_2 (tcm_sova),2026-12-24,bfcb26d (clean checkout beside the locked limits),make signoff and signoff --release: SIGNOFF PASS with lock,0.536,0,0.065,0,0,809620
 18_release_1_2 (tcm_sova_b),2026-12-24,bfcb26d (clean checkout beside the locked limits),make signoff-b and signoff --release: SIGNOFF PASS with lock,0.650,0,0.038,0,0,828725
+19_trial spares with a flop in every group (tcm_sova),2026-12-25,working tree (spares),final (flow figures),0.529,0,0.065,0,0,817113
+19_trial spares with a flop in every group (tcm_sova_b),2026-12-25,working tree (spares),final (flow figures),0.534,0,0.057,0,0,851656
+19_trial spare flops on the domain's reset leaf (tcm_sova),2026-12-25,working tree (spares),final (flow figures),0.471,0,0.067,0,0,828052
+19_trial spare flops on the domain's reset leaf (tcm_sova_b),2026-12-25,working tree (spares),final (flow figures),-0.314,-6.285,0.040,0,0,843525
+19_trial groups as blocks of rows (tcm_sova),2026-12-25,working tree (spares),final (flow figures),0.536,0,0.053,0,0,830028
+19_trial groups as blocks of rows (tcm_sova_b),2026-12-25,working tree (spares),final (flow figures),0.535,0,0.047,0,0,848687
+19_trial incremental global placement around the spares (tcm_sova),2026-12-25,working tree (spares),final (flow figures),0.469,0,0.065,0,0,835076
+19_trial incremental global placement around the spares (tcm_sova_b),2026-12-25,working tree (spares),final (flow figures),0.404,0,0.064,0,0,854568
+19_trial nearest reset leaf and 140 um reach (tcm_sova),2026-12-25,working tree (spares),final (flow figures),0.549,0,0.068,0,0,828809
+19_trial nearest reset leaf and 140 um reach (tcm_sova_b),2026-12-25,working tree (spares),final (flow figures),0.504,0,0.069,0,0,859621
+19_trial flops only in the control clusters (tcm_sova),2026-12-25,working tree (spares),final (flow figures),0.416,0,0.068,0,0,814883
+19_trial flops only in the control clusters (tcm_sova_b),2026-12-25,working tree (spares),final (flow figures),0.574,0,0.061,0,0,851743
+19_trial every cell counted at 140 um (tcm_sova),2026-12-25,working tree (spares),final (flow figures),0.515,0,0.055,0,0,814720
+19_trial every cell counted at 140 um (tcm_sova_b),2026-12-25,working tree (spares),final (flow figures),0.431,0,0.062,0,0,838024
+19_trial revision A1 with two delay cells into clk (tcm_sova_a1),2026-12-25,working tree (A1 change list),final (flow figures),0.530,0,-0.070,0,0,817113
+19_release_1_3 (tcm_sova),2026-12-25,8556338 (clean checkout beside the locked limits),make signoff and signoff --release: SIGNOFF PASS with lock,0.646,0,0.051,0,0,814386
+19_release_1_3 (tcm_sova_a1),2026-12-25,8556338 (clean checkout beside the locked limits),make DESIGN=tcm_sova_a1 signoff and signoff --release: SIGNOFF PASS with lock and frozen,0.646,0,0.052,0,0,814386
+19_release_1_3 (tcm_sova_b),2026-12-25,8556338 (clean checkout beside the locked limits),make signoff-b and signoff --release: SIGNOFF PASS with lock,0.584,0,0.057,0,0,848359

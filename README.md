@@ -19,69 +19,73 @@ north-east corner, and the logic band between them.
 
 ## Release
 
-Release 1.2 was made on 2026-12-24 from one clean checkout at commit
-bfcb26d, placed where the locked limits are found, and carries both builds,
-tcm_sova and the derivative tcm_sova_b (below): `make signoff`,
-`make signoff-b`, and then `signoff run signoff/tcm_sova.toml --release` and
-`signoff run signoff/tcm_sova_b.toml --release` all ended in
-**SIGNOFF PASS** (30 checks each, `lock` among them), and the project's own
-checks passed on the same routed layouts (run record
-`runs/18_release_1_2.rst`). It is a power recovery of tcm_sova with the
-function of release 1.1. Since 1.1:
+Release 1.3 was made on 2026-12-25 from one clean checkout at commit
+8556338, placed where the locked limits are found. It carries three levels:
+tcm_sova (revision A0), its metal-only revision A1 (`tcm_sova_a1`), and the
+derivative tcm_sova_b (below). `make signoff` (tcm_sova and then revision A1), `make signoff-b`, and `signoff run ... --release` for `signoff/tcm_sova.toml`, `signoff/tcm_sova_a1.toml` and `signoff/tcm_sova_b.toml` all ended in **SIGNOFF PASS** (30 checks for tcm_sova and tcm_sova_b, 31 for A1 with its frozen check; `lock` and `record` in each). The project's own checks
+passed on the same routed layouts (run record `runs/19_release_1_3.rst`).
+Since 1.2:
 
-- a decision memory read opens only the memories whose entries the trace
-  uses where that is known at issue, and the capture register takes only the
-  words read: 15,968 memory reads on the workload instead of 26,732;
-- the clock tree is built for the 150 ps slew limit with a skew bound of
-  0.10 ns, and spare setup slack above 0.3 ns is given back to power;
-- tcm_sova's power on the workload, with the memories' accesses counted, is
-  73.8 mW instead of 83.4 mW, and 64.6 mW instead of 74.2 mW at sign-off;
-- `make port-compare` shows the activity at every port equal to release
-  1.1's, cycle by cycle, on every bench run of both builds;
-- a second bench runs the block in test mode with the memory idle check and
-  writes the STATUS clear in every order;
-- `make power-detail` takes the power table down to clock gates, the ACS
-  array's parts and the clock network;
-- the view checks run in the layout tool (`tools/README.rst`).
+- both builds carry spare cells in their base layers: a group of 13 gates
+  (NAND, NOR, inverter, 2:1 mux, AND-OR, OR-AND-invert, XOR, buffer, delay
+  cell) within 150 um of every cell, and scan flops of each unit's clock
+  domain by the register block, status unit, stream control, trace and LLR
+  FIFO, stitched into the chains and sinks of the clock trees (plan, Spare
+  cells); `make check-spares` holds each layout to that plan;
+- revision A1 of tcm_sova adds STATUS[3] SYMBOL_LOSS and REVISION (0x20) on
+  metal alone: its RTL and bench changes are patches in `eco/`, its layout
+  is a change list (`flow/eco_a1.tcl`) on tcm_sova's routed database that
+  connects 50 spares with no cell added, moved or resized, and it has its own
+  sign-off configuration, whose frozen check holds base layers, clock tree,
+  ports, pins and outline;
+- the digest of tcm_sova's base layers (`eco/tcm_sova_a0_base_layers.txt`) is
+  checked by every rebuild, so A1 always lands on the released base layers;
+- `make port-compare-a1` compares A0 and A1 at every port and clock edge on
+  every locked bench run, allowing only STATUS bit 3 after a symbol drop and
+  0x20 bit 0;
+- CI also runs A1's bench and mutants and an early sign-off run on each level.
 
 ## Targets and results
 
-Figures come from the `make signoff` run of release 1.2 from a clean
-checkout at commit bfcb26d (run record `runs/18_release_1_2.rst`) unless
-another run is named.
+Figures come from the release run of 1.3 from a clean checkout at commit
+8556338 (run record `runs/19_release_1_3.rst`) unless another run is named.
 
-| target | specification | measured | run |
+| target | specification | tcm_sova (A0) | revision A1 |
 |---|---|---|---|
-| core clock, slow corner with OCV | 100 MHz, setup slack >= 0 | +0.536 ns setup slack | 18 |
-| hold, fast corner | slack >= 0 | +0.065 ns hold slack | 18 |
-| scan shift | 25 MHz, slack >= 0 | +1.617 ns setup (slow corner), +0.065 ns hold (fast corner), shift mode | 18 |
-| throughput | >= 200 Mb/s | 200.0 Mb/s | 18 (bench) |
-| latency, symbol in to LLR out | <= 1,600 cycles | 661 cycles | 18 (bench) |
-| static IR drop per rail | <= 3% | 0.043% | 18 |
-| utilization of the free area | 46%, outline fixed at RTL freeze | 46.2% routed, outline frozen | 18, floorplan check |
-| outline | 1.6:1, keep-out 30% x 25% north-east | 2479.68 x 1549.80 um, keep-out clear | floorplan check |
-| signal layers | Metal1 to Metal5 | Metal1 to Metal5 only (floorplan check) | 18 |
-| DRC (IHP, no waiver) | 0 | 0 markers: 862 rules with the extra rules in `make signoff`, main decks only in the release run | 18 |
-| LVS | clean | clean (SRAMs as black boxes) | 18 |
-| reference match | bit for bit | 2,112 of 2,112 words equal (sky130 reference rebuilt from the new RTL) | 18 (`make refmatch`) |
-| port activity against release 1.1 | equal | equal at every port and clock edge on all 12 bench runs | 18 (`make port-compare`) |
-| instances | about 32,000 (estimate) | 45,283 synthesized, 54,088 placed and routed | 18 |
-| power, typical, workload | at most 75.0 mW with the memories' accesses counted (10% below release 1.1's 83.4 mW) | 73.8 mW with the accesses counted, an estimate (`make power-table`); 64.6 mW at sign-off | 18 |
-| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 by the locked bench; 27 of 30, 19 of 20 with the test-mode bench | 18 |
-| timing views | bound the block | 16 port arcs at 3 corners bound the block's derated timing, optimism at most 0.01 ps | 18 (`make views`) |
+| core clock, slow corner with OCV | 100 MHz, setup slack >= 0 | +0.646 ns | +0.646 ns |
+| hold, fast corner | slack >= 0 | +0.051 ns | +0.052 ns |
+| scan shift | 25 MHz, slack >= 0 | +1.583 ns setup (slow), +0.051 ns hold (fast) | +1.549 ns setup (slow), +0.052 ns hold (fast) |
+| throughput | >= 200 Mb/s | 200.0 Mb/s | 200.0 Mb/s |
+| latency, symbol in to LLR out | <= 1,600 cycles | 661 cycles | 661 cycles |
+| static IR drop per rail | <= 3% | 0.036% | 0.036% |
+| utilization of the free area | 46% +- 1 point, outline fixed at RTL freeze | 46.5% with the spares (0.65 points of them) | the same cells |
+| outline | 1.6:1, keep-out 30% x 25% north-east | 2479.68 x 1549.80 um, keep-out clear | frozen |
+| signal layers | Metal1 to Metal5 | Metal1 to Metal5 only | the same |
+| DRC (IHP, no waiver) | 0 | 0 (with the extra rules in `make signoff`) | 0 (with the extra rules) |
+| LVS | clean | clean (SRAMs as black boxes) | clean |
+| reference match | bit for bit | 2,112 of 2,112 words | 2,112 of 2,112 words (A1's routed netlist) |
+| port activity | equal to release 1.1 (A0); only STATUS[3] and 0x20 differ from A0 (A1) | equal on all 12 runs | 127,185 differences, all allowed (127,172 STATUS bit 3 after a logged drop, 13 at 0x20) |
+| metal-only change | no cell added, removed, moved or resized | | 0 added, removed, moved or resized; base layers, clock tree, ports, pins and outline unchanged; 103 nets routed again |
+| instances | about 32,000 (estimate) | 45,283 synthesized, 55,016 placed and routed | 45,599 synthesized (the patched RTL); the same 55,016 |
+| power, typical, workload | at most 75.0 mW with the memories' accesses counted | 73.4 mW, an estimate (`make power-table`); 64.2 mW at sign-off | 73.4 mW with the accesses counted (working checkout, identical layout); 64.2 mW at sign-off |
+| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 by the locked bench; 27 of 30, 19 of 20 with the test-mode bench | 26 of 30, 18 of 20 by A1's bench; 27 of 30, 19 of 20 with the test-mode bench |
+| timing views | bound the block | 16 port arcs at 3 corners, optimism at most 0.01 ps | 16 port arcs at 3 corners, optimism at most 0.01 ps (working checkout, below) |
 
 ## Status
 
-Both builds are signed off at release 1.2. All four sign-off runs of the
-release passed, and the project's own checks passed on the same routed
-layouts: scan shift through all eight chains with every memory idle,
-reset-from-X simulation, the floorplan check (frozen outline, keep-out, pin
-sides, 46.2% of the free area for tcm_sova), the clock report, the path
-groups, the views with their self-test, the power table with its self-test,
-the port comparison with release 1.1 with its self-test and, for tcm_sova,
-the reference match, in which the sky130 reference netlist, rebuilt from the
-new RTL, and the routed IHP netlist give the same 2,112 LLR words as the
-model.
+All three levels are signed off at release 1.3: tcm_sova (A0), its revision
+A1 and tcm_sova_b. All six sign-off runs of the release passed, A1's with its frozen check (no cell added, removed, moved or resized; base layers, clock tree, ports, pins and outline unchanged). The project's own checks passed on the
+release layouts: the base-layer digest with its self-test, the spare cells
+(reach, mix, ties, connections; A1's used spares from its change list) with
+the check's self-test, scan shift through all eight chains with every memory
+idle on A0, A1 and tcm_sova_b, reset-from-X simulation, the floorplan check
+(frozen outline, keep-out, pin sides, utilization), the clock report, the
+path groups, the views with their self-test (A0 and tcm_sova_b in the
+release run; A1's in the working checkout on the identical layout), the
+power table with its self-test, the port comparison with release 1.1 and
+between A0 and A1 with their self-tests, A1's new paths, and the reference
+match of A0 and A1, in which the sky130 reference netlist and the routed
+IHP netlist give the same 2,112 LLR words as the model.
 
 Since the first signed-off pass the trace follows the partner path of every
 step over the whole update window, and a new stream starts at once after
@@ -92,6 +96,9 @@ for the chip recorded (record 11).
 
 ### Power
 
+Release 1.3's spares leave the power where it was: 73.4 mW with the
+memories' accesses counted and 64.2 mW at sign-off for tcm_sova, against
+73.8 and 64.6 mW at release 1.2, within the spread of a re-laid block.
 Release 1.2 took tcm_sova's power on the workload from 83.4 mW to 73.8 mW
 with the memories' accesses counted (`make power-table`, typical corner), and
 from 74.2 mW to 64.6 mW at sign-off. The memory reads fell from 26,732 to
@@ -121,18 +128,31 @@ specification applies to power.
   every case at 12.5 dB match word for word. This stands in
   `signoff/pending` as tcm_sova's own row. tcm_sova_b follows every path
   and matches the reference rule on every case.
-- Mutant survivors not caught and not proven (run records 17 and 18):
+- Mutant survivors not caught and not proven (run records 17 to 19):
   tcm_sova's 104 (`use_b` in the branch-metric unit, which appears
   equivalent under the slot rule that the bench asserts; the formal run did
-  not finish), and the derivative's 93 and 111 (both appear equivalent; 111,
-  numbered 110 before, held a bounded check over a whole pass on the RTL of
-  release 1.1). tcm_sova's 6, 7 and 14 and the derivative's 6 and 19 are
-  proven equivalent by `make survivor-proofs`. tcm_sova's 12 and 106 are
-  caught by the test-mode bench, which does not count at a release.
+  not finish), and the derivative's 93 and 111 (both appear equivalent; 111
+  held a bounded check of its masking condition over a whole pass, 240
+  cycles, on the current RTL, run outside the repository and not a proof).
+  tcm_sova's 6, 7 and 14 and the derivative's 6 and 19 are proven equivalent
+  by `make survivor-proofs`. tcm_sova's 12 and 106 are caught by the
+  test-mode bench, which does not count at a release. A1 has the same
+  survivors.
 - The sign-off power figure understates the memories (above).
-- The derivative's utilization is 45.0% of the free area, at the lower edge
-  of the 1-point range, since the power recovery took cell area and the
-  derivative gained no logic.
+- Revision A1 takes the write handshakes from the `s_axi_awready` and
+  `s_axi_wready` nets ahead of their port buffers, and the added load moves
+  the views' worst AXI clock-to-output arc from 1.574 ns (`s_axi_awready`) to
+  2.934 ns (`s_axi_wready`) at the slow corner, inside the 11 ns output budget;
+  its worst AXI setup arc goes from 3.240 to 3.721 ns through the new read
+  decode, inside the 11 ns input budget. Taking the handshakes from the clock
+  gates' enables would have left the outputs alone; that is for a later
+  revision.
+- A1's hand-off views were written in the working checkout (after the
+  release commit fixed the views' names) from a layout identical to the
+  release's (the final DEFs compare equal), not in the release run.
+- The release's `make signoff` was interrupted once, when the machine's disk
+  filled during its own checks; its whole sign-off run had passed, and the
+  rest of the run was finished in the same checkout (run record 19).
 - The whole `make signoff` run ran the DRC deck with its extra rules; the
   release run leaves them out above 10,000 cells. The density rules ran once
   for the chip's fill, which the block alone does not meet (integration
@@ -145,7 +165,8 @@ specification applies to power.
 The RTL was frozen at commit 7224d17. The trace change after it was made for
 review findings S1 and S2, with the review as the reason in each commit, and
 the read enables of release 1.2 for power, with the power table as the
-reason.
+reason. Revision A1's RTL change stands only as a patch in `eco/`; the RTL in
+`rtl/` is A0's.
 
 ## Derivative tcm_sova_b
 
@@ -161,24 +182,27 @@ project's own checks in `build/tcm_sova_b/`.
 
 ![routed layout of tcm_sova_b](doc/layout_b.png)
 
-Figures from the `make signoff-b` run of release 1.2 from a clean checkout
-at commit bfcb26d (run record `runs/18_release_1_2.rst`):
+It carries the same spare cells as tcm_sova (95 groups and the five
+clusters, 0.76 points of its free area) and no fix. Figures from the
+`make signoff-b` run of release 1.3 from a clean checkout at commit 8556338
+(run record `runs/19_release_1_3.rst`):
 
 | target | specification | measured |
 |---|---|---|
-| core clock, slow corner with OCV | 100 MHz, setup slack >= 0 | +0.650 ns |
-| hold, fast corner | slack >= 0 | +0.038 ns |
+| core clock, slow corner with OCV | 100 MHz, setup slack >= 0 | +0.584 ns |
+| hold, fast corner | slack >= 0 | +0.057 ns |
+| scan shift | 25 MHz, slack >= 0 | +2.045 ns setup, +0.058 ns hold |
 | throughput | >= 200 Mb/s | 200.0 Mb/s |
 | latency | <= 1,600 cycles | 669 cycles |
-| static IR drop per rail | <= 3% | 0.185% |
-| utilization of the free area | 46%, outline fixed at RTL freeze | 45.0% |
+| static IR drop per rail | <= 3% | 0.261% |
+| utilization of the free area | 46% +- 1 point, outline fixed at RTL freeze | 46.1% with the spares |
 | outline | 4,167,000 to 4,169,000 um2 (locked) | 2582.40 x 1614.06 um, 4,168,149 um2 |
 | partner paths cut | none | 0 on every case; reads a pass wants up to 321, bound 384 |
-| DRC, LVS | 0, clean | 0 markers (862 rules), clean |
+| DRC, LVS | 0, clean | 0 markers (with the extra rules), clean |
 | port activity against release 1.1 | equal | equal on all 12 bench runs |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 by the locked bench; 28 of 30 with the test-mode bench |
-| cells | at most 92,000 (twice the estimate) | 45,891 synthesized |
-| power, typical, workload | none | 54.5 mW (sign-off); about 71.4 mW with the memories' accesses counted, an estimate |
+| cells | at most 92,000 (twice the estimate) | 45,891 synthesized, 57,151 placed and routed |
+| power, typical, workload | none | 56.1 mW (sign-off); 73.0 mW with the memories' accesses counted, an estimate (71.4 mW at release 1.2: its clock network rose from 6.1 to 7.7 mW when the block was laid again) |
 
 ## Documents
 
@@ -191,6 +215,8 @@ at commit bfcb26d (run record `runs/18_release_1_2.rst`):
 - `doc/port_note.rst`: what changed from the sky130 build and how the two
   builds were compared.
 - `doc/design_review.rst`: the review findings and the tests that cover them.
+- `eco/`: revision A1's RTL and bench changes as patches, its design file, and
+  the digest of tcm_sova's released base layers.
 - `runs/`: the run table (`runs/runs.csv`) and a record of each run that
   decided something.
 
@@ -203,10 +229,15 @@ in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make test` | the landing check: model tests, the bench, coverage and mutants through sign-off on both builds, the flow through placement and scan stitching with its checks, equivalence of that netlist with the RTL, and the early sign-off run |
-| `make layout` | synthesis to the routed, filled GDS and the layout picture |
-| `make signoff` | everything to GDS, the whole sign-off run and the project's own checks on the routed layout (scan shift, reset from X, floorplan, clock report, path groups, views, power table, port comparison, reference match) |
+| `make test` | the landing check: model tests, the bench, coverage and mutants through sign-off on both builds and on revision A1 (its patches applied), the flow through placement and scan stitching with its checks, equivalence of that netlist with the RTL, and the early sign-off run on each level |
+| `make layout` | synthesis to the routed, filled GDS with the spare cells, and the layout picture |
+| `make signoff` | everything to GDS, the base-layer digest check, the whole sign-off run and the project's own checks on the routed layout (spares, scan shift, reset from X, floorplan, clock report, path groups, views, power table, port comparison, reference match), then the same for revision A1 (`make DESIGN=tcm_sova_a1 signoff`) |
 | `make signoff-b` | the same for the derivative tcm_sova_b (also `make DESIGN=tcm_sova_b TARGET`) |
+| `make DESIGN=tcm_sova_a1 layout` | revision A1: its RTL and benches patched from `eco/` into `build/a1/`, tcm_sova's layout checked against the recorded digest, the change list on its routed database, extraction, final checks and GDS |
+| `make DESIGN=tcm_sova_a1 eco-paths` | every net of A1's change list with its worst setup and hold slack, in both modes |
+| `make check-spares` | the spare cells of a routed layout against the plan: reach from every cell, mix, tie fan-out, connections (`check-spares-selftest` damages a copy) |
+| `make base-digest-check` | tcm_sova's rebuilt base layers against the digest recorded at the release (`base-digest-record`, `base-digest-selftest`) |
+| `make port-compare-a1` | every locked bench run on revision A0's and A1's RTL, with differences allowed only in STATUS bit 3 after a symbol drop and in 0x20 bit 0 (`port-compare-a1-selftest`) |
 | `make views` | the hand-off views with their read-back checks: GDS, abstract LEF, Liberty per corner, netlists, SPEF and SDC by mode |
 | `make views-selftest` | damaged copies of the views, each of which the checks must reject |
 | `make views-density` | the kit's density rules on the hand-off GDS, for the chip's fill |
