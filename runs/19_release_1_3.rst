@@ -453,8 +453,9 @@ Not run, and weaknesses
   and checks each spare flop's chain neighbours, not the whole chain (the
   scan shift simulation does that).
 * Survivor 111's bounded check ran outside the repository (carried items).
-* CI on a clean clone at 8556338 passed in 22.5 minutes with the release
-  running beside it, over its 20-minute aim; A1's bench and mutants add
+* CI on a clean clone passed at 8556338 in 22.5 minutes and at cbf9a33 in
+  20.1 minutes, each with the release running beside it, and at 41a4926 in
+  22.0 minutes alone: over its 20-minute aim. A1's bench and mutants add
   about four minutes of it.
 
 Rows of ``runs/runs.csv``: the trials above and the release rows.
