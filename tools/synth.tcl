@@ -113,7 +113,12 @@ if {[llength $gates]} {
 }
 
 # SYNTHESIS
-synthesize
+# SYNTH_EFFORT raises the mapping effort for a build that needs it (the 110 MHz grade).
+set effort {}
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+    set effort [list -effort $::env(SYNTH_EFFORT)]
+}
+synthesize {*}$effort
 write_netlist $out_dir/$top.v
 report_results > $out_dir/results.txt
 report_cell_usage > $out_dir/cells.txt

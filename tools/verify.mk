@@ -46,10 +46,10 @@ EQCHECK_WALL := 1200
 eqcheck: $(VERIFY_NETLIST) tools/verify/eqcheck_inputs.py
 	@rm -rf $(EQCHECK_DIR) && mkdir -p $(EQCHECK_DIR)/in
 	@run=$$(readlink -f $(EQCHECK_DIR)); \
-	$(SYNTH) ref --top $(DESIGN) $(addprefix --lib ,$(CELL_LIB) $(MEMORY_LIBS)) --remove-port scan_out \
+	$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(CELL_LIB) $(MEMORY_LIBS)) --remove-port scan_out \
 		--threads $(VERIFY_THREADS) --findings $$run/in/findings.txt -o $$run/in/ref.v $$(cat $(FILE_LIST)) \
 		> $$run/ref.log 2>&1 || { tail -20 $$run/ref.log; exit 1; }; \
-	python3 tools/verify/eqcheck_inputs.py $(VERIFY_NETLIST) $$run --top $(DESIGN) \
+	python3 tools/verify/eqcheck_inputs.py $(VERIFY_NETLIST) $$run --top $(TOP) \
 		$(addprefix --lib ,$(CELL_LIB) $(MEMORY_LIBS)) --clock clk --clock axi_clk --clock llr_clk \
 		--hold scan_en=0 --hold test_mode=0 --remove-port scan_out --wall $(EQCHECK_WALL) \
 		--threads $(VERIFY_THREADS) || exit 1; \
