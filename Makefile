@@ -5,6 +5,9 @@ include tools/flow.mk
 # in a folder of its own, from its own file list, settings and sign-off configuration. Revision
 # A1 of tcm_sova (DESIGN=tcm_sova_a1) is a metal-only change of tcm_sova's routed layout: its
 # RTL is tcm_sova's with the patch in eco/, and its layout starts from tcm_sova's (eco/a1.mk).
+# The 110 MHz speed grade (DESIGN=tcm_sova_110, or make signoff-110) is tcm_sova's RTL built in
+# its own folder at a 9.09 ns core clock: the constraints take SDC_GRADE, and the layout scripts
+# read the grade's own settings after tcm_sova's from FLOW_GRADE.
 # The layout scripts read the layout's design name from FLOW_DESIGN.
 DESIGN ?= tcm_sova
 LAYOUT_DESIGN := $(DESIGN)
@@ -23,10 +26,21 @@ BUILD_DIR := build/a1
 FILE_LIST := build/a1/ihp.f
 LAYOUT_DESIGN := tcm_sova
 STITCH_DIR := build/flow
+else ifeq ($(DESIGN),tcm_sova_110)
+BUILD_DIR := build/tcm_sova_110
+FILE_LIST := rtl/ihp.f
+LAYOUT_DESIGN := tcm_sova
+LAYOUT_DOC_PICTURE := doc/layout_110.png
+FLOW_GRADE := tcm_sova_110
+SDC_GRADE := 110
+SYNTH_EFFORT := high
 else
-$(error DESIGN is tcm_sova, tcm_sova_b or tcm_sova_a1, not '$(DESIGN)')
+$(error DESIGN is tcm_sova, tcm_sova_b, tcm_sova_a1 or tcm_sova_110, not '$(DESIGN)')
 endif
 export FLOW_DESIGN := $(LAYOUT_DESIGN)
+export FLOW_GRADE
+export SDC_GRADE
+export SYNTH_EFFORT
 TOP := $(LAYOUT_DESIGN)
 # Revision A1 keeps tcm_sova's grid and its supply sources.
 LAYOUT_SOURCES := $(if $(filter tcm_sova_a1,$(DESIGN)),,signoff/$(DESIGN).sources.toml)
@@ -36,11 +50,11 @@ FLOW_DIR := $(BUILD_DIR)/flow
 REFERENCE_DIR := build/reference
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 STAMP := python3 flow/stamp.py
-DESIGN_SETTINGS := flow/designs/$(LAYOUT_DESIGN).tcl
+DESIGN_SETTINGS := flow/designs/$(LAYOUT_DESIGN).tcl $(if $(FLOW_GRADE),flow/designs/$(FLOW_GRADE).tcl)
 STAGE_COMMON := flow/settings.tcl $(DESIGN_SETTINGS) flow/lib.tcl constraints/tcm_sova.sdc /opt/signoff/sdc.tcl
 
 .PHONY: all synth units floorplan scan pdn place stitch cts route final gds layout picture \
-	congestion-picture layout-picture timing checks final-checks clock-report path-groups check-floorplan check-selftest ci-flow \
+	congestion-picture layout-picture timing checks final-checks clock-report path-groups path-groups-placed check-floorplan check-selftest ci-flow \
 	reference clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -51,7 +65,7 @@ synth: $(NETLIST)
 
 $(SYNTH_DIR)/synth.key: $(FILE_LIST) FORCE
 	@$(STAMP) $@ --list $(FILE_LIST) tools/synth.tcl constraints/tcm_sova.sdc /opt/signoff/sdc.tcl \
-		--text "$(SYNTH_VERSION)"
+		--text "$(SYNTH_VERSION) $(SDC_GRADE) $(SYNTH_EFFORT)"
 
 $(NETLIST): $(SYNTH_DIR)/synth.key
 	$(call synthesize,ihp,$(FILE_LIST),$(SYNTH_DIR))
@@ -212,6 +226,11 @@ path-groups: $(FLOW_DIR)/final.odb
 	$(call run_stage,path_groups,$(FLOW_DIR)/final.odb)
 	@cat $(FLOW_DIR)/reports/path_groups.txt
 
+# The same groups on the placed database, before the tree, with ideal clocks.
+path-groups-placed: $(FLOW_DIR)/5_stitch.odb
+	$(call run_stage,path_groups,$(FLOW_DIR)/5_stitch.odb,,placement)
+	@cat $(FLOW_DIR)/reports/path_groups_placement.txt
+
 check-floorplan: $(FLOW_DIR)/5_stitch.odb
 	python3 flow/check_floorplan.py --placed $(FLOW_DIR)/5_stitch.def flow/settings.tcl
 
@@ -238,6 +257,7 @@ clean-flow:
 FORCE:
 include eco/a1.mk
 include flow/base_digest.mk
+include flow/layout_digest.mk
 include flow/check_spares.mk
 include tools/verify.mk
 include tools/refmatch.mk

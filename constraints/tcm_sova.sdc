@@ -19,14 +19,28 @@ if {[info exists ::env(SDC_KIT)] && $::env(SDC_KIT) ne ""} {
     set kit $::env(SDC_KIT)
 }
 
+# SPEED GRADE
+# tcm_sova runs its core at 100 MHz. The 110 MHz grade (tcm_sova_110) is the same RTL with a
+# shorter core period, and axi_clk stays clk divided by two.
+set grade 100
+if {[info exists ::SDC_GRADE] && $::SDC_GRADE ne ""} {
+    set grade $::SDC_GRADE
+} elseif {[info exists ::env(SDC_GRADE)] && $::env(SDC_GRADE) ne ""} {
+    set grade $::env(SDC_GRADE)
+}
+set grade_periods {100 10.0 110 9.09}
+if {![dict exists $grade_periods $grade]} {
+    error "tcm_sova.sdc: unknown speed grade '$grade'"
+}
+
 # CLOCKS
 if {$mode eq "shift"} {
     set clk_period 40.0
     set axi_clk_period 40.0
     set llr_clk_period 40.0
 } else {
-    set clk_period 10.0
-    set axi_clk_period 20.0
+    set clk_period [dict get $grade_periods $grade]
+    set axi_clk_period [expr {2 * $clk_period}]
     set llr_clk_period 8.0
 }
 

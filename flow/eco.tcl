@@ -50,11 +50,12 @@ proc unroute_touched {before} {
 
 # EDITS
 # Hold is repaired once more on the extracted wires, which read hold within 0.02 ns of
-# sign-off where the estimates of the earlier repairs did not. Listed delay cells ahead of
-# load pins come first. The fillers go while cells are added and come back once the new
-# wires are routed.
+# sign-off where the estimates of the earlier repairs did not, and so is setup where it is
+# missed there. Listed delay cells ahead of load pins come first. The fillers go while cells
+# are added and come back once the new wires are routed.
 set worst_hold [expr {min([worst_slack_at fast min], [worst_slack_at slow min])}]
-if {[llength $eco_hold_buffers] || $worst_hold < $routed_hold_margin} {
+set worst_setup [worst_slack_at slow max]
+if {[llength $eco_hold_buffers] || $worst_hold < $routed_hold_margin || $worst_setup < $routed_setup_margin} {
     remove_fillers
     set before [placement_snapshot]
     global_route -start_incremental
@@ -64,7 +65,11 @@ if {[llength $eco_hold_buffers] || $worst_hold < $routed_hold_margin} {
             -net_name eco_hold_$index
         incr index
     }
-    puts "eco: $index listed delay cells, worst hold [format %.3f $worst_hold] ns"
+    puts "eco: $index listed delay cells, worst setup [format %.3f $worst_setup] ns, worst hold\
+[format %.3f $worst_hold] ns"
+    if {$worst_setup < $routed_setup_margin} {
+        repair_timing -setup -setup_margin $routed_setup_margin
+    }
     repair_timing -hold -hold_margin $routed_hold_margin
     detailed_placement
     check_placement
@@ -75,6 +80,6 @@ if {[llength $eco_hold_buffers] || $worst_hold < $routed_hold_margin} {
     global_connect
     check_placement
 } else {
-    puts "eco: no edits, worst hold [format %.3f $worst_hold] ns"
+    puts "eco: no edits, worst setup [format %.3f $worst_setup] ns, worst hold [format %.3f $worst_hold] ns"
 }
 write_db $::env(FLOW_OUT)

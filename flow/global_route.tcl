@@ -19,7 +19,7 @@ report_stage global_route_before_repair
 # cells: both corners are repaired again, and the routes follow the edits.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(FLOW_REPORTS)/congestion_repaired.rpt

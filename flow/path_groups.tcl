@@ -1,17 +1,32 @@
 source flow/settings.tcl
 source flow/lib.tcl
 
-set stem [file rootname $::env(FLOW_IN)]
-foreach corner {slow fast} {
-    if {![file exists $stem.$corner.spef]} {
-        error "path_groups: no parasitics $stem.$corner.spef from the final stage"
-    }
+# A routed database is timed on its extracted parasitics. FLOW_MODE=placement times a placed
+# database before the tree, with ideal clocks and the placement's wire estimate.
+set stage final
+if {[info exists ::env(FLOW_MODE)] && $::env(FLOW_MODE) ne ""} {
+    set stage $::env(FLOW_MODE)
 }
+if {$stage ni {final placement}} {
+    error "path_groups: unknown stage '$stage'"
+}
+set stem [file rootname $::env(FLOW_IN)]
 read_stage_corners $::env(FLOW_IN)
-set ::clock_tree_built 1
-read_constraints func
-foreach corner {slow fast} {
-    read_spef -corner $corner $stem.$corner.spef
+if {$stage eq "final"} {
+    foreach corner {slow fast} {
+        if {![file exists $stem.$corner.spef]} {
+            error "path_groups: no parasitics $stem.$corner.spef from the final stage"
+        }
+    }
+    set ::clock_tree_built 1
+    read_constraints func
+    foreach corner {slow fast} {
+        read_spef -corner $corner $stem.$corner.spef
+    }
+} else {
+    set ::clock_tree_built 0
+    read_constraints func
+    estimate_parasitics -placement
 }
 set block [ord::get_db_block]
 
@@ -214,7 +229,8 @@ set decision_read_names [names $decision_read]
 set data_input_names [names $data_inputs]
 set output_names [names [all_outputs]]
 
-set lines [list "worst paths by group, final database, function mode"]
+set lines [list [expr {$stage eq "final" ? "worst paths by group, final database, function mode"
+    : "worst paths by group, placed database before the tree (ideal clocks, placement estimate), function mode"}]]
 lappend lines "groups: ACS metric loop [llength $acs_metric] registers, trace select loop\
 [llength $trace_capture] capture registers to [llength $trace_loop_ends]\
 [expr {$trace_loop_end eq "address" ? "address pins" : "register inputs"}],\
@@ -241,10 +257,14 @@ foreach {check side corner} {setup max slow hold min fast} {
 }
 
 # WORST BY GROUP
+# Each group's failing endpoints and their total negative slack count each endpoint once, at
+# its worst path within the group.
+set failing_limit 100000
 foreach {check side corner} {setup max slow hold min fast} {
     lappend lines "" [string toupper "worst $check path by group, $corner corner"]
     dict for {group spec} $groups {
         set worst ""
+        set failing [dict create]
         foreach query [dict get $spec $check] {
             foreach path_end [find_timing_paths -path_delay $side -corner $corner {*}[eval $query] \
                 -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] {
@@ -252,16 +272,41 @@ foreach {check side corner} {setup max slow hold min fast} {
                     set worst $path_end
                 }
             }
+            foreach path_end [find_timing_paths -path_delay $side -corner $corner {*}[eval $query] \
+                -group_path_count $failing_limit -endpoint_path_count 1 -slack_max 0] {
+                set end [get_full_name [$path_end pin]]
+                set slack [sta::time_sta_ui [$path_end slack]]
+                if {![dict exists $failing $end] || $slack < [dict get $failing $end]} {
+                    dict set failing $end $slack
+                }
+            }
         }
         if {$worst eq ""} {
             error "path_groups: [dict get $spec label] has no $check path at the $corner corner"
         }
-        lappend lines [format "%-18s slack %s ns" [dict get $spec label] [ns [$worst slack]]]
+        if {[dict size $failing] >= $failing_limit} {
+            error "path_groups: [dict get $spec label] has $failing_limit or more failing endpoints"
+        }
+        set tns 0.0
+        foreach slack [dict values $failing] {
+            set tns [expr {$tns + $slack}]
+        }
+        lappend lines [format "%-18s slack %s ns  TNS %.3f ns  failing endpoints %d" [dict get $spec label] \
+            [ns [$worst slack]] $tns [dict size $failing]]
         lappend lines {*}[path_lines $worst]
     }
 }
 
-set report_file $::env(FLOW_REPORTS)/path_groups.txt
+# CELL AREA
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller] || [$master isBlock]} continue
+    set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+lappend lines "" [format "standard cell area %.0f um2 (fill excluded)" $cell_area]
+
+set report_file $::env(FLOW_REPORTS)/[expr {$stage eq "final" ? "path_groups.txt" : "path_groups_placement.txt"}]
 set report [open $report_file w]
 puts $report [join $lines \n]
 close $report

@@ -1,6 +1,7 @@
 # DESIGN
 # FLOW_DESIGN names the design, tcm_sova unless it is set. Its own settings, sourced at the end,
-# give its macro views, die, keep-out, macro slots and pin spans.
+# give its macro views, die, keep-out, macro slots and pin spans. FLOW_GRADE names a speed
+# grade of the design, whose settings are sourced after the design's and change only that grade.
 set design tcm_sova
 if {[info exists ::env(FLOW_DESIGN)] && $::env(FLOW_DESIGN) ne ""} {
     set design $::env(FLOW_DESIGN)
@@ -118,6 +119,7 @@ set memory_clock_pins {A_CLK B_CLK}
 # setup 0.39 to 0.63 ns below sign-off's and the routed extraction 0.03 to 0.10 ns below, so
 # setup needs no margin.
 set setup_margin 0.0
+set route_setup_margin 0.0
 # Once the tree is built, slack above this is given back to power and area by smaller cells.
 # It is kept above the spread between the placement estimate and sign-off.
 set recovery_margin 0.3
@@ -132,6 +134,8 @@ set sdc_hold_uncertainty 0.05
 # The extraction of the routed layout put hold at most 0.011 ns above sign-off's. With the
 # slower clock edges of the tree (above), 0.02 ns left 0.026 ns at sign-off's fast corner.
 set routed_hold_margin 0.04
+# Setup misses left on the routed layout's extraction are repaired there as well.
+set routed_setup_margin 0.0
 
 # SPARE CELLS
 # Groups spread over the standard-cell area, each within reach of the cells it covers, for a
@@ -186,3 +190,6 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set layer_tech $platform_dir/sg13g2.lyt
 
 source flow/designs/$design.tcl
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+    source flow/designs/$::env(FLOW_GRADE).tcl
+}

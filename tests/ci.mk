@@ -43,39 +43,53 @@ early-signoff-a1:
 # Rebuilds the block to GDS from the committed files, runs the whole sign-off, then the
 # project's own checks on the routed layout. It runs outside CI. The derivative has no sky130
 # reference, so it has no reference match.
-.PHONY: signoff signoff-b check-floorplan-routed own-checks
+.PHONY: signoff signoff-b signoff-110 check-floorplan-routed own-checks
 
 check-floorplan-routed: final
 	python3 flow/check_floorplan.py $(FLOW_DIR)/final.def flow/settings.tcl
 
-# tcm_sova's run goes on to revision A1, whose layout starts from tcm_sova's. A rebuilt
-# tcm_sova must match the recorded digest of the released base layers.
+# tcm_sova's run goes on to revision A1, whose layout starts from tcm_sova's. Every released
+# layout, rebuilt, must match the recorded digests of its base layers and of its whole routed
+# layout.
 ifeq ($(DESIGN),tcm_sova)
 own-checks: layout
-	$(MAKE) base-digest-check base-digest-selftest check-spares check-spares-selftest
+	$(MAKE) base-digest-check base-digest-selftest layout-digest-check layout-digest-selftest
+	$(MAKE) check-spares check-spares-selftest
 	$(MAKE) scan-sim scan-sim-selftest xreset-sim VERIFY_STAGE=final
 	$(MAKE) check-floorplan-routed refmatch clock-report path-groups views views-selftest
 	$(MAKE) power-table power-table-selftest
 	$(MAKE) port-compare port-compare-selftest
 
 signoff: layout
-	$(MAKE) base-digest-check
+	$(MAKE) base-digest-check layout-digest-check
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
 	$(MAKE) own-checks
 	$(MAKE) DESIGN=tcm_sova_a1 signoff
 else ifeq ($(DESIGN),tcm_sova_a1)
 own-checks: layout
-	$(MAKE) check-spares
+	$(MAKE) layout-digest-check layout-digest-selftest check-spares
 	$(MAKE) scan-sim scan-sim-selftest xreset-sim VERIFY_STAGE=final
 	$(MAKE) check-floorplan-routed refmatch clock-report path-groups eco-paths views views-selftest
 	$(MAKE) power-table power-table-selftest
 	$(MAKE) DESIGN=tcm_sova port-compare-a1 port-compare-a1-selftest
 
 signoff: layout synth a1-sources
+	$(MAKE) layout-digest-check
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(BUILD_DIR)/signoff/$(DESIGN)
+	$(MAKE) own-checks
+else ifeq ($(DESIGN),tcm_sova_110)
+own-checks: layout
+	$(MAKE) check-spares check-spares-selftest
+	$(MAKE) scan-sim scan-sim-selftest xreset-sim VERIFY_STAGE=final
+	$(MAKE) check-floorplan-routed refmatch clock-report path-groups-placed path-groups views views-selftest
+	$(MAKE) power-table power-table-selftest
+
+signoff: layout
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(BUILD_DIR)/signoff/$(DESIGN)
 	$(MAKE) own-checks
 else
 own-checks: layout
+	$(MAKE) base-digest-check base-digest-selftest layout-digest-check layout-digest-selftest
 	$(MAKE) check-spares check-spares-selftest
 	$(MAKE) scan-sim scan-sim-selftest xreset-sim VERIFY_STAGE=final
 	$(MAKE) check-floorplan-routed clock-report path-groups views views-selftest
@@ -83,9 +97,13 @@ own-checks: layout
 	$(MAKE) port-compare port-compare-selftest
 
 signoff: layout
+	$(MAKE) base-digest-check layout-digest-check
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(BUILD_DIR)/signoff/$(DESIGN)
 	$(MAKE) own-checks
 endif
 
 signoff-b:
 	$(MAKE) DESIGN=tcm_sova_b signoff
+
+signoff-110:
+	$(MAKE) DESIGN=tcm_sova_110 signoff
