@@ -156,6 +156,11 @@ dict set groups ports {
     setup {{list -from $data_inputs} {list -to [all_outputs]}}
     hold {{list -from $data_inputs} {list -to [all_outputs]}}
 }
+dict set groups all {
+    label "all paths"
+    setup {{list}}
+    hold {{list}}
+}
 
 # PATH LINES
 proc ns {time} {
@@ -207,6 +212,11 @@ proc launch_clock {path_end} {
 proc path_lines {path_end} {
     set start [get_full_name [[[$path_end path] start_path] pin]]
     set end [get_full_name [$path_end pin]]
+    if {$::stage eq "placement"} {
+        return [list [format "    from %s" $start] [format "    to   %s" $end] \
+            [format "    arrival %s ns, required %s ns, clocks ideal" [ns [$path_end data_arrival_time]] \
+                [ns [$path_end data_required_time]]]]
+    }
     list \
         [format "    from %s" $start] \
         [format "    to   %s" $end] \

@@ -1,21 +1,24 @@
 # TESTS
 # make test is the landing check: model tests, the bench with coverage and mutants through
 # sign-off on both builds, the flow through global placement and stitching, equivalence of that
-# netlist, and the early sign-off run.
+# netlist, and the early sign-off run. Revision A1 and the 110 MHz grade run their bench alone
+# here, and their coverage and mutants in their whole sign-off runs (make signoff, make
+# signoff-110), so that CI stays within its time.
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_THREADS := 8
+BENCH_CHECKS := lock,design,bench,coverage,mutants
 
-.PHONY: test test-model bench-signoff bench-signoff-b bench-signoff-a1 early-signoff early-signoff-netlist \
-	early-signoff-b early-signoff-a1
+.PHONY: test test-model bench-signoff bench-signoff-b bench-signoff-a1 bench-signoff-110 early-signoff \
+	early-signoff-netlist early-signoff-b early-signoff-a1 early-signoff-110
 
-test: test-model bench-signoff bench-signoff-b bench-signoff-a1 ci-flow check-selftest equivalence early-signoff \
-	early-signoff-b early-signoff-a1
+test: test-model bench-signoff bench-signoff-b bench-signoff-a1 bench-signoff-110 ci-flow check-selftest equivalence \
+	early-signoff early-signoff-b early-signoff-a1 early-signoff-110
 
 test-model:
 	python3 -m pytest -q tests/test_model.py
 
 bench-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) \
+	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) -j $(SIGNOFF_THREADS) \
 		--out $(BUILD_DIR)/signoff/ci_function
 
 bench-signoff-b:
@@ -23,7 +26,11 @@ bench-signoff-b:
 
 # Revision A1's patches apply, and its bench passes on its RTL.
 bench-signoff-a1:
-	$(MAKE) DESIGN=tcm_sova_a1 a1-sources bench-signoff
+	$(MAKE) DESIGN=tcm_sova_a1 a1-sources bench-signoff BENCH_CHECKS=lock,design,bench
+
+# The grade's bench measures 220 Mb/s at its core period.
+bench-signoff-110:
+	$(MAKE) DESIGN=tcm_sova_110 bench-signoff BENCH_CHECKS=lock,design,bench
 
 early-signoff: $(FLOW_DIR)/5_stitch.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/5_stitch.def -j $(SIGNOFF_THREADS) \
@@ -38,6 +45,9 @@ early-signoff-b:
 
 early-signoff-a1:
 	$(MAKE) DESIGN=tcm_sova_a1 early-signoff-netlist
+
+early-signoff-110:
+	$(MAKE) DESIGN=tcm_sova_110 early-signoff-netlist
 
 # SIGN-OFF
 # Rebuilds the block to GDS from the committed files, runs the whole sign-off, then the
