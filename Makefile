@@ -85,6 +85,9 @@ reference: $(REFERENCE_DIR)/tcm_sova.v
 $(REFERENCE_DIR)/synth.key: FORCE
 	@$(STAMP) $@ --list rtl/sky130.f tools/synth.tcl constraints/tcm_sova.sdc --text "$(SYNTH_VERSION)"
 
+# The reference is one netlist for every level, built at tcm_sova's clocks and effort.
+$(REFERENCE_DIR)/tcm_sova.v: SDC_GRADE :=
+$(REFERENCE_DIR)/tcm_sova.v: SYNTH_EFFORT :=
 $(REFERENCE_DIR)/tcm_sova.v: $(REFERENCE_DIR)/synth.key
 	$(call synthesize,sky130,rtl/sky130.f,$(REFERENCE_DIR))
 
