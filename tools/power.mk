@@ -1,7 +1,8 @@
 # POWER TABLE
 # Power by group of the routed layout at the typical corner, with the activity of a simulation of
-# the routed netlist running the bench's workload. The window opens at POWER_FROM_NS, after the
-# resets and the power-up register reads and ahead of the first symbol, and ends with the run.
+# the routed netlist running the bench's workload at the level's core period (CORE_PERIOD_NS, the
+# bench's own 10 ns unless set). The window opens at POWER_FROM_NS, after the resets and the
+# power-up register reads and ahead of the first symbol, and ends with the run.
 ifeq ($(VERIFY_DIR),)
 $(error tools/power.mk must be included after tools/verify.mk)
 endif
@@ -32,6 +33,7 @@ $(POWER_DIR)/raw.saif: $(POWER_NETLIST) $(VERIFY_DIR)/cells.v tests/clock_gate_m
 	poppy sim --top tcm_sova_tb -nospecify --threads $(POWER_THREADS) +define+FUNCTIONAL $(SIM_DEFINES) \
 		$(VERIFY_DIR)/cells.v tests/clock_gate_model.sv $(POWER_MODELS) $(POWER_NETLIST) tb/tcm_sova_tb.sv \
 		tests/power_access_count.sv +test=workload +power_from_ns=$(POWER_FROM_NS) \
+		$(if $(CORE_PERIOD_NS),+period_ns=$(CORE_PERIOD_NS)) \
 		--activity $(POWER_DIR)/raw.saif --activity-scope tcm_sova_tb.dut --activity-from $(POWER_FROM_NS)000 \
 		> $(POWER_DIR)/logs/workload.log 2>&1; status=$$?; \
 	echo "power: workload simulated in $$(( $$(date +%s) - start )) s, exit $$status"; \
