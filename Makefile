@@ -34,6 +34,7 @@ LAYOUT_DOC_PICTURE := doc/layout_110.png
 FLOW_GRADE := tcm_sova_110
 SDC_GRADE := 110
 SYNTH_EFFORT := high
+CORE_PERIOD_NS := 9.09
 else
 $(error DESIGN is tcm_sova, tcm_sova_b, tcm_sova_a1 or tcm_sova_110, not '$(DESIGN)')
 endif
