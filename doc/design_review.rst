@@ -517,3 +517,73 @@ names the test or run that answers it, with results in run record
        built with the same clear-seen bit and two bits of drop history.
      - A1's bench: drops in each core cycle from two before the write's edge
        to two after, in every write order
+
+Speed grade tcm_sova_110
+------------------------
+
+The plan's section on the 110 MHz speed grade was reviewed before the first
+script, and its budgets were recomputed. Findings F1 to F4 follow; each names
+the test or run that answers it, with results in run record
+``20_release_1_4``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The grade's period written into tcm_sova's constraints, or a setting
+       changed in the stage scripts that tcm_sova and tcm_sova_b share,
+       re-lays both. A0's base-layer digest sees a moved instance, but
+       tcm_sova_b, whose base layers carry spares for a later fix, has no
+       digest, so its change passes unseen.
+     - serious
+     - The grade changes nothing that a released level reads in value. The
+       constraints take the grade from ``SDC_GRADE`` and read 10 ns for the
+       released levels; the grade's settings live in
+       ``flow/designs/tcm_sova_110.tcl``, sourced only for the grade; new
+       shared settings default to the released values. tcm_sova_b gets a
+       base-layer digest.
+     - A0, A1 and tcm_sova_b rebuilt from a clean checkout after the
+       grade's changes match every digest; ``make base-digest-check`` and
+       ``make layout-digest-check`` in each released level's
+       ``make signoff``
+   * - F2
+     - A route setting shared with A0 moves only wires and vias. A0's
+       base-layer digest passes, A1's frozen check compares A1 with the same
+       rebuilt A0 and passes, and A1 differs from the released A1 on nets
+       that its change never touched.
+     - serious
+     - A digest of each released routed layout's whole final DEF (a hash
+       for each section: instances, pins, every net's wires and vias, supply
+       nets), recorded from release 1.3's layouts, and make fails on any
+       difference.
+     - ``make layout-digest-check`` for A0, A1 and tcm_sova_b;
+       ``make layout-digest-selftest`` fails on one signal wire, one via,
+       one supply shape, one pin or one cell moved, and on a cut digest
+   * - F3
+     - Every endpoint with less than +0.909 ns at 10 ns fails at 9.09 ns,
+       and the ceiling of 47.0% leaves about 9,200 um2 over release 1.3's
+       814,386 um2 for synthesis at 9.09 ns, the cells that the power
+       recovery made smaller, and every repair. Upsizing many paths by 3%
+       may not fit.
+     - serious
+     - The plan states the area budget, the shortfall is measured by path
+       group at the first placement at 9.09 ns, and three attempts are
+       planned from the start.
+     - ``make DESIGN=tcm_sova_110 path-groups-placed`` (worst slack, total
+       negative slack and failing endpoints by group, cell area) on the
+       first placement and on each closure step, in the grade's record
+   * - F4
+     - The grade takes A0's spare plan, written against release 1.2's
+       75.0 mW target, while it is expected at about 81 mW with the accesses
+       counted.
+     - minor
+     - No power limit applies to the grade, and its locked limits carry
+       none. IR drop is expected near 0.04%.
+     - the grade's power table and IR drop in its record and integration
+       notes

@@ -285,3 +285,67 @@ Its views come from ``make DESIGN=tcm_sova_b views``, named ``tcm_sova_b``,
 with the same checks and self-test as tcm_sova's, and its supply sources for
 the drop analysis from ``signoff/tcm_sova_b.sources.toml``. Its own fill
 figures were not measured.
+
+Speed grade tcm_sova_110
+------------------------
+
+The 110 MHz grade is tcm_sova's RTL laid out again on the same outline, pin
+edges, keep-out, supply scheme and scan, so everything above holds for it
+except its clocks and the figures of its own layout (run record
+``20_release_1_4``):
+
+============  ========  =============================================================
+clock         period    relation
+============  ========  =============================================================
+``clk``       9.09 ns   core clock, 110 MHz
+``axi_clk``   18.18 ns  ``clk`` divided by two in the chip, as for tcm_sova
+``llr_clk``   8 ns      the outer stage's clock, no phase relation to the other two
+all           40 ns     scan shift
+============  ========  =============================================================
+
+The port budgets are tcm_sova's in nanoseconds (symbols 4.5 ns, AXI 11 ns,
+LLR 3.2 ns), and the 300 ps bound on the skew between the ``clk`` and
+``axi_clk`` pins holds as before.
+
+============================  ==========================================
+item                          tcm_sova_110
+============================  ==========================================
+``clk`` insertion, slow       1.967 to 2.440 ns, skew 0.266 ns
+``clk`` insertion, fast       0.855 to 1.109 ns, skew 0.164 ns
+``axi_clk`` insertion         0.556 to 0.729 ns slow, 0.211 to 0.285 ns fast
+``llr_clk`` insertion         0.640 to 0.745 ns slow, 0.258 to 0.312 ns fast
+static IR drop                0.054% (worst rail, VSS; VDD 0.045%)
+power, typical, workload      71.7 mW at sign-off; 81.9 mW with the memories'
+                              accesses counted (``make power-table``), an
+                              estimate
+============================  ==========================================
+
+Its views come from ``make DESIGN=tcm_sova_110 views``, named ``tcm_sova``
+like tcm_sova's, so the chip must take them from the grade's build. They are
+timed at the grade's clocks, and the read-back and the comparison with the
+block's derated timing passed with no arc optimistic (at most 3 ps
+pessimistic on AXI setup):
+
+=====================  ==========  ==========  ==========
+arc (worst bit)        slow, ns    typ, ns     fast, ns
+=====================  ==========  ==========  ==========
+symbol setup           -0.652      -0.471      -0.363
+symbol hold            1.251       0.841       0.610
+AXI setup              2.918       1.693       1.034
+AXI hold               0.249       0.152       0.098
+AXI output, max        1.784       1.080       0.682
+AXI output, min        1.013       0.638       0.423
+LLR output, max        1.647       1.014       0.651
+LLR output, min        1.056       0.668       0.445
+``m_llr_ready`` setup  2.937       1.756       1.096
+``m_llr_ready`` hold   -0.223      -0.130      -0.076
+``clk`` late           2.290       1.509       1.062
+``clk`` early          1.831       1.178       0.812
+``axi_clk`` late       0.572       0.360       0.235
+``axi_clk`` early      0.415       0.258       0.165
+``llr_clk`` late       0.566       0.372       0.255
+``llr_clk`` early      0.462       0.297       0.200
+=====================  ==========  ==========  ==========
+
+Its supply sources for the drop analysis are in
+``signoff/tcm_sova_110.sources.toml``, at the same straps as tcm_sova's.

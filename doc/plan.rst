@@ -846,3 +846,80 @@ on both builds with each build's own words, ID and longest pass, and prints
 CHAIN_CUTS, which reads 0 on tcm_sova_b. The trace unit bench checks both
 builds, and the stream-control bench runs again with the derivative's pass
 lengths. No sky130 reference netlist of tcm_sova_b is built.
+
+Speed grade tcm_sova_110
+------------------------
+
+A ground station whose front end runs at 440 Msps needs tcm_sova at a
+110 MHz core clock, 220 Mb/s. The grade ``tcm_sova_110`` is tcm_sova's RTL,
+bench, cases and memory models unchanged, on the same outline, pin edges,
+keep-out, macro slots and spare plan, so its cycle behaviour is A0's by
+construction. Only the clocks and the layout's own settings differ.
+
+===============  ==================  ==========================================
+item             tcm_sova            tcm_sova_110
+===============  ==================  ==========================================
+``clk``          10.0 ns             9.09 ns
+``axi_clk``      20.0 ns             18.18 ns, still ``clk`` divided by two
+``llr_clk``      8.0 ns              8.0 ns
+scan shift       40 ns               40 ns
+throughput       200 Mb/s            220 Mb/s
+port budgets     4.5 / 11 / 3.2 ns   the same, in ns
+utilization      46% +- 1 point      the same, at most 47.0% with the spares
+power            75.0 mW target      no limit, reported
+===============  ==================  ==========================================
+
+The constraints take the grade from ``SDC_GRADE`` (100 or 110) and derive
+``axi_clk``'s period from ``clk``'s, so tcm_sova and tcm_sova_b read them as
+before. The grade builds in ``build/tcm_sova_110`` with its settings in
+``flow/designs/tcm_sova_110.tcl``, sourced after tcm_sova's, and
+``make signoff-110`` takes it to GDS, its whole sign-off run and its own
+checks. The released layouts must not move when the grade is added, so each
+has a digest of its whole routed DEF and of its base layers, and every make
+run of a released level checks them.
+
+Budgets at 9.09 ns
+~~~~~~~~~~~~~~~~~~
+
+After the setup uncertainty of 0.3 ns, 8.79 ns remain at the slow corner.
+The two-port memory's read takes 7.78 ns derated, which leaves 1.01 ns for
+the wire to the capture register, its setup and the skew between the two
+clock pins, and the 5% derate on about 1.8 ns of clock insertion takes up to
+0.18 ns of that less the common path. The one-port memory's read (5.52 ns)
+leaves about 3.3 ns. The trace select loop must fit 8.79 ns less the
+memory's address setup. The worst path of release 1.3 took 9.05 ns (+0.646 ns
+at 10 ns) and must come to 8.79 ns, about 3% shorter, and every endpoint with
+less than +0.909 ns at 10 ns fails at 9.09 ns. The power recovery of release
+1.2 gave back slack above 0.3 ns through smaller cells, so the shortfall is
+spread over many paths.
+
+Area budget
+~~~~~~~~~~~
+
+47.0% of the free area (1,752,406 um2) is 823,630 um2 of cells, against
+814,386 um2 at release 1.3, so the grade has about 9,200 um2, 1.1% of the
+cell area, for the synthesis at 9.09 ns, the cells that the recovery made
+smaller, and every repair. Three attempts were allowed from the start: a
+grade that misses 9.09 ns within the ceiling after three is listed with its
+best figure and what limits it.
+
+The first layout at 9.09 ns, with tcm_sova's settings, met timing by the
+flow's estimate (+0.157 ns) but took 839,935 um2 (47.9%). Its synthesis took
+12,700 um2 more than at 10 ns, the repair after the tree 7,800 um2 and the
+repair on global routes 10,100 um2. Area, not timing, bound the grade. Two
+settings of the grade closed it:
+
+* The grade is synthesized at high mapping effort. Its netlist is
+  17,900 um2 smaller than the one at normal effort, and 5,200 um2 smaller
+  than tcm_sova's at 10 ns, at the cost of a worse placement (-1.39 ns at
+  ideal clocks against -0.23 ns) that the repair after the tree closes for
+  7,600 um2.
+* The estimate on global routes read setup 0.26 to 0.28 ns below the routed
+  extraction of the same layout, so the repair there stops 0.3 ns short, and
+  the routed ECO stage repairs setup, as it does hold, where the extraction
+  still misses it. That took 4,900 um2 on global routes instead of 7,900.
+
+The grade then took 820,971 um2 (46.8%) and met timing with the ECO stage
+making no edit (run record ``20_release_1_4``). Settings that did not serve
+are listed there: synthesis at 10 ns with the layout at 9.09 ns, synthesis for
+area, a lower recovery margin, and four synthesis draws.

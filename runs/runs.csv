@@ -43,3 +43,16 @@ run,date,commit or state,stage reached,WNS_ns,TNS_ns,hold_WNS_ns,overflow,DRC co
 19_release_1_3 (tcm_sova),2026-12-25,8556338 (clean checkout beside the locked limits),make signoff and signoff --release: SIGNOFF PASS with lock,0.646,0,0.051,0,0,814386
 19_release_1_3 (tcm_sova_a1),2026-12-25,8556338 (clean checkout beside the locked limits),make DESIGN=tcm_sova_a1 signoff and signoff --release: SIGNOFF PASS with lock and frozen,0.646,0,0.052,0,0,814386
 19_release_1_3 (tcm_sova_b),2026-12-25,8556338 (clean checkout beside the locked limits),make signoff-b and signoff --release: SIGNOFF PASS with lock,0.584,0,0.057,0,0,848359
+20_first layout at 9.09 ns with tcm_sova's settings (tcm_sova_110),2026-12-25,working tree (grade),final (flow figures),0.157,0,0.058,0,0,839935
+20_trial netlist synthesized at 10 ns (tcm_sova_110),2026-12-25,working tree (grade),final (flow figures),0.163,0,0.062,,,874869
+20_trial 10 ns netlist with global-route repair at -0.5 ns and recovery margin 0.2 ns (tcm_sova_110),2026-12-25,working tree (grade),final (flow figures),-0.017,-0.017,0.054,,,842370
+20_trial global-route repair at -0.5 ns (tcm_sova_110),2026-12-25,working tree (grade),final (flow figures),-0.070,-0.070,0.043,,,834502
+20_trial synthesis for area (tcm_sova_110),2026-12-25,working tree (grade),final (flow figures),0.147,0,0.053,,,855089
+20_trial lower price of area per period behind the tree (tcm_sova_110),2026-12-25,working tree (grade),final (flow figures),0.135,0,0.048,,,839886
+20_trial synthesis at high effort (tcm_sova_110),2026-12-25,working tree (grade),final (flow figures),0.240,0,0.046,,,823964
+20_trial high effort and global-route repair at -0.3 ns (tcm_sova_110),2026-12-25,af38113 and working tree,final (flow figures),0.148,0,0.050,0,0,820971
+20_trial highest effort (tcm_sova_110),2026-12-25,working tree (grade),final (flow figures),0.169,0,0.068,,,837092
+20_trial highest effort and global-route repair at -0.3 ns with routed ECO (tcm_sova_110),2026-12-25,working tree (grade),final (flow figures),-0.003,-0.006,0.082,0,0,818044
+20_trial four synthesis draws at high effort (tcm_sova_110),2026-12-25,working tree (grade),final (flow figures),0.156,0,0.068,,,830654
+20_trial four draws and global-route repair at -0.3 ns with routed ECO (tcm_sova_110),2026-12-25,working tree (grade),final (flow figures),0.018,0,0.068,0,0,825046
+20_whole sign-off of the grade (tcm_sova_110),2026-12-25,layout of af38113 (working checkout; record of f0d60b4),signoff run: SIGNOFF PASS 30 checks,0.152,0,0.050,0,0,820971
