@@ -56,3 +56,7 @@ run,date,commit or state,stage reached,WNS_ns,TNS_ns,hold_WNS_ns,overflow,DRC co
 20_trial four synthesis draws at high effort (tcm_sova_110),2026-12-25,working tree (grade),final (flow figures),0.156,0,0.068,,,830654
 20_trial four draws and global-route repair at -0.3 ns with routed ECO (tcm_sova_110),2026-12-25,working tree (grade),final (flow figures),0.018,0,0.068,0,0,825046
 20_whole sign-off of the grade (tcm_sova_110),2026-12-25,layout of af38113 (working checkout; record of f0d60b4),signoff run: SIGNOFF PASS 30 checks,0.152,0,0.050,0,0,820971
+20_release_1_4 (tcm_sova),2026-12-25,ad4b02d (clean checkout beside the locked limits),make signoff and signoff --release: SIGNOFF PASS with lock,0.646,0,0.051,0,0,814386
+20_release_1_4 (tcm_sova_a1),2026-12-25,ad4b02d (clean checkout beside the locked limits),make DESIGN=tcm_sova_a1 signoff and signoff --release: SIGNOFF PASS with lock and frozen,0.646,0,0.052,0,0,814386
+20_release_1_4 (tcm_sova_b),2026-12-25,ad4b02d (clean checkout beside the locked limits),make signoff-b and signoff --release: SIGNOFF PASS with lock,0.584,0,0.057,0,0,848359
+20_release_1_4 (tcm_sova_110),2026-12-25,ad4b02d (clean checkout beside the locked limits),make signoff-110 and signoff --release: SIGNOFF PASS with lock,0.152,0,0.050,0,0,820971

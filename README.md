@@ -19,36 +19,42 @@ north-east corner, and the logic band between them.
 
 ## Release
 
-Release 1.3 was made on 2026-12-25 from one clean checkout at commit
-8556338, placed where the locked limits are found. It carries three levels:
-tcm_sova (revision A0), its metal-only revision A1 (`tcm_sova_a1`), and the
-derivative tcm_sova_b (below). `make signoff` (tcm_sova and then revision A1), `make signoff-b`, and `signoff run ... --release` for `signoff/tcm_sova.toml`, `signoff/tcm_sova_a1.toml` and `signoff/tcm_sova_b.toml` all ended in **SIGNOFF PASS** (30 checks for tcm_sova and tcm_sova_b, 31 for A1 with its frozen check; `lock` and `record` in each). The project's own checks
-passed on the same routed layouts (run record `runs/19_release_1_3.rst`).
-Since 1.2:
+Release 1.4 was made on 2026-12-25 from one clean checkout at commit
+ad4b02d, placed where the locked limits are found. It carries four levels:
+tcm_sova (revision A0), its metal-only revision A1 (`tcm_sova_a1`), the
+derivative tcm_sova_b, and the 110 MHz speed grade of tcm_sova
+(`tcm_sova_110`, below). `make signoff` (tcm_sova and then revision A1),
+`make signoff-b`, `make signoff-110`, and `signoff run ... --release` for
+`signoff/tcm_sova.toml`, `signoff/tcm_sova_a1.toml`,
+`signoff/tcm_sova_b.toml` and `signoff/tcm_sova_110.toml` all ended in
+**SIGNOFF PASS** (30 checks for tcm_sova, tcm_sova_b and tcm_sova_110, 31
+for A1 with its frozen check; `lock` and `record` in each). The project's
+own checks passed on the same routed layouts (run record
+`runs/20_release_1_4.rst`). Since 1.3:
 
-- both builds carry spare cells in their base layers: a group of 13 gates
-  (NAND, NOR, inverter, 2:1 mux, AND-OR, OR-AND-invert, XOR, buffer, delay
-  cell) within 150 um of every cell, and scan flops of each unit's clock
-  domain by the register block, status unit, stream control, trace and LLR
-  FIFO, stitched into the chains and sinks of the clock trees (plan, Spare
-  cells); `make check-spares` holds each layout to that plan;
-- revision A1 of tcm_sova adds STATUS[3] SYMBOL_LOSS and REVISION (0x20) on
-  metal alone: its RTL and bench changes are patches in `eco/`, its layout
-  is a change list (`flow/eco_a1.tcl`) on tcm_sova's routed database that
-  connects 50 spares with no cell added, moved or resized, and it has its own
-  sign-off configuration, whose frozen check holds base layers, clock tree,
-  ports, pins and outline;
-- the digest of tcm_sova's base layers (`eco/tcm_sova_a0_base_layers.txt`) is
-  checked by every rebuild, so A1 always lands on the released base layers;
-- `make port-compare-a1` compares A0 and A1 at every port and clock edge on
-  every locked bench run, allowing only STATUS bit 3 after a symbol drop and
-  0x20 bit 0;
-- CI also runs A1's bench and mutants and an early sign-off run on each level.
+- the speed grade tcm_sova_110 runs tcm_sova's RTL at a 9.09 ns core clock
+  (220 Mb/s) on the same outline, with its own build folder, settings
+  (`flow/designs/tcm_sova_110.tcl`), configuration and locked limits; the
+  constraints take the grade from `SDC_GRADE` and read as before for the
+  other levels;
+- tcm_sova, A1 and tcm_sova_b were rebuilt at this release to exactly
+  release 1.3's layouts: each has a digest of its whole routed DEF
+  (`eco/*_layout.txt`, every section hashed: instances, pins, every net's
+  wires and vias, supply nets) and tcm_sova_b a base-layer digest like A0's,
+  and every `make signoff` of a released level fails on a difference;
+- the path-group report gives each group's total negative slack and failing
+  endpoints, also on the placed database (`make path-groups-placed`);
+- the routed ECO stage repairs setup as well as hold where the routed
+  extraction misses it (no released layout needed it);
+- CI runs A1's and the grade's bench alone (their coverage and mutants run
+  in their whole sign-off runs in `make signoff` and `make signoff-110`) and
+  an early sign-off run on the grade's netlist, in 14.2 minutes.
 
 ## Targets and results
 
-Figures come from the release run of 1.3 from a clean checkout at commit
-8556338 (run record `runs/19_release_1_3.rst`) unless another run is named.
+Figures come from the release run of 1.4 from a clean checkout at commit
+ad4b02d (run record `runs/20_release_1_4.rst`), whose layouts of A0 and A1
+are release 1.3's to the byte, unless another run is named.
 
 | target | specification | tcm_sova (A0) | revision A1 |
 |---|---|---|---|
@@ -58,6 +64,7 @@ Figures come from the release run of 1.3 from a clean checkout at commit
 | throughput | >= 200 Mb/s | 200.0 Mb/s | 200.0 Mb/s |
 | latency, symbol in to LLR out | <= 1,600 cycles | 661 cycles | 661 cycles |
 | static IR drop per rail | <= 3% | 0.036% | 0.036% |
+| released layout | the same as release 1.3 | whole-DEF and base-layer digests match | whole-DEF digest matches |
 | utilization of the free area | 46% +- 1 point, outline fixed at RTL freeze | 46.5% with the spares (0.65 points of them) | the same cells |
 | outline | 1.6:1, keep-out 30% x 25% north-east | 2479.68 x 1549.80 um, keep-out clear | frozen |
 | signal layers | Metal1 to Metal5 | Metal1 to Metal5 only | the same |
@@ -67,25 +74,27 @@ Figures come from the release run of 1.3 from a clean checkout at commit
 | port activity | equal to release 1.1 (A0); only STATUS[3] and 0x20 differ from A0 (A1) | equal on all 12 runs | 127,185 differences, all allowed (127,172 STATUS bit 3 after a logged drop, 13 at 0x20) |
 | metal-only change | no cell added, removed, moved or resized | | 0 added, removed, moved or resized; base layers, clock tree, ports, pins and outline unchanged; 103 nets routed again |
 | instances | about 32,000 (estimate) | 45,283 synthesized, 55,016 placed and routed | 45,599 synthesized (the patched RTL); the same 55,016 |
-| power, typical, workload | at most 75.0 mW with the memories' accesses counted | 73.4 mW, an estimate (`make power-table`); 64.2 mW at sign-off | 73.4 mW with the accesses counted (working checkout, identical layout); 64.2 mW at sign-off |
+| power, typical, workload | at most 75.0 mW with the memories' accesses counted | 73.4 mW, an estimate (`make power-table`); 64.2 mW at sign-off | 73.4 mW with the accesses counted; 64.2 mW at sign-off |
 | mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 by the locked bench; 27 of 30, 19 of 20 with the test-mode bench | 26 of 30, 18 of 20 by A1's bench; 27 of 30, 19 of 20 with the test-mode bench |
-| timing views | bound the block | 16 port arcs at 3 corners, optimism at most 0.01 ps | 16 port arcs at 3 corners, optimism at most 0.01 ps (working checkout, below) |
+| timing views | bound the block | 16 port arcs at 3 corners, optimism at most 0.01 ps | 16 port arcs at 3 corners, optimism at most 0.01 ps |
 
 ## Status
 
-All three levels are signed off at release 1.3: tcm_sova (A0), its revision
-A1 and tcm_sova_b. All six sign-off runs of the release passed, A1's with its frozen check (no cell added, removed, moved or resized; base layers, clock tree, ports, pins and outline unchanged). The project's own checks passed on the
-release layouts: the base-layer digest with its self-test, the spare cells
+All four levels are signed off at release 1.4: tcm_sova (A0), its revision
+A1, tcm_sova_b and the 110 MHz grade tcm_sova_110. All eight sign-off runs
+of the release passed, A1's with its frozen check (no cell added, removed,
+moved or resized; base layers, clock tree, ports, pins and outline
+unchanged). The project's own checks passed on the release layouts: the
+whole-layout and base-layer digests with their self-tests, the spare cells
 (reach, mix, ties, connections; A1's used spares from its change list) with
 the check's self-test, scan shift through all eight chains with every memory
-idle on A0, A1 and tcm_sova_b, reset-from-X simulation, the floorplan check
-(frozen outline, keep-out, pin sides, utilization), the clock report, the
-path groups, the views with their self-test (A0 and tcm_sova_b in the
-release run; A1's in the working checkout on the identical layout), the
-power table with its self-test, the port comparison with release 1.1 and
-between A0 and A1 with their self-tests, A1's new paths, and the reference
-match of A0 and A1, in which the sky130 reference netlist and the routed
-IHP netlist give the same 2,112 LLR words as the model.
+idle on every level, reset-from-X simulation, the floorplan check (frozen
+outline, keep-out, pin sides, utilization), the clock report, the path
+groups, the views with their self-test, the power table with its self-test,
+the port comparison with release 1.1 (A0 and tcm_sova_b) and between A0 and
+A1 with their self-tests, A1's new paths, and the reference match of A0, A1
+and the grade, in which the sky130 reference netlist and the routed IHP
+netlist give the same 2,112 LLR words as the model.
 
 Since the first signed-off pass the trace follows the partner path of every
 step over the whole update window, and a new stream starts at once after
@@ -95,6 +104,11 @@ survivors are named (record 12), and the views are read back and the density
 for the chip recorded (record 11).
 
 ### Power
+
+The 110 MHz grade draws 81.9 mW on the workload with the memories' accesses
+counted and 71.7 mW at sign-off, about its clock ratio over tcm_sova's
+(`make DESIGN=tcm_sova_110 power-table`, workload at 9.09 ns). No power limit
+applies to the grade. The figures below are tcm_sova's at 100 MHz.
 
 Release 1.3's spares leave the power where it was: 73.4 mW with the
 memories' accesses counted and 64.2 mW at sign-off for tcm_sova, against
@@ -147,12 +161,16 @@ specification applies to power.
   decode, inside the 11 ns input budget. Taking the handshakes from the clock
   gates' enables would have left the outputs alone; that is for a later
   revision.
-- A1's hand-off views were written in the working checkout (after the
-  release commit fixed the views' names) from a layout identical to the
-  release's (the final DEFs compare equal), not in the release run.
-- The release's `make signoff` was interrupted once, when the machine's disk
-  filled during its own checks; its whole sign-off run had passed, and the
-  rest of the run was finished in the same checkout (run record 19).
+- Two changes that closed the 110 MHz grade within its area would help
+  tcm_sova and tcm_sova_b too, and are left for a later release so that
+  their layouts stay as released: synthesis at high effort (the grade's
+  netlist came out 5,167 um2 smaller than tcm_sova's at 10 ns) and the
+  repair on global routes stopping short of the routed extraction, whose
+  misses the routed ECO stage now repairs (run record 20).
+- The grade's views name the block `tcm_sova`, like tcm_sova's, so the chip
+  must take them from the grade's build folder. The grade runs no port
+  comparison with release 1.1 (its RTL and bench are A0's, which runs it)
+  and has no density figures of its own. It has A0's mutant survivors.
 - The whole `make signoff` run ran the DRC deck with its extra rules; the
   release run leaves them out above 10,000 cells. The density rules ran once
   for the chip's fill, which the block alone does not meet (integration
@@ -184,8 +202,9 @@ project's own checks in `build/tcm_sova_b/`.
 
 It carries the same spare cells as tcm_sova (95 groups and the five
 clusters, 0.76 points of its free area) and no fix. Figures from the
-`make signoff-b` run of release 1.3 from a clean checkout at commit 8556338
-(run record `runs/19_release_1_3.rst`):
+`make signoff-b` run of release 1.4 from a clean checkout at commit ad4b02d
+(run record `runs/20_release_1_4.rst`), on a layout that is release 1.3's to
+the byte (its whole-DEF and base-layer digests match):
 
 | target | specification | measured |
 |---|---|---|
@@ -204,6 +223,43 @@ clusters, 0.76 points of its free area) and no fix. Figures from the
 | cells | at most 92,000 (twice the estimate) | 45,891 synthesized, 57,151 placed and routed |
 | power, typical, workload | none | 56.1 mW (sign-off); 73.0 mW with the memories' accesses counted, an estimate (71.4 mW at release 1.2: its clock network rose from 6.1 to 7.7 mW when the block was laid again) |
 
+## Speed grade tcm_sova_110
+
+`tcm_sova_110` is tcm_sova's RTL, bench and cases at a 110 MHz core clock
+(9.09 ns, `axi_clk` 18.18 ns), 220 Mb/s, on tcm_sova's outline, pin edges,
+macro slots and spare plan. Its synthesis maps at high effort and its repair
+on global routes stops 0.3 ns short of the routed extraction, which closed
+it within its area (plan, Speed grade tcm_sova_110). `make signoff-110`
+builds it to GDS, the whole sign-off and the project's own checks in
+`build/tcm_sova_110/`.
+
+![routed layout of tcm_sova_110](doc/layout_110.png)
+
+Figures from the `make signoff-110` run of release 1.4 from a clean checkout
+at commit ad4b02d (run record `runs/20_release_1_4.rst`):
+
+| target | specification | measured |
+|---|---|---|
+| core clock, slow corner with OCV | 110 MHz (9.09 ns), setup slack >= 0 | +0.152 ns |
+| hold, fast corner | slack >= 0 | +0.050 ns |
+| scan shift | 25 MHz, slack >= 0 | +1.649 ns setup, +0.062 ns hold |
+| throughput | >= 220 Mb/s | 220.0 Mb/s |
+| latency | <= 1,600 cycles | 662 cycles |
+| static IR drop per rail | <= 3% | 0.054% |
+| utilization of the free area | 46% +- 1 point, at most 47.0%, spares counted | 46.8% (820,971 um2) |
+| outline | tcm_sova's, 3,842,000 to 3,844,000 um2 (locked) | 2479.68 x 1549.80 um |
+| DRC, LVS | 0, clean | 0 markers (with the extra rules), clean |
+| reference match | bit for bit | 2,112 of 2,112 words (the grade's routed netlist) |
+| mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 by the locked bench |
+| cells | at most 64,000 | 45,267 synthesized, 55,206 placed and routed |
+| timing views | bound the block at the grade's clocks | 16 port arcs at 3 corners, optimism at most 0.00 ps |
+| power, typical, workload | none | 71.7 mW (sign-off); 81.9 mW with the memories' accesses counted, an estimate |
+
+The worst setup path is the two-port decision memory's read into the trace's
+capture register, as the budget foretold. The views are named `tcm_sova`
+and must be taken from the grade's build, since its clock tree is deeper
+than tcm_sova's (integration notes).
+
 ## Documents
 
 - `doc/plan.rst`: the specification, with the decoding rules, clocking,
@@ -215,8 +271,9 @@ clusters, 0.76 points of its free area) and no fix. Figures from the
 - `doc/port_note.rst`: what changed from the sky130 build and how the two
   builds were compared.
 - `doc/design_review.rst`: the review findings and the tests that cover them.
-- `eco/`: revision A1's RTL and bench changes as patches, its design file, and
-  the digest of tcm_sova's released base layers.
+- `eco/`: revision A1's RTL and bench changes as patches, its design file,
+  the digests of tcm_sova's and tcm_sova_b's released base layers, and the
+  digests of the three released routed layouts.
 - `runs/`: the run table (`runs/runs.csv`) and a record of each run that
   decided something.
 
@@ -229,14 +286,17 @@ in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make test` | the landing check: model tests, the bench, coverage and mutants through sign-off on both builds and on revision A1 (its patches applied), the flow through placement and scan stitching with its checks, equivalence of that netlist with the RTL, and the early sign-off run on each level |
+| `make test` | the landing check: model tests, the bench, coverage and mutants through sign-off on both builds, the bench alone on revision A1 (its patches applied) and on the 110 MHz grade, the flow through placement and scan stitching with its checks, equivalence of that netlist with the RTL, and the early sign-off run on each level |
 | `make layout` | synthesis to the routed, filled GDS with the spare cells, and the layout picture |
-| `make signoff` | everything to GDS, the base-layer digest check, the whole sign-off run and the project's own checks on the routed layout (spares, scan shift, reset from X, floorplan, clock report, path groups, views, power table, port comparison, reference match), then the same for revision A1 (`make DESIGN=tcm_sova_a1 signoff`) |
-| `make signoff-b` | the same for the derivative tcm_sova_b (also `make DESIGN=tcm_sova_b TARGET`) |
+| `make signoff` | everything to GDS, the base-layer and layout digest checks, the whole sign-off run and the project's own checks on the routed layout (spares, scan shift, reset from X, floorplan, clock report, path groups, views, power table, port comparison, reference match), then the same for revision A1 (`make DESIGN=tcm_sova_a1 signoff`) |
+| `make signoff-b` | the same for the derivative tcm_sova_b (also `make DESIGN=tcm_sova_b TARGET`), with its digests |
+| `make signoff-110` | the same for the 110 MHz grade in `build/tcm_sova_110/` (also `make DESIGN=tcm_sova_110 TARGET`) |
+| `make layout-digest-check` | a rebuilt released layout's whole final DEF against the digest recorded at release 1.3 (`layout-digest-record`, `layout-digest-selftest`) |
+| `make path-groups-placed` | the worst paths, total negative slack and failing endpoints by group on the placed database, before the tree |
 | `make DESIGN=tcm_sova_a1 layout` | revision A1: its RTL and benches patched from `eco/` into `build/a1/`, tcm_sova's layout checked against the recorded digest, the change list on its routed database, extraction, final checks and GDS |
 | `make DESIGN=tcm_sova_a1 eco-paths` | every net of A1's change list with its worst setup and hold slack, in both modes |
 | `make check-spares` | the spare cells of a routed layout against the plan: reach from every cell, mix, tie fan-out, connections (`check-spares-selftest` damages a copy) |
-| `make base-digest-check` | tcm_sova's rebuilt base layers against the digest recorded at the release (`base-digest-record`, `base-digest-selftest`) |
+| `make base-digest-check` | tcm_sova's or tcm_sova_b's rebuilt base layers against the digest recorded at the release (`base-digest-record`, `base-digest-selftest`) |
 | `make port-compare-a1` | every locked bench run on revision A0's and A1's RTL, with differences allowed only in STATUS bit 3 after a symbol drop and in 0x20 bit 0 (`port-compare-a1-selftest`) |
 | `make views` | the hand-off views with their read-back checks: GDS, abstract LEF, Liberty per corner, netlists, SPEF and SDC by mode |
 | `make views-selftest` | damaged copies of the views, each of which the checks must reject |
