@@ -8,8 +8,9 @@ follows the survivor path and the partner path of every step over the update
 window and computes each step's LLR word. Registers sit behind AXI4-Lite and
 the LLR words leave through an asynchronous FIFO on the outer stage's clock.
 The same RTL also builds a synthesized sky130hd reference netlist, which
-gives the same LLR stream bit for bit, and a derivative, `tcm_sova_b`, whose
-decision memories let the trace follow every partner path (below).
+gives the same LLR stream bit for bit, a derivative, `tcm_sova_b`, whose
+decision memories let the trace follow every partner path, and a 110 MHz
+speed grade, `tcm_sova_110`, at 220 Mb/s (below).
 
 ![routed layout](doc/layout.png)
 
