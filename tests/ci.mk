@@ -4,15 +4,40 @@
 # netlist, and the early sign-off run. Revision A1 and the 110 MHz grade run their bench alone
 # here, and their coverage and mutants in their whole sign-off runs (make signoff, make
 # signoff-110), so that CI stays within its time.
+#
+# It runs in lanes side by side, each lane's steps in order (-j1), with each lane's output kept
+# together. First: tcm_sova's and tcm_sova_b's bench, coverage and mutants at six threads each,
+# and beside them, on at most three, the model tests, the flow to stitching with its checks,
+# equivalence and the early runs of tcm_sova and tcm_sova_b. Then A1 and the grade, each lane
+# its bench and its early run at seven threads. No two lanes share a build folder.
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_THREADS := 8
+CI_LANE_THREADS := 6
 BENCH_CHECKS := lock,design,bench,coverage,mutants
+CI_LANES := $(MAKE) --output-sync=recurse -j
 
 .PHONY: test test-model bench-signoff bench-signoff-b bench-signoff-a1 bench-signoff-110 early-signoff \
-	early-signoff-netlist early-signoff-b early-signoff-a1 early-signoff-110
+	early-signoff-netlist early-signoff-b early-signoff-a1 early-signoff-110 \
+	ci-lane-function ci-lane-function-b ci-lane-flow ci-lane-a1 ci-lane-110
 
-test: test-model bench-signoff bench-signoff-b bench-signoff-a1 bench-signoff-110 ci-flow check-selftest equivalence \
-	early-signoff early-signoff-b early-signoff-a1 early-signoff-110
+test:
+	$(CI_LANES) 3 ci-lane-function ci-lane-function-b ci-lane-flow
+	$(CI_LANES) 2 ci-lane-a1 ci-lane-110
+
+ci-lane-function:
+	$(MAKE) -j1 bench-signoff SIGNOFF_THREADS=$(CI_LANE_THREADS)
+
+ci-lane-function-b:
+	$(MAKE) -j1 bench-signoff-b SIGNOFF_THREADS=$(CI_LANE_THREADS)
+
+ci-lane-flow:
+	$(MAKE) -j1 test-model ci-flow check-selftest equivalence early-signoff early-signoff-b SIGNOFF_THREADS=3
+
+ci-lane-a1:
+	$(MAKE) -j1 bench-signoff-a1 early-signoff-a1 SIGNOFF_THREADS=7
+
+ci-lane-110:
+	$(MAKE) -j1 bench-signoff-110 early-signoff-110 SIGNOFF_THREADS=7
 
 test-model:
 	python3 -m pytest -q tests/test_model.py
