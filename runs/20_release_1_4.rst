@@ -400,3 +400,14 @@ What failed on the way, and what was not run
   5590bd2 in 14.2 minutes, with the end of the grade's DRC run on two cores
   beside it for its first ten minutes. A1's coverage and mutants no longer
   run there; they run in A1's whole run in ``make signoff``.
+* After the release, on a later host, ``.ci/run`` at c8cc55c passed in
+  31.2 minutes with its steps one after another, against 14.2 minutes at
+  5590bd2 on the earlier one; no commit between the two changes what CI
+  runs, and no speed test of the earlier host was kept. ``make test`` now
+  runs the steps in lanes side by side: tcm_sova's and tcm_sova_b's bench,
+  coverage and mutants at six threads each beside the model tests, the flow
+  to stitching, equivalence and the early runs of both on at most three
+  (four during placement), then A1's and the grade's bench and early run at
+  seven each.
+  At 0ec7ebb it passed on that host in 14.8 minutes with the same verdicts
+  and survivors. The figures of this record do not depend on CI.

@@ -49,7 +49,10 @@ own checks passed on the same routed layouts (run record
   extraction misses it (no released layout needed it);
 - CI runs A1's and the grade's bench alone (their coverage and mutants run
   in their whole sign-off runs in `make signoff` and `make signoff-110`) and
-  an early sign-off run on the grade's netlist, in 14.2 minutes.
+  an early sign-off run on the grade's netlist, in 14.2 minutes at 5590bd2.
+  On a later, slower host the same steps took 31.2 minutes one after
+  another (at c8cc55c), so `make test` now runs them in lanes side by side
+  (tests/ci.mk), which took 14.8 minutes there at 0ec7ebb.
 
 ## Targets and results
 
@@ -287,7 +290,7 @@ in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make test` | the landing check: model tests, the bench, coverage and mutants through sign-off on both builds, the bench alone on revision A1 (its patches applied) and on the 110 MHz grade, the flow through placement and scan stitching with its checks, equivalence of that netlist with the RTL, and the early sign-off run on each level |
+| `make test` | the landing check, in lanes side by side within 15 threads: model tests, the bench, coverage and mutants through sign-off on both builds, the bench alone on revision A1 (its patches applied) and on the 110 MHz grade, the flow through placement and scan stitching with its checks, equivalence of that netlist with the RTL, and the early sign-off run on each level |
 | `make layout` | synthesis to the routed, filled GDS with the spare cells, and the layout picture |
 | `make signoff` | everything to GDS, the base-layer and layout digest checks, the whole sign-off run and the project's own checks on the routed layout (spares, scan shift, reset from X, floorplan, clock report, path groups, views, power table, port comparison, reference match), then the same for revision A1 (`make DESIGN=tcm_sova_a1 signoff`) |
 | `make signoff-b` | the same for the derivative tcm_sova_b (also `make DESIGN=tcm_sova_b TARGET`), with its digests |
