@@ -7,7 +7,9 @@ include tools/flow.mk
 # RTL is tcm_sova's with the patch in eco/, and its layout starts from tcm_sova's (eco/a1.mk).
 # The 110 MHz speed grade (DESIGN=tcm_sova_110, or make signoff-110) is tcm_sova's RTL built in
 # its own folder at a 9.09 ns core clock: the constraints take SDC_GRADE, and the layout scripts
-# read the grade's own settings after tcm_sova's from FLOW_GRADE.
+# read the grade's own settings after tcm_sova's from FLOW_LEVEL. The derivative tcm_sova_c
+# (DESIGN=tcm_sova_c, or make signoff-c) is tcm_sova's RTL and clocks on the second chip's
+# portrait outline, in its own folder, with its own settings and floorplan from FLOW_LEVEL.
 # The layout scripts read the layout's design name from FLOW_DESIGN.
 DESIGN ?= tcm_sova
 LAYOUT_DESIGN := $(DESIGN)
@@ -31,15 +33,23 @@ BUILD_DIR := build/tcm_sova_110
 FILE_LIST := rtl/ihp.f
 LAYOUT_DESIGN := tcm_sova
 LAYOUT_DOC_PICTURE := doc/layout_110.png
-FLOW_GRADE := tcm_sova_110
+FLOW_LEVEL := tcm_sova_110
 SDC_GRADE := 110
 SYNTH_EFFORT := high
 CORE_PERIOD_NS := 9.09
+else ifeq ($(DESIGN),tcm_sova_c)
+BUILD_DIR := build/tcm_sova_c
+FILE_LIST := rtl/ihp.f
+LAYOUT_DESIGN := tcm_sova
+LAYOUT_DOC_PICTURE := doc/layout_c.png
+FLOW_LEVEL := tcm_sova_c
+FLOORPLAN_SCRIPT := flow/designs/tcm_sova_c_floorplan.tcl
 else
-$(error DESIGN is tcm_sova, tcm_sova_b, tcm_sova_a1 or tcm_sova_110, not '$(DESIGN)')
+$(error DESIGN is tcm_sova, tcm_sova_b, tcm_sova_a1, tcm_sova_110 or tcm_sova_c, not '$(DESIGN)')
 endif
+FLOORPLAN_SCRIPT ?= flow/designs/$(LAYOUT_DESIGN)_floorplan.tcl
 export FLOW_DESIGN := $(LAYOUT_DESIGN)
-export FLOW_GRADE
+export FLOW_LEVEL
 export SDC_GRADE
 export SYNTH_EFFORT
 TOP := $(LAYOUT_DESIGN)
@@ -51,7 +61,7 @@ FLOW_DIR := $(BUILD_DIR)/flow
 REFERENCE_DIR := build/reference
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 STAMP := python3 flow/stamp.py
-DESIGN_SETTINGS := flow/designs/$(LAYOUT_DESIGN).tcl $(if $(FLOW_GRADE),flow/designs/$(FLOW_GRADE).tcl)
+DESIGN_SETTINGS := flow/designs/$(LAYOUT_DESIGN).tcl $(if $(FLOW_LEVEL),flow/designs/$(FLOW_LEVEL).tcl)
 STAGE_COMMON := flow/settings.tcl $(DESIGN_SETTINGS) flow/lib.tcl constraints/tcm_sova.sdc /opt/signoff/sdc.tcl
 
 .PHONY: all synth units floorplan scan pdn place stitch cts route final gds layout picture \
@@ -108,7 +118,7 @@ stitch: $(FLOW_DIR)/5_stitch.odb
 
 ifneq ($(DESIGN),tcm_sova_a1)
 $(FLOW_DIR)/1_floorplan.key: $(NETLIST) FORCE
-	@$(STAMP) $@ flow/floorplan.tcl flow/designs/$(LAYOUT_DESIGN)_floorplan.tcl $(STAGE_COMMON) $(NETLIST) \
+	@$(STAMP) $@ flow/floorplan.tcl $(FLOORPLAN_SCRIPT) $(STAGE_COMMON) $(NETLIST) \
 		--text "$(PNR_VERSION)"
 $(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/1_floorplan.key
 	$(call run_stage,floorplan,$(NETLIST),$@)

@@ -2,20 +2,32 @@
 import argparse
 import collections
 import fnmatch
+import math
 import re
 import subprocess
 import sys
 
 SETTINGS_DUMP = r"""
 source [lindex $argv 0]
-foreach name {die_width die_height core_margin_x core_margin_y keepout_width_share keepout_height_share
-              target_utilization placed_cell_share site_width row_height east_pin_span
+foreach name {die_width die_height core_margin_x core_margin_y keepout_corner
+              target_utilization placed_cell_share site_width row_height scan_edge
               signal_layer_names tech_lef cell_lef} {
     puts "$name\t[set $name]"
 }
+foreach name {keepout_width keepout_height keepout_width_share keepout_height_share utilization_points} {
+    if {[info exists $name]} {
+        puts "$name\t[set $name]"
+    }
+}
 puts "macro_lefs\t[join $macro_lefs { }]"
-foreach side {west east south} {
-    puts "${side}_pins\t[join [set ${side}_pins] { }]"
+foreach {side patterns} $pin_edges {
+    puts "pins\t$side\t[join $patterns { }]"
+}
+foreach {side slots} $pin_gaps {
+    puts "pin_gap\t$side\t[join $slots { }]"
+}
+foreach {side span} $pin_limits {
+    puts "pin_limit\t$side\t[join $span { }]"
 }
 foreach {port count} $scan_chains {
     puts "chain\t$port $count"
@@ -24,11 +36,21 @@ foreach {plain scan} $scan_swaps {
     puts "scan_master\t$scan"
 }
 puts "sync_first_stages\t[join $sync_first_stages { }]"
-puts "axi_gap_slots\t[join $axi_gap_slots { }]"
 foreach {pattern master row orient halo} $macro_slots {
     puts "slot\t$pattern\t$master\t$row\t$orient\t[join $halo { }]"
 }
 """
+
+EDGES = ("west", "east", "south", "north")
+
+
+def snap_down(value, grid, origin):
+    return origin + math.floor((value - origin) / grid + 1e-6) * grid
+
+
+def snap_up(value, grid, origin):
+    return origin + math.ceil((value - origin) / grid - 1e-6) * grid
+
 
 REPEATER = re.compile(r"sg13g2_(buf|inv|dlygate)")
 
@@ -40,6 +62,9 @@ class Settings:
         self.chains = []
         self.slots = []
         self.scan_masters = set()
+        self.pin_patterns = {}
+        self.pin_gaps = {}
+        self.pin_limits = {}
         values = {}
         for line in text.splitlines():
             key, _, value = line.partition("\t")
@@ -51,6 +76,16 @@ class Settings:
             elif key == "slot":
                 pattern, master, row, orient, halo = value.split("\t")
                 self.slots.append((pattern, master, row, orient, [float(v) for v in halo.split()]))
+            elif key in ("pins", "pin_gap", "pin_limit"):
+                side, _, rest = value.partition("\t")
+                if side not in EDGES:
+                    raise ValueError(f"{key} names the edge '{side}'")
+                if key == "pins":
+                    self.pin_patterns[side] = rest.split()
+                elif key == "pin_gap":
+                    self.pin_gaps[side] = rest.split()
+                else:
+                    self.pin_limits[side] = [float(v) for v in rest.split()]
             else:
                 values[key] = value
         number = lambda key: float(values[key])
@@ -59,20 +94,39 @@ class Settings:
                      number("die_width") - number("core_margin_x"),
                      number("die_height") - number("core_margin_y"))
         self.target = number("target_utilization")
+        self.utilization_points = number("utilization_points") if "utilization_points" in values else None
         self.placed_share = number("placed_cell_share")
-        self.east_span = [float(v) for v in values["east_pin_span"].split()]
         self.signal_layers = values["signal_layer_names"].split()
         self.lefs = [values["tech_lef"], values["cell_lef"]] + values["macro_lefs"].split()
         self.first_stages = values["sync_first_stages"].split()
-        self.axi_gap_slots = values["axi_gap_slots"].split()
-        self.pin_patterns = {side: values[f"{side}_pins"].split() for side in ("west", "east", "south")}
-        # The keep-out is snapped outwards to the site and row grid, as in the floorplan.
-        x0 = self.core[0] + int((self.die[2] * (1 - number("keepout_width_share")) - self.core[0])
-                                / number("site_width") + 1e-6) * number("site_width")
-        y0 = self.core[1] + int((self.die[3] * (1 - number("keepout_height_share")) - self.core[1])
-                                / number("row_height") + 1e-6) * number("row_height")
-        self.keepout = (x0, y0, self.die[2], self.die[3])
+        self.scan_edge = values["scan_edge"]
         self.row_height = number("row_height")
+        # The keep-out lies in its corner, snapped outwards to the site and row grid, as in the
+        # floorplan.
+        corner = values["keepout_corner"]
+        if corner not in ("ne", "nw", "se", "sw"):
+            raise ValueError(f"keepout_corner '{corner}'")
+        self.keepout_corner = corner
+        width, height = self.die[2], self.die[3]
+        if "keepout_width" in values:
+            size_x, size_y = number("keepout_width"), number("keepout_height")
+            east_edge, north_edge = width - size_x, height - size_y
+        else:
+            size_x, size_y = width * number("keepout_width_share"), height * number("keepout_height_share")
+            east_edge = width * (1 - number("keepout_width_share"))
+            north_edge = height * (1 - number("keepout_height_share"))
+        site, row = number("site_width"), number("row_height")
+        if corner[1] == "e":
+            x0, x1 = snap_down(east_edge, site, self.core[0]), width
+        else:
+            x0, x1 = 0.0, snap_up(size_x, site, self.core[0])
+        if corner[0] == "n":
+            y0, y1 = snap_down(north_edge, row, self.core[1]), height
+        else:
+            y0, y1 = 0.0, snap_up(size_y, row, self.core[1])
+        self.keepout = (x0, y0, x1, y1)
+        # With the row beside its inner horizontal edge, which the floorplan removes as well.
+        self.keepout_rows = (x0, y0 - row, x1, y1) if corner[0] == "n" else (x0, y0, x1, y1 + row)
 
 
 class Library:
@@ -273,10 +327,7 @@ class Checker:
         die = tuple(self.design.um(v) for v in self.design.diearea)
         if any(abs(a - b) > 1e-3 for a, b in zip(die, self.settings.die)):
             self.fail(f"die {die} is not the settings' {self.settings.die}")
-        ratio = die[2] / die[3]
-        self.notes.append(f"die {die[2]:.2f} x {die[3]:.2f} um, aspect {ratio:.3f}")
-        if abs(ratio - 1.6) > 0.01:
-            self.fail(f"die aspect {ratio:.3f}, not 1.6")
+        self.notes.append(f"die {die[2]:.2f} x {die[3]:.2f} um, aspect {die[2] / die[3]:.3f} (width to height)")
 
     def macros(self):
         for name, (master, status, x, y, orient) in self.design.components.items():
@@ -298,7 +349,8 @@ class Checker:
             pattern, slot_master, row, slot_orient, halo = slot
             if master != slot_master:
                 self.fail(f"macro {name} is {master}, its slot wants {slot_master}")
-            if orient != {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S"}.get(slot_orient, slot_orient):
+            if orient != {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S", "R90": "W", "R270": "E",
+                                  "MXR90": "FW", "MYR90": "FE"}.get(slot_orient, slot_orient):
                 self.fail(f"macro {name} is placed {orient}, its slot wants {slot_orient}")
             if status not in ("FIXED", "COVER"):
                 self.fail(f"macro {name} is {status}, not fixed")
@@ -316,7 +368,7 @@ class Checker:
     def check_utilization(self):
         core = self.settings.core
         keepout = self.settings.keepout
-        taken = [clip((keepout[0], keepout[1] - self.settings.row_height, keepout[2], keepout[3]), core)]
+        taken = [clip(self.settings.keepout_rows, core)]
         for name, master, status, box, orient in self.macros():
             slot = self.slot_of(name)
             if slot:
@@ -331,12 +383,17 @@ class Checker:
             width, height = self.library.size[master]
             cells += width * height
         utilization = cells / free
-        # The outline was frozen at the target, so a later RTL change moves the utilization and
-        # the outline stays: the figure is reported, not held.
+        # An outline frozen at the target keeps its size when a later RTL change moves the
+        # utilization, so there the figure is reported. A design whose settings give
+        # utilization_points holds it within that many points of the target.
         self.notes.append(f"cell area {cells:.0f} um2 over a free area of {free:.0f} um2: "
-                          f"utilization {100 * utilization:.1f}% (outline frozen at "
+                          f"utilization {100 * utilization:.1f}% (target "
                           f"{100 * self.settings.target:.1f}%, now "
                           f"{100 * (utilization - self.settings.target):+.1f} points)")
+        points = self.settings.utilization_points
+        if points is not None and abs(utilization - self.settings.target) * 100 > points:
+            self.fail(f"utilization {100 * utilization:.1f}% is more than {points:g} points from "
+                      f"{100 * self.settings.target:.1f}%")
 
     def check_keepout(self):
         keepout = self.settings.keepout
@@ -368,12 +425,17 @@ class Checker:
 
     def check_pins(self):
         die = self.settings.die
-        core = self.settings.core
-        gap_west, gap_east = (next((box for name, master, status, box, orient in self.macros()
-                                    if self.slot_of(name) and self.slot_of(name)[0] == pattern), None)
-                              for pattern in self.settings.axi_gap_slots)
-        if gap_west is None or gap_east is None:
-            self.fail(f"no macros in the AXI gap's slots {self.settings.axi_gap_slots}")
+        keepout = self.settings.keepout
+        gaps = {}
+        for side, patterns in self.settings.pin_gaps.items():
+            boxes = [next((box for name, master, status, box, orient in self.macros()
+                           if self.slot_of(name) and self.slot_of(name)[0] == pattern), None) for pattern in patterns]
+            if len(boxes) != 2 or None in boxes:
+                self.fail(f"no macros in the {side} pin gap's slots {patterns}")
+                continue
+            # The gap runs between the first slot's far side and the second's near side, along
+            # the edge: west to east on the north and south edges, south to north on the others.
+            gaps[side] = (boxes[0][2], boxes[1][0]) if side in ("north", "south") else (boxes[0][3], boxes[1][1])
         counts = collections.Counter()
         for name, info in self.design.pins.items():
             if info["use"] in ("POWER", "GROUND"):
@@ -392,17 +454,28 @@ class Checker:
             edge = ("west" if abs(box[0] - die[0]) < 1e-3 else "east" if abs(box[2] - die[2]) < 1e-3
                     else "south" if abs(box[1] - die[1]) < 1e-3 else "north" if abs(box[3] - die[3]) < 1e-3
                     else "inside")
+            along = x if edge in ("north", "south") else y
             if edge != side:
                 self.fail(f"pin {name} is on the {edge} edge, not {side}")
-            elif side == "east" and not (self.settings.east_span[0] <= y <= self.settings.east_span[1]):
-                self.fail(f"pin {name} at y {y:.2f} is outside the east span")
-            elif side == "east" and y >= self.settings.keepout[1]:
-                self.fail(f"pin {name} is beside the keep-out")
-            elif side == "south" and gap_west and gap_east and not (gap_west[2] <= x <= gap_east[0]):
-                self.fail(f"pin {name} at x {x:.2f} is outside the AXI gap between "
-                          f"{' and '.join(self.settings.axi_gap_slots)}")
+            elif overlaps(box, keepout):
+                self.fail(f"pin {name} at ({x:.2f} {y:.2f}) is beside the keep-out")
+            elif side in self.settings.pin_limits and not (
+                    self.settings.pin_limits[side][0] <= along <= self.settings.pin_limits[side][1]):
+                self.fail(f"pin {name} at {along:.2f} is outside the {side} span "
+                          f"{self.settings.pin_limits[side]}")
+            elif side in gaps and not (gaps[side][0] <= along <= gaps[side][1]):
+                self.fail(f"pin {name} at {along:.2f} is outside the {side} gap between "
+                          f"{' and '.join(self.settings.pin_gaps[side])}")
             counts[edge] += 1
         self.notes.append("signal pins by edge: " + ", ".join(f"{edge} {count}" for edge, count in sorted(counts.items())))
+        scan = [name for name in self.design.pins if name.startswith(("scan_in", "scan_out"))]
+        if not scan:
+            self.fail("no scan ports")
+        for name in scan:
+            if not any(fnmatch.fnmatchcase(name.replace("\\", ""), p) or fnmatch.fnmatchcase(re.sub(r"\[\d+\]$", "", name), p)
+                       for p in self.settings.pin_patterns.get(self.settings.scan_edge, [])):
+                self.fail(f"scan port {name} is not among the {self.settings.scan_edge} edge's ports (scan_edge)")
+                break
 
     def check_layers(self):
         allowed = set(self.settings.signal_layers)

@@ -80,7 +80,7 @@ foreach inst [$block getInsts] {
     if {$x0 < $core_x0 || $y0 < $core_y0 || $x1 > $core_x1 || $y1 > $core_y1} {
         fail "macro $name leaves the core"
     }
-    if {$x1 > $keepout_x0 && $y1 > $keepout_y0} {
+    if {$x0 < $keepout_x1 && $keepout_x0 < $x1 && $y0 < $keepout_y1 && $keepout_y0 < $y1} {
         fail "macro $name enters the keep-out"
     }
     set slot ""

@@ -39,11 +39,17 @@ foreach layer [$tech getLayers] {
     }
 }
 
-# The global router's cells along the keep-out's west edge are partly blocked and can have no
-# horizontal track left, so no standard cell is placed within one of them (7.2 um) of that edge.
+# The global router's cells along the keep-out's inner vertical edge are partly blocked and can
+# have no horizontal track left, so no standard cell is placed within one of them (7.2 um) of
+# that edge, beside the keep-out and the row cut with it.
 set edge_width 7.2
-odb::dbBlockage_create $block [ord::microns_to_dbu [expr {$keepout_x0 - $edge_width}]] \
-    [ord::microns_to_dbu [expr {$keepout_y0 - $row_height}]] [lindex $keepout_dbu 0] [lindex $keepout_dbu 3]
+lassign [keepout_row_box] row_box_x0 row_box_y0 row_box_x1 row_box_y1
+if {[string index [keepout_corner] 1] eq "e"} {
+    set edge_box [list [expr {$keepout_x0 - $edge_width}] $row_box_y0 $keepout_x0 $row_box_y1]
+} else {
+    set edge_box [list $keepout_x1 $row_box_y0 [expr {$keepout_x1 + $edge_width}] $row_box_y1]
+}
+odb::dbBlockage_create $block {*}[lmap value $edge_box {ord::microns_to_dbu $value}]
 
 # MACROS
 # Every block instance must match exactly one slot, and every slot exactly one instance.
@@ -76,23 +82,22 @@ proc macro_size {inst} {
     list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]
 }
 
-# The design's own script places every macro, fixed, and sets the pin spans: west_y0 and
-# west_y1 on the west edge, south_gap_x0 and south_gap_x1 for the AXI gap in the south row.
-source flow/designs/${design}_floorplan.tcl
+# The design's own script places every macro, fixed, and sets pin_spans: for each edge of
+# pin_edges, the span {from to} along it that its pins take.
+source $floorplan_script
 
 # ROWS
 # Rows are removed under the keep-out and under each macro with its halo, so that neither
-# cells nor rails land there. The row just below the keep-out goes too: its upper rail lies
-# on the keep-out's edge, and the blockage would cut that rail from under its cells.
-set cuts [list [list $keepout_x0 [expr {$keepout_y0 - $row_height}] $keepout_x1 $keepout_y1]]
+# cells nor rails land there. The row beside the keep-out's inner horizontal edge goes too.
+set cuts [list [keepout_row_box]]
 foreach {pattern master row orient halo} $macro_slots {
     lappend cuts [halo_box [dict get $macros $pattern] $halo]
 }
 cut_rows_at $cuts
 
 # PINS
-lassign $east_pin_span east_y0 east_y1
-
+# Each edge's pins in their span, in the order of pin_edges. The keep-out's stretch of the
+# two die edges that it touches takes no pin.
 proc port_names {patterns} {
     set names {}
     foreach pattern $patterns {
@@ -106,12 +111,26 @@ proc port_names {patterns} {
     }
     return $names
 }
-set_io_pin_constraint -pin_names [port_names $west_pins] -region left:$west_y0-$west_y1
-set_io_pin_constraint -pin_names [port_names $east_pins] -region right:$east_y0-$east_y1
-set_io_pin_constraint -pin_names [port_names $south_pins] -region bottom:$south_gap_x0-$south_gap_x1
+set io_sides {west left east right south bottom north top}
+foreach {edge patterns} $pin_edges {
+    if {![dict exists $pin_spans $edge]} {
+        error "floorplan: no pin span for the $edge edge"
+    }
+    lassign [dict get $pin_spans $edge] span_from span_to
+    set_io_pin_constraint -pin_names [port_names $patterns] -region [dict get $io_sides $edge]:$span_from-$span_to
+}
+if {[string index [keepout_corner] 0] eq "n"} {
+    set keepout_excludes [list -exclude top:$keepout_x0-$keepout_x1]
+} else {
+    set keepout_excludes [list -exclude bottom:$keepout_x0-$keepout_x1]
+}
+if {[string index [keepout_corner] 1] eq "e"} {
+    lappend keepout_excludes -exclude right:$keepout_y0-$keepout_y1
+} else {
+    lappend keepout_excludes -exclude left:$keepout_y0-$keepout_y1
+}
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layers_vertical \
-    -min_distance 2 -min_distance_in_tracks \
-    -exclude top:$keepout_x0-$die_width -exclude right:$keepout_y0-$die_height
+    -min_distance 2 -min_distance_in_tracks {*}$keepout_excludes
 
 # REPORT
 report_free_area $cuts

@@ -12,12 +12,64 @@ proc core_box {} {
         [expr {$::die_width - $::core_margin_x}] [expr {$::die_height - $::core_margin_y}]
 }
 
-# The keep-out is snapped outwards to the site and row grid, so it is never below its share.
+# The keep-out sits in the die's corner named by keepout_corner (ne, nw, se or sw). Its size is
+# keepout_width and keepout_height in microns, or else a share of the die's width and height.
+# It is snapped outwards to the site and row grid, so it is never below its size.
 proc keepout_box {} {
     lassign [core_box] core_x0 core_y0
-    set x0 [snap_down [expr {$::die_width * (1.0 - $::keepout_width_share)}] $::site_width $core_x0]
-    set y0 [snap_down [expr {$::die_height * (1.0 - $::keepout_height_share)}] $::row_height $core_y0]
-    list $x0 $y0 $::die_width $::die_height
+    set corner [keepout_corner]
+    if {[info exists ::keepout_width]} {
+        set east_edge [expr {$::die_width - $::keepout_width}]
+        set west_edge $::keepout_width
+        set north_edge [expr {$::die_height - $::keepout_height}]
+        set south_edge $::keepout_height
+    } else {
+        set east_edge [expr {$::die_width * (1.0 - $::keepout_width_share)}]
+        set west_edge [expr {$::die_width * $::keepout_width_share}]
+        set north_edge [expr {$::die_height * (1.0 - $::keepout_height_share)}]
+        set south_edge [expr {$::die_height * $::keepout_height_share}]
+    }
+    if {[string index $corner 1] eq "e"} {
+        set x0 [snap_down $east_edge $::site_width $core_x0]
+        set x1 $::die_width
+    } else {
+        set x0 0.0
+        set x1 [snap_up $west_edge $::site_width $core_x0]
+    }
+    if {[string index $corner 0] eq "n"} {
+        set y0 [snap_down $north_edge $::row_height $core_y0]
+        set y1 $::die_height
+    } else {
+        set y0 0.0
+        set y1 [snap_up $south_edge $::row_height $core_y0]
+    }
+    list $x0 $y0 $x1 $y1
+}
+
+proc keepout_corner {} {
+    if {$::keepout_corner ni {ne nw se sw}} {
+        error "keepout_corner is '$::keepout_corner', not ne, nw, se or sw"
+    }
+    return $::keepout_corner
+}
+
+# The keep-out with the row beside its inner horizontal edge: that row's rail lies on the
+# keep-out's edge, and the keep-out's blockage would cut the rail from under its cells.
+proc keepout_row_box {} {
+    lassign [keepout_box] x0 y0 x1 y1
+    if {[string index [keepout_corner] 0] eq "n"} {
+        set y0 [expr {$y0 - $::row_height}]
+    } else {
+        set y1 [expr {$y1 + $::row_height}]
+    }
+    list $x0 $y0 $x1 $y1
+}
+
+# Whether two boxes {x0 y0 x1 y1} overlap with an area.
+proc boxes_overlap {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}
 }
 
 # Bounding box of an instance widened by {left bottom right top}, in the placed frame.

@@ -30,17 +30,33 @@ add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 # MEMORY GRID
 # The memories' supplies (VDD!, VDDARRAY!, VSS!) stand upright on Metal4; wider Metal5 straps
 # cross them and reach up to the TopMetal1 straps.
+# A memory turned a quarter has its Metal4 supply pins lying across, parallel to Metal5, so its
+# pins join the core grid's TopMetal1 straps straight above them through stacked vias.
 set memories {}
+set turned {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
-        lappend memories [[$inst getMaster] getName]
+        if {[$inst getOrient] in {R90 R270 MXR90 MYR90}} {
+            lappend turned [$inst getName]
+        } else {
+            lappend memories [[$inst getMaster] getName]
+        }
     }
 }
-define_pdn_grid -name memories -macro -cells [lsort -unique $memories] -grid_over_boundary
+if {[llength $turned]} {
+    define_pdn_grid -name memories -macro -cells [lsort -unique $memories] -orient {R0 MX MY R180} \
+        -grid_over_boundary
+} else {
+    define_pdn_grid -name memories -macro -cells [lsort -unique $memories] -grid_over_boundary
+}
 add_pdn_stripe -grid memories -layer Metal5 -width $macro_m5_width -spacing $macro_m5_spacing \
     -pitch $macro_m5_pitch -offset $macro_m5_offset -starts_with POWER
 add_pdn_connect -grid memories -layers {Metal4 Metal5}
 add_pdn_connect -grid memories -layers {Metal5 TopMetal1}
+if {[llength $turned]} {
+    define_pdn_grid -name memories_turned -macro -instances $turned -grid_over_boundary
+    add_pdn_connect -grid memories_turned -layers {Metal4 TopMetal1}
+}
 
 pdngen -failed_via_report $::env(FLOW_REPORTS)/pdn_failed_vias.rpt
 

@@ -1,7 +1,10 @@
 # DESIGN
 # FLOW_DESIGN names the design, tcm_sova unless it is set. Its own settings, sourced at the end,
-# give its macro views, die, keep-out, macro slots and pin spans. FLOW_GRADE names a speed
-# grade of the design, whose settings are sourced after the design's and change only that grade.
+# give its macro views, die, keep-out corner and size, macro slots, pin edges and spans, and
+# the edge of its scan ports. FLOW_LEVEL names a sign-off level built from the design with
+# settings of its own (a speed grade, or a derivative on another outline), sourced after the
+# design's, which change only that level. The floorplan script that places the macros is the
+# design's own unless the level names another (floorplan_script).
 set design tcm_sova
 if {[info exists ::env(FLOW_DESIGN)] && $::env(FLOW_DESIGN) ne ""} {
     set design $::env(FLOW_DESIGN)
@@ -52,9 +55,10 @@ set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_
 # PINS
 set pin_layer_horizontal Metal3
 set pin_layers_vertical {Metal2 Metal4}
-set west_pins {clk rst_n sym_i* sym_q* sym_valid scan_en test_mode scan_in* scan_out*}
-set east_pins {llr_clk llr_rst_n m_llr_*}
-set south_pins {axi_clk axi_rst_n s_axi_*}
+# Each design's settings give pin_edges, the ports of each edge (west, east, south, north) in
+# the order they are placed, and scan_edge, the edge of the scan ports. The floorplan check holds
+# the pins of an edge in pin_gaps between two macro slots, and those in pin_limits within a
+# span, both along the edge.
 
 # ROUTING
 set signal_layers Metal2-Metal5
@@ -189,7 +193,8 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # GDS
 set layer_tech $platform_dir/sg13g2.lyt
 
+set floorplan_script flow/designs/${design}_floorplan.tcl
 source flow/designs/$design.tcl
-if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
-    source flow/designs/$::env(FLOW_GRADE).tcl
+if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) ne ""} {
+    source flow/designs/$::env(FLOW_LEVEL).tcl
 }

@@ -116,15 +116,17 @@ foreach {port insts} $flops {
 puts "stitch: [dict size $first_stages] synchronizer first stages"
 
 # ORDER
-# Each domain is cut into horizontal bands of equal flop count, one chain a band. A chain
-# runs through its band in strips of two rows, west to east and back, so that it starts and
-# ends on the west side, where the scan ports are.
+# Each domain is cut into horizontal bands of equal flop count, one chain a band, so that no
+# chain runs across a row of memories more than once. A chain runs through its band in strips
+# of two rows, across and back, so that it starts and ends on the side of the core nearer to
+# its scan ports (the design's scan_edge): the west side for ports on the west edge, the east
+# side for the east edge, and for the north or south edge the side nearer to the port's place.
 proc location {inst} {
     lassign [$inst getLocation] x y
     list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
 }
 
-proc serpentine {insts} {
+proc serpentine {insts from_east} {
     set strip [expr {2 * $::row_height}]
     set keyed {}
     foreach inst $insts {
@@ -136,13 +138,29 @@ proc serpentine {insts} {
     set index 0
     foreach strip_id $strips {
         set members [lsearch -all -inline -index 0 -integer $keyed $strip_id]
-        set direction [expr {$index % 2 ? "-decreasing" : "-increasing"}]
+        set direction [expr {($index + $from_east) % 2 ? "-decreasing" : "-increasing"}]
         foreach item [lsort -real -index 1 $direction $members] {
             lappend order [lindex $item 2]
         }
         incr index
     }
     return $order
+}
+
+proc starts_from_east {index} {
+    set bterm [[ord::get_db_block] findBTerm "scan_in\[$index\]"]
+    if {$bterm eq "NULL"} {
+        error "stitch: no port scan_in\[$index\]"
+    }
+    set box [$bterm getBBox]
+    set pin_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set die [[ord::get_db_block] getDieArea]
+    set edge [expr {[$box xMin] <= [$die xMin] ? "west" : [$box xMax] >= [$die xMax] ? "east" \
+        : [$box yMin] <= [$die yMin] ? "south" : [$box yMax] >= [$die yMax] ? "north" : "inside"}]
+    if {$edge ne $::scan_edge} {
+        error "stitch: scan_in\[$index\] is on the $edge edge, not on the scan edge $::scan_edge"
+    }
+    expr {$pin_x > $::die_width / 2.0}
 }
 
 set chains {}
@@ -156,7 +174,7 @@ foreach {port count} $scan_chains {
     for {set band 0} {$band < $count} {incr band} {
         set start [expr {$band * $total / $count}]
         set end [expr {($band + 1) * $total / $count - 1}]
-        set order [serpentine [lmap item [lrange $by_height $start $end] {lindex $item 0}]]
+        set order [serpentine [lmap item [lrange $by_height $start $end] {lindex $item 0}] [starts_from_east $chain_index]]
         # Move a first stage off the end of the chain.
         set last [expr {[llength $order] - 1}]
         for {set k $last} {$k >= 0} {incr k -1} {

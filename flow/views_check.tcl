@@ -67,7 +67,8 @@ set obstructions {}
 foreach box [$master getObstructions] {
     set layer [[$box getTechLayer] getName]
     require {$layer ne "TopMetal2"} "obstruction on TopMetal2"
-    require {[$box xMax] <= $keep_x0 || [$box yMax] <= $keep_y0} "obstruction on $layer in the keep-out"
+    require {[$box xMax] <= $keep_x0 || [$box xMin] >= $keep_x1 || [$box yMax] <= $keep_y0 || [$box yMin] >= $keep_y1} \
+        "obstruction on $layer in the keep-out"
     dict incr obstructions $layer
 }
 require {[dict size $obstructions]} "no obstructions"

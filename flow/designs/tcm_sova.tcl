@@ -33,6 +33,7 @@ set placed_cell_share 0.965
 
 # KEEP-OUT
 # Northeast corner of the die, reserved for the integration: no cells, macros, routing or grid.
+set keepout_corner ne
 set keepout_width_share 0.30
 set keepout_height_share 0.25
 
@@ -55,7 +56,20 @@ set axi_gap_slots {u_dmem1* u_smem*}
 set reorder_channel 60.48
 
 # PINS
+# Symbols, clk, rst_n and the scan ports west, the LLR stream east, AXI4-Lite south. The west
+# span lies between the south and north rows of memories, the south one in the AXI gap (both
+# set by the floorplan script), the east one below the keep-out.
+set pin_edges {
+    west {clk rst_n sym_i* sym_q* sym_valid scan_en test_mode scan_in* scan_out*}
+    east {llr_clk llr_rst_n m_llr_*}
+    south {axi_clk axi_rst_n s_axi_*}
+}
+set scan_edge west
 set east_pin_span {400 700}
+# What the floorplan check holds: the south pins lie in the gap between the AXI gap's memories,
+# the east ones within east_pin_span.
+set pin_gaps [list south $axi_gap_slots]
+set pin_limits [list east $east_pin_span]
 
 # GLOBAL ROUTE
 # Capacity cut by layer: Metal2 is crowded by the pin access of the cells. At 410 rows the

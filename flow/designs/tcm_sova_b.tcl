@@ -34,6 +34,7 @@ set target_utilization 0.46
 set placed_cell_share 0.965
 
 # KEEP-OUT
+set keepout_corner ne
 set keepout_width_share 0.30
 set keepout_height_share 0.25
 
@@ -63,7 +64,20 @@ set axi_gap_slots {*u_dmem1*bank0* *u_smem*}
 set reorder_channel 60.48
 
 # PINS
+# Symbols, clk, rst_n and the scan ports west, the LLR stream east, AXI4-Lite south. The west
+# span lies between the south and north rows of memories, the south one in the AXI gap (both
+# set by the floorplan script), the east one below the keep-out.
+set pin_edges {
+    west {clk rst_n sym_i* sym_q* sym_valid scan_en test_mode scan_in* scan_out*}
+    east {llr_clk llr_rst_n m_llr_*}
+    south {axi_clk axi_rst_n s_axi_*}
+}
+set scan_edge west
 set east_pin_span {400 700}
+# What the floorplan check holds: the south pins lie in the gap between the AXI gap's memories,
+# the east ones within east_pin_span.
+set pin_gaps [list south $axi_gap_slots]
+set pin_limits [list east $east_pin_span]
 
 # GLOBAL ROUTE
 set layer_adjustments {Metal2 0.65 Metal3 0.45 Metal4 0.15 Metal5 0.15}

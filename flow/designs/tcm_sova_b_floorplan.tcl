@@ -45,3 +45,4 @@ set south_gap_x0 [expr {[lindex [halo_box [dict get $macros $gap_west] {0 0 0 0}
 set south_gap_x1 [expr {[lindex [halo_box [dict get $macros $gap_east] {0 0 0 0}] 0] - 5.0}]
 set west_y0 [expr {[lindex [halo_box [dict get $macros *u_dmem0*bank1*] {0 0 0 10}] 3] + 5.0}]
 set west_y1 [expr {[lindex [halo_box [dict get $macros *u_dmem2*bank1*] {0 10 0 0}] 1] - 5.0}]
+set pin_spans [list west [list $west_y0 $west_y1] east $east_pin_span south [list $south_gap_x0 $south_gap_x1]]
