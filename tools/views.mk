@@ -103,12 +103,13 @@ endef
 
 readback = python3 flow/check_views.py $(VIEWS_SELFTEST_DIR)/$(1) $(FLOW_DIR)/final.def flow/settings.tcl
 
-# An obstruction near the die's northeast corner, a missing pin, a narrower die, a sourced file,
+# An obstruction in the middle of the keep-out, a missing pin, a narrower die, a sourced file,
 # an empty view, the fast view in place of the slow one, a slow view without its clock latency,
 # the slow view as the writer left it (without the block's derates, as release 1.0 shipped it),
 # a missing SPEF and an empty netlist.
-obstruction_in_keepout = awk '/^MACRO/ {macro = 1} macro && /^ *SIZE/ {x = $$2; y = $$4} {print} \
-	/^ *OBS/ {printf "    LAYER Metal3 ;\n     RECT %.2f %.2f %.2f %.2f ;\n", x - 20, y - 20, x - 10, y - 10}' \
+obstruction_in_keepout = awk -v box="$$(python3 flow/keepout_box.py flow/settings.tcl)" \
+	'BEGIN {split(box, k); if (k[4] == "") exit 1; x = (k[1] + k[3]) / 2; y = (k[2] + k[4]) / 2} {print} \
+	/^ *OBS/ {printf "    LAYER Metal3 ;\n     RECT %.2f %.2f %.2f %.2f ;\n", x - 5, y - 5, x + 5, y + 5}' \
 	$(VIEWS_DIR)/$(TOP).lef
 pin_left_out = sed '/^  PIN sym_valid$$/,/^  END sym_valid$$/d' $(VIEWS_DIR)/$(TOP).lef
 narrower_die = sed 's/^\( *SIZE \)[0-9.]*/\11000/' $(VIEWS_DIR)/$(TOP).lef
