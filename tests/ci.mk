@@ -9,7 +9,8 @@
 # together. First: tcm_sova's and tcm_sova_b's bench, coverage and mutants at six threads each,
 # and beside them, on at most three, the model tests, the flow to stitching with its checks,
 # equivalence and the early runs of tcm_sova and tcm_sova_b. Then A1 and the grade, each lane
-# its bench and its early run at seven threads. No two lanes share a build folder.
+# its bench and its early run at five threads, beside the derivative tcm_sova_c's early run and
+# its placement with the floorplan checks. No two lanes share a build folder.
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_THREADS := 8
 CI_LANE_THREADS := 6
@@ -18,11 +19,11 @@ CI_LANES := $(MAKE) --output-sync=recurse -j
 
 .PHONY: test test-model bench-signoff bench-signoff-b bench-signoff-a1 bench-signoff-110 early-signoff \
 	early-signoff-netlist early-signoff-b early-signoff-a1 early-signoff-110 \
-	ci-lane-function ci-lane-function-b ci-lane-flow ci-lane-a1 ci-lane-110
+	ci-lane-function ci-lane-function-b ci-lane-flow ci-lane-a1 ci-lane-110 ci-lane-c
 
 test:
 	$(CI_LANES) 3 ci-lane-function ci-lane-function-b ci-lane-flow
-	$(CI_LANES) 2 ci-lane-a1 ci-lane-110
+	$(CI_LANES) 3 ci-lane-a1 ci-lane-110 ci-lane-c
 
 ci-lane-function:
 	$(MAKE) -j1 bench-signoff SIGNOFF_THREADS=$(CI_LANE_THREADS)
@@ -34,10 +35,15 @@ ci-lane-flow:
 	$(MAKE) -j1 test-model ci-flow check-selftest equivalence early-signoff early-signoff-b SIGNOFF_THREADS=3
 
 ci-lane-a1:
-	$(MAKE) -j1 bench-signoff-a1 early-signoff-a1 SIGNOFF_THREADS=7
+	$(MAKE) -j1 bench-signoff-a1 early-signoff-a1 SIGNOFF_THREADS=5
 
 ci-lane-110:
-	$(MAKE) -j1 bench-signoff-110 early-signoff-110 SIGNOFF_THREADS=7
+	$(MAKE) -j1 bench-signoff-110 early-signoff-110 SIGNOFF_THREADS=5
+
+# The derivative: its early run on its synthesized netlist, and its placed design held to the
+# floorplan and scan targets (keep-out, pin edges, utilization, macro orientation, chains, layers).
+ci-lane-c:
+	$(MAKE) -j1 DESIGN=tcm_sova_c early-signoff-netlist ci-flow check-selftest SIGNOFF_THREADS=4
 
 test-model:
 	python3 -m pytest -q tests/test_model.py
@@ -78,7 +84,7 @@ early-signoff-110:
 # Rebuilds the block to GDS from the committed files, runs the whole sign-off, then the
 # project's own checks on the routed layout. It runs outside CI. The derivative has no sky130
 # reference, so it has no reference match.
-.PHONY: signoff signoff-b signoff-110 check-floorplan-routed own-checks
+.PHONY: signoff signoff-b signoff-110 signoff-c check-floorplan-routed own-checks
 
 check-floorplan-routed: final
 	python3 flow/check_floorplan.py $(FLOW_DIR)/final.def flow/settings.tcl
@@ -114,9 +120,23 @@ signoff: layout synth a1-sources
 	$(MAKE) own-checks
 else ifeq ($(DESIGN),tcm_sova_110)
 own-checks: layout
+	$(MAKE) layout-digest-check layout-digest-selftest
 	$(MAKE) check-spares check-spares-selftest
 	$(MAKE) scan-sim scan-sim-selftest xreset-sim VERIFY_STAGE=final
 	$(MAKE) check-floorplan-routed refmatch clock-report path-groups-placed path-groups views views-selftest
+	$(MAKE) power-table power-table-selftest
+
+signoff: layout
+	$(MAKE) layout-digest-check
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(BUILD_DIR)/signoff/$(DESIGN)
+	$(MAKE) own-checks
+else ifeq ($(DESIGN),tcm_sova_c)
+# The derivative's layout is new at this release, so it has no digest to match yet.
+own-checks: layout
+	$(MAKE) check-spares check-spares-selftest
+	$(MAKE) scan-sim scan-sim-selftest xreset-sim VERIFY_STAGE=final
+	$(MAKE) check-floorplan check-selftest check-floorplan-routed
+	$(MAKE) refmatch clock-report path-groups-placed path-groups views views-selftest
 	$(MAKE) power-table power-table-selftest
 
 signoff: layout
@@ -142,3 +162,6 @@ signoff-b:
 
 signoff-110:
 	$(MAKE) DESIGN=tcm_sova_110 signoff
+
+signoff-c:
+	$(MAKE) DESIGN=tcm_sova_c signoff
