@@ -65,7 +65,7 @@ DESIGN_SETTINGS := flow/designs/$(LAYOUT_DESIGN).tcl $(if $(FLOW_LEVEL),flow/des
 STAGE_COMMON := flow/settings.tcl $(DESIGN_SETTINGS) flow/lib.tcl constraints/tcm_sova.sdc /opt/signoff/sdc.tcl
 
 .PHONY: all synth units floorplan scan pdn place stitch cts route final gds layout picture \
-	congestion-picture layout-picture timing checks final-checks clock-report path-groups path-groups-placed check-floorplan check-selftest ci-flow \
+	congestion-picture density-picture layout-picture timing checks final-checks clock-report path-groups path-groups-placed check-floorplan check-selftest ci-flow \
 	reference clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -203,6 +203,14 @@ $(FLOW_DIR)/congestion.png: $(FLOW_DIR)/6_cts.odb flow/picture.tcl
 	FLOW_CONGESTION=$(abspath $(FLOW_DIR)/reports/congestion_picture.rpt) QT_QPA_PLATFORM=offscreen \
 		openroad -gui -threads 4 -no_splash flow/picture.tcl > $(FLOW_DIR)/logs/congestion_picture.log 2>&1 \
 		|| { tail -20 $(FLOW_DIR)/logs/congestion_picture.log; exit 1; }
+
+# Density map of the placed cells, to compare floorplans.
+density-picture: $(FLOW_DIR)/density.png
+
+$(FLOW_DIR)/density.png: $(FLOW_DIR)/5_stitch.odb flow/picture.tcl
+	FLOW_DEF=$(abspath $(FLOW_DIR)/5_stitch.def) FLOW_PICTURE=$(abspath $@) FLOW_DENSITY=1 QT_QPA_PLATFORM=offscreen \
+		openroad -gui -threads 4 -no_splash flow/picture.tcl > $(FLOW_DIR)/logs/density_picture.log 2>&1 \
+		|| { tail -20 $(FLOW_DIR)/logs/density_picture.log; exit 1; }
 
 # Routed picture; tcm_sova's copy in doc/ has its colours cut to keep it small.
 layout-picture: $(FLOW_DIR)/layout.png

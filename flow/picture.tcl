@@ -23,6 +23,11 @@ if {[info exists ::env(FLOW_CONGESTION)] && $::env(FLOW_CONGESTION) ne ""} {
     foreach {layer adjustment} $layer_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
     }
+    if {[info exists route_region_adjustments]} {
+        foreach {box layer adjustment} $route_region_adjustments {
+            set_global_routing_region_adjustment $box -layer $layer -adjustment $adjustment
+        }
+    }
     global_route -allow_congestion -congestion_iterations 10 -verbose -congestion_report_file $::env(FLOW_CONGESTION)
     gui::set_display_controls "*" visible false
     gui::set_display_controls "Instances/StdCells/*" visible true
@@ -34,6 +39,19 @@ if {[info exists ::env(FLOW_CONGESTION)] && $::env(FLOW_CONGESTION) ne ""} {
     gui::set_heatmap Routing DisplayMin 70
     gui::set_heatmap Routing ShowLegend 1
     gui::set_heatmap Routing rebuild
+    save_image -resolution $resolution -area [list 0 0 $die_width $die_height] $::env(FLOW_PICTURE)
+    exit
+}
+
+# PLACEMENT DENSITY
+# With FLOW_DENSITY set, the picture is the cells' density map of the DEF.
+if {[info exists ::env(FLOW_DENSITY)] && $::env(FLOW_DENSITY) ne ""} {
+    gui::set_display_controls "*" visible false
+    gui::set_display_controls "Instances/Macro" visible true
+    gui::set_display_controls "Misc/Scale bar" visible true
+    gui::set_display_controls "Heat Maps/Placement Density" visible true
+    gui::set_heatmap Placement ShowLegend 1
+    gui::set_heatmap Placement rebuild
     save_image -resolution $resolution -area [list 0 0 $die_width $die_height] $::env(FLOW_PICTURE)
     exit
 }

@@ -31,6 +31,10 @@ set macro_slots {
 # Band 1 (ACS array, BMU and trace) between the north row's halos and the middle row's.
 set band1_height 830.0
 
+# GLOBAL ROUTE
+# The channel between D0 and D1 holds no cells, so its Metal2 is cut like the layers above it.
+set route_region_adjustments {{705.65 793.80 843.84 1209.17} Metal2 0.15}
+
 # PINS
 # Symbols, clk, rst_n and the scan ports north through the gap between D2 and D3; the LLR
 # stream east and AXI4-Lite west, both into band 2, clear of the keep-out and the memories.

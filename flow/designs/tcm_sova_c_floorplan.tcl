@@ -40,6 +40,13 @@ set r1 [place_slot u_reorder*u_rmem1* [lindex $d1 0] $rmem_y]
 set s_x [expr {$keepout_x1 + [lindex [halo_of u_smem*] 0]}]
 set s [place_slot u_smem* [snap_up $s_x $site_width $core_x0] $core_y0]
 
+# CHANNEL
+# Every net between the bands passes the channel between D0 and D1. It takes no cells, so that
+# its Metal2 tracks are free for those nets.
+set channel [list [lindex $d0 2] [lindex $d0 1] [lindex $d1 0] [expr {$band1_y0 - 5.0}]]
+odb::dbBlockage_create $block {*}[lmap value $channel {ord::microns_to_dbu $value}]
+puts [format "channel (%.2f %.2f) to (%.2f %.2f), no cells" {*}$channel]
+
 # PIN SPANS
 # North: the gap between D2 and D3, clear of their halos.
 set north_x0 [expr {[lindex $d2 2] + [lindex [halo_of u_dmem2*] 2] + 5.0}]
