@@ -64,7 +64,7 @@ STAMP := python3 flow/stamp.py
 DESIGN_SETTINGS := flow/designs/$(LAYOUT_DESIGN).tcl $(if $(FLOW_LEVEL),flow/designs/$(FLOW_LEVEL).tcl)
 STAGE_COMMON := flow/settings.tcl $(DESIGN_SETTINGS) flow/lib.tcl constraints/tcm_sova.sdc /opt/signoff/sdc.tcl
 
-.PHONY: all synth units floorplan scan pdn place stitch cts route final gds layout picture \
+.PHONY: all synth units crossing-count floorplan scan pdn place stitch cts route final gds layout picture \
 	congestion-picture density-picture layout-picture timing checks final-checks clock-report path-groups path-groups-placed check-floorplan check-selftest ci-flow \
 	reference clean-flow FORCE
 .DELETE_ON_ERROR:
@@ -90,6 +90,12 @@ $(SYNTH_DIR)/units/synth.key: FORCE
 
 $(SYNTH_DIR)/units/cells.txt: $(SYNTH_DIR)/units/synth.key
 	$(call synthesize,ihp,$(FILE_LIST),$(SYNTH_DIR)/units,keep-units)
+
+# Nets that must cross between the two logic bands of tcm_sova_c's candidate A (rows), counted
+# from the netlist that keeps the units' borders, against the channel's vertical tracks.
+crossing-count: $(SYNTH_DIR)/units/cells.txt flow/crossing_count.py
+	@mkdir -p $(BUILD_DIR)/reports
+	python3 flow/crossing_count.py $(SYNTH_DIR)/units/$(TOP).v --out $(BUILD_DIR)/reports/crossing_count.txt
 
 reference: $(REFERENCE_DIR)/tcm_sova.v
 
