@@ -10,12 +10,6 @@ add_memory_hold_margin
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-# A design may give some areas their own cut: {x0 y0 x1 y1} layer adjustment.
-if {[info exists route_region_adjustments]} {
-    foreach {box layer adjustment} $route_region_adjustments {
-        set_global_routing_region_adjustment $box -layer $layer -adjustment $adjustment
-    }
-}
 global_route -congestion_report_file $::env(FLOW_REPORTS)/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage global_route_before_repair

@@ -23,11 +23,6 @@ if {[info exists ::env(FLOW_CONGESTION)] && $::env(FLOW_CONGESTION) ne ""} {
     foreach {layer adjustment} $layer_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
     }
-    if {[info exists route_region_adjustments]} {
-        foreach {box layer adjustment} $route_region_adjustments {
-            set_global_routing_region_adjustment $box -layer $layer -adjustment $adjustment
-        }
-    }
     global_route -allow_congestion -congestion_iterations 10 -verbose -congestion_report_file $::env(FLOW_CONGESTION)
     gui::set_display_controls "*" visible false
     gui::set_display_controls "Instances/StdCells/*" visible true

@@ -14,38 +14,36 @@ set keepout_width 743.90
 set keepout_height 387.45
 
 # MACROS
-# Rows, from the north: D2 and D3 (R0, pins down) on the north edge, facing band 1; D0 and D1
-# (MX, pins up) under band 1, with the channel between them that every north-south net takes;
-# R0 and R1 (R0, pins down) under D0 and D1, the channel running on between them into band 2;
-# S (MX, pins up) east of the keep-out, facing band 2.
+# Columns: the five 2-port memories turned a quarter in a west and an east column, pins facing
+# band 1 between them, which Metal5 crosses east to west over the memories; the reorder memories
+# turned as well, in the pocket under D0 north of the keep-out. Rows of memories (D2 and D3
+# north, D0 and D1 under band 1) left every net between the bands one channel of 138 um, which
+# overflowed at global route by 4,901 tracks (3,250 with no cells in it); the columns left 53.
 set floorplan_script flow/designs/tcm_sova_c_floorplan.tcl
 set macro_slots {
-    u_dmem2*           RM_IHPSG13_2P_1024x32_c2_bm_bist north  R0 {10 30 10 0}
-    u_dmem3*           RM_IHPSG13_2P_1024x32_c2_bm_bist north  R0 {10 30 10 0}
-    u_dmem0*           RM_IHPSG13_2P_1024x32_c2_bm_bist middle MX {10 10 10 30}
-    u_dmem1*           RM_IHPSG13_2P_1024x32_c2_bm_bist middle MX {10 10 10 30}
-    u_reorder*u_rmem0* RM_IHPSG13_1P_256x48_c2_bm_bist  band2  R0 {10 30 10 10}
-    u_reorder*u_rmem1* RM_IHPSG13_1P_256x48_c2_bm_bist  band2  R0 {10 30 10 10}
-    u_smem*            RM_IHPSG13_2P_1024x32_c2_bm_bist south  MX {10 0 10 30}
+    u_dmem2*           RM_IHPSG13_2P_1024x32_c2_bm_bist west   R90  {10 10 30 0}
+    u_dmem0*           RM_IHPSG13_2P_1024x32_c2_bm_bist west   R90  {10 10 30 10}
+    u_dmem3*           RM_IHPSG13_2P_1024x32_c2_bm_bist east   R270 {30 10 10 0}
+    u_dmem1*           RM_IHPSG13_2P_1024x32_c2_bm_bist east   R270 {30 10 10 10}
+    u_smem*            RM_IHPSG13_2P_1024x32_c2_bm_bist east   R270 {30 10 10 10}
+    u_reorder*u_rmem0* RM_IHPSG13_1P_256x48_c2_bm_bist  west   R90  {10 10 30 10}
+    u_reorder*u_rmem1* RM_IHPSG13_1P_256x48_c2_bm_bist  west   R270 {30 10 10 10}
 }
-# Band 1 (ACS array, BMU and trace) between the north row's halos and the middle row's.
-set band1_height 830.0
-
-# GLOBAL ROUTE
-# The channel between D0 and D1 holds no cells, so its Metal2 is cut like the layers above it.
-set route_region_adjustments {{705.65 793.80 843.84 1209.17} Metal2 0.15}
+set column_gap 10.0
+set reorder_channel 60.48
+set register_strip 80.16
 
 # PINS
-# Symbols, clk, rst_n and the scan ports north through the gap between D2 and D3; the LLR
-# stream east and AXI4-Lite west, both into band 2, clear of the keep-out and the memories.
+# Symbols, clk, rst_n and the scan ports north into band 1 between the columns; AXI4-Lite west
+# between the keep-out and D0, the LLR stream east below S.
 set pin_edges {
     north {clk rst_n sym_i* sym_q* sym_valid scan_en test_mode scan_in* scan_out*}
     east {llr_clk llr_rst_n m_llr_*}
     west {axi_clk axi_rst_n s_axi_*}
 }
 set scan_edge north
-set east_pin_span {445 625}
-set west_pin_span {400 625}
+set east_pin_span {30 355}
+set west_pin_span {400 1055}
 set pin_gaps {north {u_dmem2* u_dmem3*}}
 set pin_limits [list east $east_pin_span west $west_pin_span]
 
