@@ -3,7 +3,9 @@
 # sign-off on both builds, the flow through global placement and stitching, equivalence of that
 # netlist, and the early sign-off run. Revision A1 and the 110 MHz grade run their bench alone
 # here, and their coverage and mutants in their whole sign-off runs (make signoff, make
-# signoff-110), so that CI stays within its time.
+# signoff-110), so that CI stays within its time. The derivative tcm_sova_c, whose RTL and
+# bench are tcm_sova's, runs its early run on its synthesized netlist and the floorplan and scan
+# checks on its placed design here, and its bench, coverage and mutants in make signoff-c.
 #
 # It runs in lanes side by side, each lane's steps in order (-j1), with each lane's output kept
 # together. First: tcm_sova's and tcm_sova_b's bench, coverage and mutants at six threads each,
