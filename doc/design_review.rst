@@ -587,3 +587,71 @@ the test or run that answers it, with results in run record
        none. IR drop is expected near 0.04%.
      - the grade's power table and IR drop in its record and integration
        notes
+
+Derivative tcm_sova_c
+---------------------
+
+The plan's section on the derivative for the second chip's portrait slot was
+reviewed before the first script. Findings G1 to G5 follow; each names the test
+or run that answers it, with results in run record ``21_release_1_5``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - A band of about 700 um between the rows of memories holds the ACS
+       array, the BMU and the trace (about 0.70 of the 0.81 mm2 of cells) at
+       about 66% local density, above the placement density of 0.62, while
+       the trace must stay beside all four decision memories.
+     - serious
+     - Band 1 of about 830 um for the rows (candidate A, 832 um as laid);
+       the columns (candidate B) give band 1 the whole height between them.
+     - the density maps and path groups of both candidates' first
+       placements (``make DESIGN=tcm_sova_c density-picture
+       path-groups-placed``), the record's first table
+   * - G2
+     - With rows of memories, every net between the bands must pass one
+       channel of at most 138 um between D0 and D1 (118 um inside their
+       halos), since the memories block Metal1 to Metal4 and Metal5 runs
+       east to west.
+     - serious
+     - Count the crossing nets from the netlist, read the channel's
+       overflow at the first global route, and lay out the columns as well,
+       crossed east to west on Metal5.
+     - ``make crossing-count`` (190 to 232 nets against 295 to 343 tracks);
+       global-route overflow of both candidates, in the record: A 4,901
+       tracks (3,250 with an empty channel), B 53
+   * - G3
+     - The keep-out box, the row cut and blockage beside it, the pin
+       exclusion, the floorplan check's pin rules, the views' obstruction
+       check and its self-test, and chain stitching assume tcm_sova's
+       north-east keep-out and its sides.
+     - serious
+     - Each design's settings give the keep-out corner and size, the pin
+       edges, spans and gaps, and the scan edge; every script reads them.
+     - the derivative's own checks and self-tests on its layout
+       (``make DESIGN=tcm_sova_c own-checks``); A0, A1, tcm_sova_b and the
+       grade rebuilt to their recorded digests after the change
+   * - G4
+     - The trace select's wire was planned at about 0.8 mm, but D0's data
+       pins to D3's address pins are about 1.9 mm with the memories two
+       over two.
+     - minor
+     - The plan says 1.9 to 2.0 mm and names the read address select and
+       memory reads groups as the ones to watch.
+     - path groups at placement and on the routed layout
+       (``make DESIGN=tcm_sova_c path-groups-placed path-groups``)
+   * - G5
+     - A width of 1549.80 um is 3228.75 sites, which puts the core's east
+       edge off the site grid.
+     - minor
+     - The outline is 1549.92 x 2479.68 um, 3229 sites by 656 rows
+       (3,843,306 um2, inside the locked die-area goal).
+     - the floorplan check (die equal to the settings) and sign-off's
+       ``die_area_um2`` goal

@@ -923,3 +923,102 @@ The grade then took 820,971 um2 (46.8%) and met timing with the ECO stage
 making no edit (run record ``20_release_1_4``). Settings that did not serve
 are listed there: synthesis at 10 ns with the layout at 9.09 ns, synthesis for
 area, a lower recovery margin, and four synthesis draws.
+
+Derivative tcm_sova_c
+---------------------
+
+A second chip, a compact receiver, takes the decoder as it is but has room for
+it only in a portrait slot: its process monitor sits in the slot's south-west
+corner, the demodulator to the north, the outer decoder to the east and the
+control bus to the west. The level ``tcm_sova_c`` is tcm_sova's RTL, bench,
+cases, memory models, clocks and targets on that slot's outline. It takes
+A0's function, not A1's.
+
+================  ==============================  ===================================
+item              tcm_sova                        tcm_sova_c
+================  ==============================  ===================================
+outline           2479.68 x 1549.80 um            1549.92 x 2479.68 um (3229 sites by
+                                                  656 rows), 3,843,306 um2
+keep-out          north-east, 744.00 x 389.34 um  south-west, 743.90 x 387.45 um
+                                                  snapped outwards, 744.00 x 389.34 um
+symbols, ``clk``  west                            north
+LLR stream        east                            east
+AXI4-Lite         south                           west, north of the keep-out
+free area         1,752,406 um2                   1,767,104 um2
+utilization       46% +- 1 point                  the same, held by the floorplan check
+================  ==============================  ===================================
+
+The derivative builds in ``build/tcm_sova_c`` with its settings in
+``flow/designs/tcm_sova_c.tcl`` and its floorplan in
+``flow/designs/tcm_sova_c_floorplan.tcl``, both read after tcm_sova's, and
+``make signoff-c`` takes it to GDS, its whole sign-off run and its own checks.
+Each design's settings give its keep-out corner and size, its pin edges with
+their spans, the gaps and spans that the floorplan check holds them to, and
+the edge of its scan ports, and the floorplan, the row cut and blockage beside
+the keep-out, pin placement, chain stitching, the floorplan check and the
+views' checks read them there. The released layouts rebuild to their digests
+with those scripts.
+
+Floorplan
+~~~~~~~~~
+
+The memories block Metal1 to Metal4 and Metal5 runs east to west, so a net
+crosses a memory only east to west on Metal5, between the memory grid's straps,
+and north to south only through a gap between memories. In a core 1509.6 um
+wide, two unturned two-port memories (685.49 um each) fill a row and leave a
+channel of 138.6 um. The ACS array, the BMU and the trace hold about 0.70 of
+the 0.81 mm2 of cells, and they must face all four decision memories, since
+the trace's read address select closes a one-cycle path to every decision
+memory's address and enables.
+
+Two floorplans were laid out to placement and global route (run record
+``21_release_1_5`` has the comparison):
+
+* Rows (candidate A): D2 and D3 on the north edge (R0, pins down), band 1 of
+  832 um under them, D0 and D1 (MX, pins up) under band 1, R0 and R1 under D0
+  and D1, and band 2 with S east of the keep-out. Every net between the bands
+  passes the channel between D0 and D1. Counted from the netlist that keeps
+  the units' borders (``make crossing-count``), 190 nets cross with the stream
+  control in band 1 and 232 with it in band 2, against 295 to 343 vertical
+  tracks on Metal2 and Metal4 after the capacity cuts. The first global route
+  overflowed by 4,901 tracks, in the channel and along the die's west and
+  east edges, where nets went round D0 and D1; with no cells in the channel
+  and its Metal2 cut as the layers above, 3,250. The count missed what the
+  placer adds: the BMU's tables and parts of the trace went to band 2, and
+  repeaters and the clock tree cross as well.
+* Columns (candidate B, kept): the five two-port memories turned a quarter,
+  385.37 um wide, D2 and D0 west (R90, pins east) and D3, D1 and S east
+  (R270, pins west), each column from the north edge down with 10 um between
+  memories. Band 1 is the 678.8 um between the columns' halos, from the north
+  edge to the south pocket under S. The reorder memories are turned as well
+  (R90 and R270), facing each other across a reorder channel of 60.48 um in
+  the pocket under D0, north of the keep-out, with an 80 um strip on the west
+  edge for the register block and the AXI pins. Nets cross the columns east
+  to west on Metal5. The first global route overflowed by 53 tracks, every
+  path group was positive at placement, and the cells took 814,471 um2 after
+  the repair on global routes.
+
+Two other places for the reorder memories were tried and dropped: unturned in
+the pocket under S, facing each other (overflow 566, then 400 with a narrower
+reorder channel, since every net to the reorder channel passed a gap of 16 to
+39 um or the edge of the keep-out), and unturned across the south end of band
+1 (the pocket under S filled with logic that reached band 1 through a 71 um
+gap, 486 nets across it, and global routing stopped).
+
+The memories' Metal4 supply pins lie east to west once turned, parallel to
+Metal5, so the turned memories join the core grid's TopMetal1 straps straight
+above them through stacked vias (a macro grid with only the connection), and
+the unturned memories keep their Metal5 straps.
+
+Budgets
+~~~~~~~
+
+Budgets are tcm_sova's at 10 ns: 1.7 ns after each macro read for the wire,
+the capture register's setup and the skew. With the memories in columns, the
+trace's read address select spans from D0's data pins on the west column's
+east edge to D3's address pins on the east column's west edge, 0.74 mm across
+the band plus up to 1.4 mm along it, about the 1.9 to 2.0 mm of tcm_sova; the
+read address select and memory reads groups are the ones to watch, with the
+ACS loop, whose array lies in a band narrower than tcm_sova's. Setup near
+tcm_sova's +0.6 ns, IR drop near 0.04% and power near tcm_sova's are
+expected; no power limit applies to the derivative and its table is reported.

@@ -60,3 +60,10 @@ run,date,commit or state,stage reached,WNS_ns,TNS_ns,hold_WNS_ns,overflow,DRC co
 20_release_1_4 (tcm_sova_a1),2026-12-25,ad4b02d (clean checkout beside the locked limits),make DESIGN=tcm_sova_a1 signoff and signoff --release: SIGNOFF PASS with lock and frozen,0.646,0,0.052,0,0,814386
 20_release_1_4 (tcm_sova_b),2026-12-25,ad4b02d (clean checkout beside the locked limits),make signoff-b and signoff --release: SIGNOFF PASS with lock,0.584,0,0.057,0,0,848359
 20_release_1_4 (tcm_sova_110),2026-12-25,ad4b02d (clean checkout beside the locked limits),make signoff-110 and signoff --release: SIGNOFF PASS with lock,0.152,0,0.050,0,0,820971
+21_candidate A rows (tcm_sova_c),2026-12-25,f3c5e3e,global_route (after its repair),-0.171,-0.936,0.078,4901,,831746
+21_candidate A rows with an empty channel (tcm_sova_c),2026-12-25,4a6ced1,global_route (after its repair),0.160,0,0.061,3250,,831131
+21_trial candidate B with R0 and R1 under S (tcm_sova_c),2026-12-25,working tree (floorplan trial),global_route (after its repair),0.155,0,0.033,732,,816533
+21_trial candidate B with R0 and R1 under S and a 60.48 um reorder channel (tcm_sova_c),2026-12-25,working tree (floorplan trial),global_route (after its repair),0.137,0,0.076,806,,830086
+21_trial candidate B with R0 and R1 across band 1 (tcm_sova_c),2026-12-25,working tree (floorplan trial),global_route stopped (486 nets across a 71 um gap),,,,,,
+21_candidate B columns (tcm_sova_c),2026-12-25,2a28485,global_route (after its repair),0.186,0,0.079,49,,814471
+21_candidate B columns routed (tcm_sova_c),2026-12-25,2a28485,final (flow figures),0.474,0,0.049,0,0,814499
