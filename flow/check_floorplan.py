@@ -243,6 +243,13 @@ class Def:
                 layer = words[index + 1]
                 points = []
                 width = self.um(words[index + 2]) if special and re.fullmatch(r"\d+", words[index + 2]) else 0.0
+            elif word == "RECT" and layer and points and index + 6 < len(words):
+                # a patch given relative to the last point
+                x0, y0 = points[-1]
+                dx0, dy0, dx1, dy1 = (self.um(words[index + k]) for k in (2, 3, 4, 5))
+                self.wires.append((layer, 0.0, [(x0 + dx0, y0 + dy0), (x0 + dx1, y0 + dy1)], special))
+                index += 7
+                continue
             elif word == "(" and layer:
                 x, y = words[index + 1], words[index + 2]
                 last = points[-1] if points else (0.0, 0.0)

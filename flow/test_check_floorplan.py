@@ -115,6 +115,11 @@ def main():
     nets = text.index("\nNETS ")
     cut = text[:nets] + text[nets:].replace("( PIN scan_out[3] )", "( PIN scan_out_cut )", 1)
     cases["chain cut"] = (cut, "chain 3")
+    # a routed wire patch in the middle of the keep-out, given relative to its point
+    first = re.compile(r"^( +- \S+ (?:\( \S+ \S+ \) ?)+)", re.M).search(text, nets)
+    patch = (f" + ROUTED Metal2 ( {(keepout[0] + keepout[2]) // 2} {(keepout[1] + keepout[3]) // 2} )"
+             f" RECT ( -100 45 100 565 )")
+    cases["wire in keep-out"] = (text[:first.end(1)] + patch + text[first.end(1):], "shapes lie in the keep-out")
 
     failures = 0
     code, output = run(good_def, settings_path)
