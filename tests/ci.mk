@@ -133,8 +133,9 @@ signoff: layout
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(BUILD_DIR)/signoff/$(DESIGN)
 	$(MAKE) own-checks
 else ifeq ($(DESIGN),tcm_sova_c)
-# The derivative's layout is new at this release, so it has no digest to match yet.
+# The derivative's layout was released at 1.5 and is held to its digests from then on.
 own-checks: layout
+	$(MAKE) base-digest-check base-digest-selftest layout-digest-check layout-digest-selftest
 	$(MAKE) check-spares check-spares-selftest
 	$(MAKE) scan-sim scan-sim-selftest xreset-sim VERIFY_STAGE=final
 	$(MAKE) check-floorplan check-selftest check-floorplan-routed
@@ -142,6 +143,7 @@ own-checks: layout
 	$(MAKE) power-table power-table-selftest
 
 signoff: layout
+	$(MAKE) base-digest-check layout-digest-check
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(BUILD_DIR)/signoff/$(DESIGN)
 	$(MAKE) own-checks
 else
