@@ -349,3 +349,74 @@ LLR output, min        1.056       0.668       0.445
 
 Its supply sources for the drop analysis are in
 ``signoff/tcm_sova_110.sources.toml``, at the same straps as tcm_sova's.
+
+Derivative tcm_sova_c
+---------------------
+
+The derivative tcm_sova_c is tcm_sova's RTL, clocks, resets, port budgets,
+supply scheme and scan on the second chip's portrait slot. Everything above
+holds for it except its outline, keep-out, pin edges and the figures of its
+own layout (run record ``21_release_1_5``):
+
+============================  ==============================================
+item                          tcm_sova_c
+============================  ==============================================
+outline                       1549.92 x 2479.68 um (3229 sites by 656 rows)
+keep-out                      south-west, from the block's corner (0, 0) to
+                              (744.00, 389.34) um: no cells, wiring, straps
+                              or obstructions of the abstract
+ID register                   tcm_sova's
+``clk`` insertion, slow       1.528 to 2.031 ns, skew 0.342 ns
+``clk`` insertion, fast       0.699 to 0.937 ns, skew 0.165 ns
+``axi_clk`` insertion         0.516 to 0.689 ns slow, 0.203 to 0.281 ns fast
+``llr_clk`` insertion         0.621 to 0.707 ns slow, 0.241 to 0.310 ns fast
+static IR drop                0.040% (worst rail, VDD; VSS 0.038%)
+============================  ==============================================
+
+==========  ==================================  =====================  ===============
+edge        ports                               span (um)              layers
+==========  ==================================  =====================  ===============
+north       ``clk``, ``rst_n``, symbols, scan,  x 440.6 to 1107.8      Metal2, Metal4
+            ``test_mode``
+west        ``axi_clk``, ``axi_rst_n``, AXI     y 400.7 to 1054.2      Metal3
+east        ``llr_clk``, ``llr_rst_n``, LLRs    y 290.6 to 354.5       Metal3
+==========  ==================================  =====================  ===============
+
+The north pins enter band 1 between the two columns of memories, the west
+pins the register block's strip north of the keep-out, and the east pins the
+FIFO's pocket under the subset memory. The chains' ports are on the north
+edge; the chains hold the same flops by clock as tcm_sova's.
+
+Its views come from ``make DESIGN=tcm_sova_c views`` and are named
+``tcm_sova``, like tcm_sova's, so the second chip must take them from this
+level's build (``build/tcm_sova_c/views``). The abstract has the portrait
+outline, its 185 signal pins on the edges above and its supply pins on
+TopMetal1, and no obstruction in the keep-out. The read-back and the
+comparison with the block's derated timing passed with no arc optimistic (at
+most 4 ps pessimistic on AXI setup):
+
+=====================  ==========  ==========  ==========
+arc (worst bit)        slow, ns    typ, ns     fast, ns
+=====================  ==========  ==========  ==========
+symbol setup           0.076       0.004       -0.046
+symbol hold            0.644       0.474       0.368
+AXI setup              2.270       1.327       0.823
+AXI hold               0.269       0.165       0.107
+AXI output, max        1.512       0.941       0.603
+AXI output, min        0.998       0.634       0.425
+LLR output, max        1.559       0.960       0.629
+LLR output, min        1.066       0.674       0.459
+``m_llr_ready`` setup  2.732       1.658       1.045
+``m_llr_ready`` hold   -0.077      -0.044      -0.029
+``clk`` late           1.877       1.248       0.889
+``clk`` early          1.389       0.921       0.655
+``axi_clk`` late       0.598       0.376       0.251
+``axi_clk`` early      0.433       0.272       0.176
+``llr_clk`` late       0.577       0.377       0.267
+``llr_clk`` early      0.491       0.308       0.199
+=====================  ==========  ==========  ==========
+
+Its supply sources for the drop analysis are in
+``signoff/tcm_sova_c.sources.toml``, at the chip's TopMetal2 straps over the
+block's TopMetal1 straps, as for tcm_sova. Its own fill figures were not
+measured.

@@ -1022,3 +1022,34 @@ read address select and memory reads groups are the ones to watch, with the
 ACS loop, whose array lies in a band narrower than tcm_sova's. Setup near
 tcm_sova's +0.6 ns, IR drop near 0.04% and power near tcm_sova's are
 expected; no power limit applies to the derivative and its table is reported.
+
+Places of the kept floorplan (lower-left corners, um):
+
+==============  =====  ===================  ==========================================
+macro           turn   place                faces
+==============  =====  ===================  ==========================================
+D2              R90    (20.16, 1769.04)     band 1, from the west column's top
+D0              R90    (20.16, 1073.52)     band 1, 10 um under D2
+D3              R270   (1144.32, 1769.04)   band 1, from the east column's top
+D1              R270   (1144.32, 1073.52)   band 1, 10 um under D3
+S               R270   (1144.32, 378.00)    band 1, at the east column's foot
+R0              R90    (100.32, 400.68)     R1, across the 60.48 um reorder channel
+R1              R270   (279.36, 400.68)     R0; the channel opens north to band 1
+==============  =====  ===================  ==========================================
+
+Band 1 is 678.8 um wide between the columns' halos and runs from the north
+edge down to the keep-out's edge, with the register strip (80 um) and the
+reorder memories in the pocket under D0 and the FIFO's pocket under S east of
+the keep-out. The free area, the core less the keep-out with the row beside it and the
+memories with their halos, is 1,767,104 um2, 0.8% more than tcm_sova's.
+
+What closure changed
+~~~~~~~~~~~~~~~~~~~~
+
+The columns met every target at their first route (setup +0.556 ns, hold
++0.048 ns at sign-off, 814,499 um2, 46.1% of the free area), so closure
+changed the floorplan, not sizing or the tree: the reorder memories moved
+from facing each other under S to turned under D0, which took the
+global-route overflow from 566 to 53 tracks. The turned memories needed
+their own connection to the grid, and the floorplan check's DEF reader was
+corrected for the south-west keep-out (run record ``21_release_1_5``).

@@ -285,7 +285,7 @@ target                          tcm_sova (100 MHz)      tcm_sova_110
 core clock                      10.0 ns                 9.09 ns
 setup, slow, func               +0.646 ns               +0.152 ns
 hold, fast                      +0.051 ns               +0.050 ns
-shift setup / hold              +1.583 / +0.080 ns      +1.649 / +0.062 ns
+shift setup / hold              +1.583 / +0.051 ns      +1.649 / +0.062 ns
 throughput (locked bench)       200 Mb/s                220 Mb/s
 latency                         661 cycles              662 cycles
 static IR drop, worst rail      0.036% (VSS)            0.054% (VSS), VDD 0.045%
@@ -306,6 +306,10 @@ mutants, all / control          26 of 30, 18 of 20      26 of 30, 18 of 20
 power at sign-off               64.2 mW                 71.7 mW
 power with accesses counted     73.4 mW (limit 75.0)    81.9 mW (no limit)
 ==============================  ======================  ======================
+
+tcm_sova's shift hold was first written here as +0.080 ns. The whole run of
+release 1.5 on the same layout (its digest matches) gives +0.051 ns at the
+fast corner, as the README had it (run record ``21_release_1_5``).
 
 The shift figures are the first rows of sign-off's shift-mode setup report at
 the slow corner and hold report at the fast corner. The grade's hold is the

@@ -67,3 +67,8 @@ run,date,commit or state,stage reached,WNS_ns,TNS_ns,hold_WNS_ns,overflow,DRC co
 21_trial candidate B with R0 and R1 across band 1 (tcm_sova_c),2026-12-25,working tree (floorplan trial),global_route stopped (486 nets across a 71 um gap),,,,,,
 21_candidate B columns (tcm_sova_c),2026-12-25,2a28485,global_route (after its repair),0.186,0,0.079,49,,814471
 21_candidate B columns routed (tcm_sova_c),2026-12-25,2a28485,final (flow figures),0.474,0,0.049,0,0,814499
+21_release_1_5 (tcm_sova),2026-12-25,bb06e4c (clean checkout beside the locked limits),make signoff: SIGNOFF PASS with lock and record,0.646,0,0.051,0,0,814386
+21_release_1_5 (tcm_sova_a1),2026-12-25,bb06e4c (clean checkout beside the locked limits),make signoff (A1): SIGNOFF PASS with lock and frozen,0.646,0,0.052,0,0,814386
+21_release_1_5 (tcm_sova_c),2026-12-25,bb06e4c (clean checkout beside the locked limits),make signoff-c and signoff --release: SIGNOFF PASS with lock and record,0.556,0,0.048,0,0,814499
+21_release_1_5 --release (tcm_sova),2026-12-25,bb06e4c (clean checkout beside the locked limits),signoff --release: SIGNOFF PASS with lock and record,0.646,0,0.051,0,0,814386
+21_release_1_5 --release (tcm_sova_a1),2026-12-25,bb06e4c (clean checkout beside the locked limits),signoff --release: SIGNOFF PASS with lock and frozen,0.646,0,0.052,0,0,814386

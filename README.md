@@ -9,8 +9,9 @@ window and computes each step's LLR word. Registers sit behind AXI4-Lite and
 the LLR words leave through an asynchronous FIFO on the outer stage's clock.
 The same RTL also builds a synthesized sky130hd reference netlist, which
 gives the same LLR stream bit for bit, a derivative, `tcm_sova_b`, whose
-decision memories let the trace follow every partner path, and a 110 MHz
-speed grade, `tcm_sova_110`, at 220 Mb/s (below).
+decision memories let the trace follow every partner path, a 110 MHz
+speed grade, `tcm_sova_110`, at 220 Mb/s, and `tcm_sova_c`, tcm_sova laid out
+again for a second chip's portrait slot (below).
 
 ![routed layout](doc/layout.png)
 
@@ -54,11 +55,42 @@ own checks passed on the same routed layouts (run record
   another (at c8cc55c), so `make test` now runs them in lanes side by side
   (tests/ci.mk), which took 14.8 minutes there at 0ec7ebb.
 
+Release 1.5 is being made from one clean checkout at commit bb06e4c, placed
+where the locked limits are found, and is not finished: on this host a whole
+sign-off run takes about 50 minutes, so its ten runs, one at a time, do not
+fit one working session. The runs go on from a checkout of the same commit
+with the same build folder; run record `runs/21_release_1_5.rst` says which
+have ended. It adds the derivative tcm_sova_c and keeps the four released
+layouts as they are. Since 1.4:
+
+- the derivative tcm_sova_c is tcm_sova's RTL, clocks, bench and targets
+  on the second chip's portrait outline (1549.92 x 2479.68 um, keep-out
+  south-west, pins north, east and west), with its own build folder,
+  settings and floorplan (`flow/designs/tcm_sova_c*.tcl`), configuration
+  and locked limits, and `make signoff-c`; its memories stand in two columns
+  turned a quarter, which beat a floorplan in rows (global-route overflow
+  53 tracks against 4,901) (below);
+- each design's settings give its keep-out corner and size, pin edges,
+  spans and gaps, and scan edge, and the floorplan, row cut, pin placement,
+  chain stitching, the floorplan check and the views' checks read them;
+  tcm_sova, A1, tcm_sova_b and the grade rebuild to their digests with them;
+- the grade has a digest of its whole routed layout, taken from release
+  1.4's commit, and `make signoff-110` checks it;
+- `make crossing-count` counts the nets between two logic bands from the
+  netlist, and `make density-picture` draws the placed cells' density;
+- the floorplan check reads a routed wire's RECT patch relative to its point
+  (it had reported wires at the die's origin), and holds tcm_sova_c's
+  utilization within a point of 46%;
+- CI runs the derivative's early sign-off run on its synthesized netlist and
+  the floorplan and scan checks on its placed design; its bench, coverage
+  and mutants are tcm_sova's and run in its whole sign-off run.
+
 ## Targets and results
 
 Figures come from the release run of 1.4 from a clean checkout at commit
 ad4b02d (run record `runs/20_release_1_4.rst`), whose layouts of A0 and A1
-are release 1.3's to the byte, unless another run is named.
+are release 1.3's to the byte, unless another run is named. Release 1.5's
+`make signoff` run of tcm_sova gave the same figures on the same layout.
 
 | target | specification | tcm_sova (A0) | revision A1 |
 |---|---|---|---|
@@ -99,6 +131,14 @@ the port comparison with release 1.1 (A0 and tcm_sova_b) and between A0 and
 A1 with their self-tests, A1's new paths, and the reference match of A0, A1
 and the grade, in which the sky130 reference netlist and the routed IHP
 netlist give the same 2,112 LLR words as the model.
+
+The derivative tcm_sova_c is not yet released: in release 1.5's checkout
+its `make signoff-c` run ended in SIGNOFF PASS (30 checks, `lock` and
+`record` passing) with its own checks passing, and its `--release` run
+passed too, as did tcm_sova's and A1's `--release` runs, but release 1.5's
+runs of tcm_sova_b and the grade (make and `--release`) are still to run
+(run record 21). Its targets and
+figures are below.
 
 Since the first signed-off pass the trace follows the partner path of every
 step over the whole update window, and a new stream starts at once after
@@ -171,10 +211,20 @@ specification applies to power.
   netlist came out 5,167 um2 smaller than tcm_sova's at 10 ns) and the
   repair on global routes stopping short of the routed extraction, whose
   misses the routed ECO stage now repairs (run record 20).
-- The grade's views name the block `tcm_sova`, like tcm_sova's, so the chip
-  must take them from the grade's build folder. The grade runs no port
-  comparison with release 1.1 (its RTL and bench are A0's, which runs it)
-  and has no density figures of its own. It has A0's mutant survivors.
+- Release 1.5 is not finished (above): `make signoff-b`, `make signoff-110`
+  and the `--release` runs of tcm_sova_b and the grade are still to run in its checkout at
+  bb06e4c. tcm_sova_c is signed off in that checkout (its make run and its
+  `--release` run), but is not released until they end.
+- The grade's and tcm_sova_c's views name the block `tcm_sova`, like
+  tcm_sova's, so each chip must take them from its level's build folder.
+  Neither runs a port comparison with release 1.1 (their RTL and bench are
+  A0's, which runs it), and neither has density figures of its own. Both
+  have A0's mutant survivors.
+- The crossing count of a floorplan in rows (`make crossing-count`) counts
+  the nets between the units as synthesized; the placer moved parts of band
+  1's logic into band 2, so the demand at global route was about twice the
+  count (an estimate from the overflow, run record 21). It stands as a
+  lower bound.
 - The whole `make signoff` run ran the DRC deck with its extra rules; the
   release run leaves them out above 10,000 cells. The density rules ran once
   for the chip's fill, which the block alone does not meet (integration
@@ -264,6 +314,50 @@ capture register, as the budget foretold. The views are named `tcm_sova`
 and must be taken from the grade's build, since its clock tree is deeper
 than tcm_sova's (integration notes).
 
+## Derivative tcm_sova_c
+
+`tcm_sova_c` is tcm_sova's RTL (A0), clocks, bench, cases and targets on the
+second chip's portrait slot: 1549.92 x 2479.68 um, with the chip's process
+monitor in the south-west corner and the symbols north, the LLR stream east
+and AXI4-Lite west. Its memories stand in two columns, turned a quarter with
+their pins facing the logic between them, which Metal5 crosses east to west;
+a floorplan in rows left every net between its two logic bands one channel
+and overflowed at global route (plan, Derivative tcm_sova_c; run record 21).
+`make signoff-c` builds it to GDS, the whole sign-off and the project's own
+checks in `build/tcm_sova_c/`. Its views are named `tcm_sova` and must be
+taken from this build.
+
+![routed layout of tcm_sova_c](doc/layout_c.png)
+
+Figures from the `make signoff-c` run of release 1.5 in its clean checkout
+at commit bb06e4c (SIGNOFF PASS, 30 checks, with `lock` and `record`; run
+record `runs/21_release_1_5.rst`); the working checkout's runs on the same
+layout (equal digests) gave the same figures:
+
+| target | specification | measured |
+|---|---|---|
+| core clock, slow corner with OCV | 100 MHz, setup slack >= 0 | +0.556 ns |
+| hold, fast corner | slack >= 0 | +0.048 ns |
+| scan shift | 25 MHz, slack >= 0 | +1.624 ns setup, +0.058 ns hold |
+| throughput | >= 200 Mb/s | 200.0 Mb/s |
+| latency | <= 1,600 cycles | 661 cycles |
+| static IR drop per rail | <= 3% | 0.040% (VDD) |
+| utilization of its own free area | 46% +- 1 point, spares counted | 46.1% (814,499 of 1,767,104 um2) |
+| outline | 3,842,000 to 3,844,000 um2 (locked), 1549.92 x 2479.68 um | 3,843,306 um2 |
+| keep-out | south-west, 744.00 x 389.34 um, clear | no cell, macro, wire or strap in it; blocked on placement and every routing layer; no obstruction of the abstract in it |
+| pin edges | symbols, `clk`, `rst_n`, scan, `test_mode` north; LLR east; AXI west, north of the keep-out | north 33 pins (x 440.6 to 1107.8 um), east 52 (y 290.6 to 354.5 um), west 100 (y 400.7 to 1054.2 um) |
+| layers | signals Metal1 to Metal5; supply Metal5 and TopMetal1 | as specified; TopMetal2 unused |
+| DRC, LVS | 0, clean | 0 markers (862 rules, with the extra rules), clean |
+| spare plan | A0's | `make check-spares` passed, with its self-test |
+| scan shift simulation | every chain, every memory idle | 8 chains |
+| reset from X | control outputs known | passed |
+| floorplan check, clock report, path groups | run | passed; clk insertion 1.528 to 2.031 ns slow; every group positive |
+| reference match | bit for bit, 2,112 words | 2,112 of 2,112 words (its routed netlist) |
+| coverage, mutants | under its configuration | 100% lines, 99.2% branches by the locked bench; mutants 26 of 30, 18 of 20 by the locked bench, 27 of 30, 19 of 20 with the test-mode bench |
+| cells | at most 64,000 | 45,283 synthesized, 55,071 placed and routed |
+| timing views | bound the block | 16 port arcs at 3 corners, optimism at most 0.00 ps |
+| power, typical, workload | none | 64.0 mW (sign-off); 73.2 mW with the memories' accesses counted, an estimate |
+
 ## Documents
 
 - `doc/plan.rst`: the specification, with the decoding rules, clocking,
@@ -277,7 +371,7 @@ than tcm_sova's (integration notes).
 - `doc/design_review.rst`: the review findings and the tests that cover them.
 - `eco/`: revision A1's RTL and bench changes as patches, its design file,
   the digests of tcm_sova's and tcm_sova_b's released base layers, and the
-  digests of the three released routed layouts.
+  digests of the four released routed layouts.
 - `runs/`: the run table (`runs/runs.csv`) and a record of each run that
   decided something.
 
@@ -290,12 +384,15 @@ in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make test` | the landing check, in lanes side by side within 15 threads: model tests, the bench, coverage and mutants through sign-off on both builds, the bench alone on revision A1 (its patches applied) and on the 110 MHz grade, the flow through placement and scan stitching with its checks, equivalence of that netlist with the RTL, and the early sign-off run on each level |
+| `make test` | the landing check, in lanes side by side within 15 threads: model tests, the bench, coverage and mutants through sign-off on both builds, the bench alone on revision A1 (its patches applied) and on the 110 MHz grade, the flow through placement and scan stitching with its checks on tcm_sova and tcm_sova_c, equivalence of that netlist with the RTL, and the early sign-off run on each level |
 | `make layout` | synthesis to the routed, filled GDS with the spare cells, and the layout picture |
 | `make signoff` | everything to GDS, the base-layer and layout digest checks, the whole sign-off run and the project's own checks on the routed layout (spares, scan shift, reset from X, floorplan, clock report, path groups, views, power table, port comparison, reference match), then the same for revision A1 (`make DESIGN=tcm_sova_a1 signoff`) |
 | `make signoff-b` | the same for the derivative tcm_sova_b (also `make DESIGN=tcm_sova_b TARGET`), with its digests |
-| `make signoff-110` | the same for the 110 MHz grade in `build/tcm_sova_110/` (also `make DESIGN=tcm_sova_110 TARGET`) |
-| `make layout-digest-check` | a rebuilt released layout's whole final DEF against the digest recorded at release 1.3 (`layout-digest-record`, `layout-digest-selftest`) |
+| `make signoff-110` | the same for the 110 MHz grade in `build/tcm_sova_110/` (also `make DESIGN=tcm_sova_110 TARGET`), with its layout digest |
+| `make signoff-c` | the same for the derivative tcm_sova_c in `build/tcm_sova_c/` (also `make DESIGN=tcm_sova_c TARGET`) |
+| `make crossing-count` | the nets that must cross between two logic bands of a floorplan in rows, from the netlist with the units' borders, against the channel's tracks |
+| `make density-picture`, `make congestion-picture` | the placed cells' density map and the global router's congestion map, to compare floorplans |
+| `make layout-digest-check` | a rebuilt released layout's whole final DEF against the digest recorded at its release (`layout-digest-record`, `layout-digest-selftest`) |
 | `make path-groups-placed` | the worst paths, total negative slack and failing endpoints by group on the placed database, before the tree |
 | `make DESIGN=tcm_sova_a1 layout` | revision A1: its RTL and benches patched from `eco/` into `build/a1/`, tcm_sova's layout checked against the recorded digest, the change list on its routed database, extraction, final checks and GDS |
 | `make DESIGN=tcm_sova_a1 eco-paths` | every net of A1's change list with its worst setup and hold slack, in both modes |
