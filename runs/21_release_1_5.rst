@@ -10,7 +10,7 @@ released. The plan's section Derivative tcm_sova_c gives the floorplan and
 budgets; design review findings G1 to G5 name the test or run that answers
 each.
 
-The release is being made from one clean clone of commit bb06e4c at
+The release was made from one clean clone of commit bb06e4c at
 ``/work/release15``, beside the folder that holds the locked limits, with an
 empty build folder of its own. The clean clones' and trials' build folders
 of earlier steps were removed first (112 GB free after); the working
@@ -30,19 +30,28 @@ changed. In that clone we ran:
   checks ran to their end).
 
 On this host a whole sign-off run took about 50 minutes (tcm_sova 51, A1
-54; tcm_sova_c's DRC alone 41), twice release 1.4's, most of it in the DRC deck with
-its extra rules, so the release's ten runs, one at a time, do not fit one
-working session. Ended in this session: ``make signoff`` (tcm_sova and A1)
-and ``make signoff-c``, each to its end, and ``signoff run ... --release``
-for ``signoff/tcm_sova_c.toml`` (17:21 to 17:41), ``signoff/tcm_sova.toml``
-(17:41 to 17:59) and ``signoff/tcm_sova_a1.toml`` (17:59 to 18:18), 18 to 19
-minutes each. Still to run, from a checkout of the same commit with the same
-build folder, one at a time: ``make signoff-b``, ``make signoff-110`` and the
-``--release`` runs for ``signoff/tcm_sova_b.toml`` and
-``signoff/tcm_sova_110.toml``. The planned order put tcm_sova_b's and the
-grade's make runs before the derivative's; the derivative went first so that its whole run and own
-checks ended in this session. The clone's only changed files so far are the
-layout pictures, which each make run draws again.
+54; tcm_sova_c's DRC alone 41), twice release 1.4's, most of it in the DRC
+deck with its extra rules, so the release's ten runs, one at a time, did not
+fit one working session. The first session ran ``make signoff`` (tcm_sova
+and A1) and ``make signoff-c``, each to its end, and ``signoff run ...
+--release`` for ``signoff/tcm_sova_c.toml`` (17:21 to 17:41),
+``signoff/tcm_sova.toml`` (17:41 to 17:59) and ``signoff/tcm_sova_a1.toml``
+(17:59 to 18:18), 18 to 19 minutes each. The next session went on in the
+same clone, untouched in between (``git status`` showed only the redrawn
+layout pictures), with the same build folder, one whole run at a time:
+
+* ``make signoff-b``: 18:38 to 19:41 (verdict at 19:25, then its own checks);
+* ``make signoff-110``, started at tcm_sova_b's verdict, so that tcm_sova_b's
+  own checks ran beside it: 19:25 to 20:18 (verdict at 20:09);
+* ``signoff run signoff/tcm_sova_b.toml --release``: 20:09 to 20:29, beside
+  the grade's own checks;
+* ``signoff run signoff/tcm_sova_110.toml --release``: 20:29 to 20:47.
+
+The planned order put tcm_sova_b's and the grade's make runs before the
+derivative's; the derivative went first so that its whole run and own checks
+ended in the first session. Each make run of the release ran to its end
+once. The clone's only changed files are the layout pictures, which each
+make run draws again.
 
 Verdicts
 --------
@@ -52,10 +61,14 @@ Verdicts
    tcm_sova      SIGNOFF PASS tcm_sova: 30 passed; not applicable: frozen, rebuilt, levels, faults
    tcm_sova_a1   SIGNOFF PASS tcm_sova_a1: 31 passed; not applicable: rebuilt, levels, faults
    tcm_sova_c    SIGNOFF PASS tcm_sova_c: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   tcm_sova_b    SIGNOFF PASS tcm_sova_b: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   tcm_sova_110  SIGNOFF PASS tcm_sova_110: 30 passed; not applicable: frozen, rebuilt, levels, faults
    --release:
    tcm_sova_c    SIGNOFF PASS tcm_sova_c: 30 passed; not applicable: frozen, rebuilt, levels, faults
    tcm_sova      SIGNOFF PASS tcm_sova: 30 passed; not applicable: frozen, rebuilt, levels, faults
    tcm_sova_a1   SIGNOFF PASS tcm_sova_a1: 31 passed; not applicable: rebuilt, levels, faults
+   tcm_sova_b    SIGNOFF PASS tcm_sova_b: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   tcm_sova_110  SIGNOFF PASS tcm_sova_110: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 ``lock`` and ``record`` passed in all of them, and A1's ``frozen`` (base layers,
 clock tree, ports, pins and outline: 0 changes). tcm_sova's figures equal
@@ -74,6 +87,37 @@ runs equal, self-test reported at ``s_axi_rvalid``), A1's new paths (worst
 setup +3.564 ns, hold +0.292 ns in ``func``) and the port comparison between
 A0 and A1 (127,172 allowed STATUS bit 3 and 13 allowed 0x20 differences; its
 self-test refused the broken A1 in all 12 runs).
+
+tcm_sova_b's figures equal release 1.4's: setup +0.584 ns, hold +0.057 ns,
+shift +2.045 / +0.058 ns, 200 Mb/s, 669 cycles, IR drop 0.261%, 848,359
+um2, 56.1 mW at sign-off. Its make run checked its base-layer and whole-layout
+digests before the whole run and again, with their self-tests (8 and 12
+cases), in its own checks, which passed: the spare cells (95 groups, 0
+beyond 150 um) with their self-test, scan shift through all 8 chains with
+all 11 memories idle (the self-test found the memory that it enabled),
+reset from X, the routed floorplan check, the clock report, the path groups
+(all paths +0.453 ns setup, +0.060 ns hold, the flow's timer), the views
+with their self-test, the power table with its self-test (73.0 mW with the
+accesses counted) and the port comparison with release 1.1 (12 of 12 runs
+equal, 2,513,792 lines; the self-test's late ``s_axi_rvalid`` bench differed
+in all 12).
+
+The grade's figures equal release 1.4's too: setup +0.152 ns at 9.09 ns,
+hold +0.050 ns, shift +1.649 / +0.062 ns, 220 Mb/s, 662 cycles, IR drop
+0.054%, 820,971 um2, 71.7 mW at sign-off. Its make run checked the whole-DEF
+digest recorded at this release from release 1.4's commit, before its whole
+run and in its own checks with its self-test (12 cases), and its own checks
+passed: the spare cells (75 groups) with their self-test, scan shift through
+all 8 chains with all 7 memories idle, reset from X, the routed floorplan
+check, the reference match (the sky130 netlist and the grade's routed
+netlist each give the model's 2,112 words), the clock report, the path
+groups on the placed and the routed layout, the views with their self-test
+(optimism at most 0.00 ps) and the power table with its self-test (81.9 mW
+with the accesses counted).
+
+The ``--release`` runs of tcm_sova_b and the grade gave the same figures as
+their make runs and passed the release bars with nothing open (``lock`` and
+``record`` passing in each).
 
 tcm_sova_c's make run ended in SIGNOFF PASS with the same figures as the
 working checkout's runs (Targets, below), and its own checks passed: the
@@ -366,11 +410,11 @@ rebuilt again after the turned memories' grid joined the power-grid script
    eco/tcm_sova_c_layout.txt          207,924     976ef2958e93d20f  recorded at this release (2e3bbf5)
    eco/tcm_sova_c_base_layers.txt     152,179     21119d76fe0d514a  recorded at this release (2e3bbf5)
 
-Every digest check of the release's make runs so far passed (``make signoff``:
-A0's base layers and whole layout, A1's whole layout). tcm_sova_b's and the
-grade's are checked by their make runs, which are still to come; both
-layouts were built in the release's checkout and matched their digests in
-the working checkout's rebuilds. tcm_sova_c's two digests were recorded from
+Every digest check of the release's make runs passed: A0's base layers and
+whole layout and A1's whole layout in ``make signoff``, tcm_sova_b's base
+layers and whole layout in ``make signoff-b``, and the grade's whole layout
+in ``make signoff-110``, each before the level's whole run and again with
+its self-test in its own checks. tcm_sova_c's two digests were recorded from
 the working checkout's layout, and the release checkout's final DEF matches
 both; its self-tests pass (12 and 8 cases), and ``make signoff-c`` checks
 them from the next release on.
@@ -397,7 +441,7 @@ What failed on the way, and what was not run
   (14:22) is the release above.
 * At 16:17 the scheduler of the make runs was stopped and tcm_sova_c's make
   run was started by hand after A1's verdict, ahead of tcm_sova_b's and the
-  grade's, since all ten runs could not end in this session.
+  grade's, since all ten runs could not end in the first session.
 * Not run: the density rules for the chip's fill on tcm_sova_c's GDS, a
   port comparison of tcm_sova_c with release 1.1 (its RTL and bench are
   A0's, which runs it), the placed path groups of tcm_sova's layout at this

@@ -72,3 +72,5 @@ run,date,commit or state,stage reached,WNS_ns,TNS_ns,hold_WNS_ns,overflow,DRC co
 21_release_1_5 (tcm_sova_c),2026-12-25,bb06e4c (clean checkout beside the locked limits),make signoff-c and signoff --release: SIGNOFF PASS with lock and record,0.556,0,0.048,0,0,814499
 21_release_1_5 --release (tcm_sova),2026-12-25,bb06e4c (clean checkout beside the locked limits),signoff --release: SIGNOFF PASS with lock and record,0.646,0,0.051,0,0,814386
 21_release_1_5 --release (tcm_sova_a1),2026-12-25,bb06e4c (clean checkout beside the locked limits),signoff --release: SIGNOFF PASS with lock and frozen,0.646,0,0.052,0,0,814386
+21_release_1_5 (tcm_sova_b),2026-12-25,bb06e4c (clean checkout beside the locked limits),make signoff-b and signoff --release: SIGNOFF PASS with lock and record,0.584,0,0.057,0,0,848359
+21_release_1_5 (tcm_sova_110),2026-12-25,bb06e4c (clean checkout beside the locked limits),make signoff-110 and signoff --release: SIGNOFF PASS with lock and record,0.152,0,0.050,0,0,820971

@@ -21,6 +21,46 @@ north-east corner, and the logic band between them.
 
 ## Release
 
+Release 1.5 was made on 2026-12-25 from one clean checkout at commit
+bb06e4c, placed where the locked limits are found, with an empty build
+folder. It carries five levels: tcm_sova (revision A0), its metal-only
+revision A1 (`tcm_sova_a1`), the derivative tcm_sova_b, the 110 MHz speed
+grade `tcm_sova_110`, and the derivative `tcm_sova_c` for the second chip's
+portrait slot (below). `make signoff` (tcm_sova and then revision A1),
+`make signoff-b`, `make signoff-110`, `make signoff-c`, and `signoff run ...
+--release` for `signoff/tcm_sova.toml`, `signoff/tcm_sova_a1.toml`,
+`signoff/tcm_sova_b.toml`, `signoff/tcm_sova_110.toml` and
+`signoff/tcm_sova_c.toml` all ended in **SIGNOFF PASS** (30 checks for
+tcm_sova, tcm_sova_b, tcm_sova_110 and tcm_sova_c, 31 for A1 with its frozen
+check; `lock` and `record` in each). Every digest check passed: the four
+released layouts are release 1.4's to the byte. The project's own checks
+passed on all five layouts (run record `runs/21_release_1_5.rst`). A whole
+sign-off run takes about 50 minutes on this host, so the release's runs
+went on over two working sessions in the same checkout and build folder,
+one whole run at a time; the record gives their times. Since 1.4:
+
+- the derivative tcm_sova_c is tcm_sova's RTL, clocks, bench and targets
+  on the second chip's portrait outline (1549.92 x 2479.68 um, keep-out
+  south-west, pins north, east and west), with its own build folder,
+  settings and floorplan (`flow/designs/tcm_sova_c*.tcl`), configuration
+  and locked limits, and `make signoff-c`; its memories stand in two columns
+  turned a quarter, which beat a floorplan in rows (global-route overflow
+  53 tracks against 4,901) (below);
+- each design's settings give its keep-out corner and size, pin edges,
+  spans and gaps, and scan edge, and the floorplan, row cut, pin placement,
+  chain stitching, the floorplan check and the views' checks read them;
+  tcm_sova, A1, tcm_sova_b and the grade rebuild to their digests with them;
+- the grade has a digest of its whole routed layout, taken from release
+  1.4's commit, and `make signoff-110` checks it;
+- `make crossing-count` counts the nets between two logic bands from the
+  netlist, and `make density-picture` draws the placed cells' density;
+- the floorplan check reads a routed wire's RECT patch relative to its point
+  (it had reported wires at the die's origin), and holds tcm_sova_c's
+  utilization within a point of 46%;
+- CI runs the derivative's early sign-off run on its synthesized netlist and
+  the floorplan and scan checks on its placed design; its bench, coverage
+  and mutants are tcm_sova's and run in its whole sign-off run.
+
 Release 1.4 was made on 2026-12-25 from one clean checkout at commit
 ad4b02d, placed where the locked limits are found. It carries four levels:
 tcm_sova (revision A0), its metal-only revision A1 (`tcm_sova_a1`), the
@@ -55,42 +95,14 @@ own checks passed on the same routed layouts (run record
   another (at c8cc55c), so `make test` now runs them in lanes side by side
   (tests/ci.mk), which took 14.8 minutes there at 0ec7ebb.
 
-Release 1.5 is being made from one clean checkout at commit bb06e4c, placed
-where the locked limits are found, and is not finished: on this host a whole
-sign-off run takes about 50 minutes, so its ten runs, one at a time, do not
-fit one working session. The runs go on from a checkout of the same commit
-with the same build folder; run record `runs/21_release_1_5.rst` says which
-have ended. It adds the derivative tcm_sova_c and keeps the four released
-layouts as they are. Since 1.4:
-
-- the derivative tcm_sova_c is tcm_sova's RTL, clocks, bench and targets
-  on the second chip's portrait outline (1549.92 x 2479.68 um, keep-out
-  south-west, pins north, east and west), with its own build folder,
-  settings and floorplan (`flow/designs/tcm_sova_c*.tcl`), configuration
-  and locked limits, and `make signoff-c`; its memories stand in two columns
-  turned a quarter, which beat a floorplan in rows (global-route overflow
-  53 tracks against 4,901) (below);
-- each design's settings give its keep-out corner and size, pin edges,
-  spans and gaps, and scan edge, and the floorplan, row cut, pin placement,
-  chain stitching, the floorplan check and the views' checks read them;
-  tcm_sova, A1, tcm_sova_b and the grade rebuild to their digests with them;
-- the grade has a digest of its whole routed layout, taken from release
-  1.4's commit, and `make signoff-110` checks it;
-- `make crossing-count` counts the nets between two logic bands from the
-  netlist, and `make density-picture` draws the placed cells' density;
-- the floorplan check reads a routed wire's RECT patch relative to its point
-  (it had reported wires at the die's origin), and holds tcm_sova_c's
-  utilization within a point of 46%;
-- CI runs the derivative's early sign-off run on its synthesized netlist and
-  the floorplan and scan checks on its placed design; its bench, coverage
-  and mutants are tcm_sova's and run in its whole sign-off run.
-
 ## Targets and results
 
 Figures come from the release run of 1.4 from a clean checkout at commit
 ad4b02d (run record `runs/20_release_1_4.rst`), whose layouts of A0 and A1
 are release 1.3's to the byte, unless another run is named. Release 1.5's
-`make signoff` run of tcm_sova gave the same figures on the same layout.
+`make signoff` run at bb06e4c gave the same slacks, rates, IR drop, areas
+and power on the same layouts (their digests match; run record
+`runs/21_release_1_5.rst`).
 
 | target | specification | tcm_sova (A0) | revision A1 |
 |---|---|---|---|
@@ -116,29 +128,24 @@ are release 1.3's to the byte, unless another run is named. Release 1.5's
 
 ## Status
 
-All four levels are signed off at release 1.4: tcm_sova (A0), its revision
-A1, tcm_sova_b and the 110 MHz grade tcm_sova_110. All eight sign-off runs
-of the release passed, A1's with its frozen check (no cell added, removed,
-moved or resized; base layers, clock tree, ports, pins and outline
-unchanged). The project's own checks passed on the release layouts: the
-whole-layout and base-layer digests with their self-tests, the spare cells
-(reach, mix, ties, connections; A1's used spares from its change list) with
-the check's self-test, scan shift through all eight chains with every memory
-idle on every level, reset-from-X simulation, the floorplan check (frozen
-outline, keep-out, pin sides, utilization), the clock report, the path
-groups, the views with their self-test, the power table with its self-test,
-the port comparison with release 1.1 (A0 and tcm_sova_b) and between A0 and
-A1 with their self-tests, A1's new paths, and the reference match of A0, A1
-and the grade, in which the sky130 reference netlist and the routed IHP
-netlist give the same 2,112 LLR words as the model.
-
-The derivative tcm_sova_c is not yet released: in release 1.5's checkout
-its `make signoff-c` run ended in SIGNOFF PASS (30 checks, `lock` and
-`record` passing) with its own checks passing, and its `--release` run
-passed too, as did tcm_sova's and A1's `--release` runs, but release 1.5's
-runs of tcm_sova_b and the grade (make and `--release`) are still to run
-(run record 21). Its targets and
-figures are below.
+All five levels are signed off at release 1.5: tcm_sova (A0), its revision
+A1, tcm_sova_b, the 110 MHz grade tcm_sova_110 and the derivative
+tcm_sova_c. All ten sign-off runs of the release passed, A1's with its
+frozen check (no cell added, removed, moved or resized; base layers, clock
+tree, ports, pins and outline unchanged). The project's own checks passed on
+the release layouts: the whole-layout and base-layer digests with their
+self-tests (A0, A1, tcm_sova_b, the grade), the spare cells (reach, mix,
+ties, connections; A1's used spares from its change list) with the check's
+self-test, scan shift through all eight chains with every memory idle on
+every level, reset-from-X simulation, the floorplan check (outline,
+keep-out, pin edges, utilization; with its self-test on tcm_sova_c's placed
+design), the clock report, the
+path groups, the views with their self-test, the power table with its
+self-test, the port comparison with release 1.1 (A0 and tcm_sova_b) and
+between A0 and A1 with their self-tests, A1's new paths, and the reference
+match of A0, A1, the grade and tcm_sova_c, in which the sky130 reference
+netlist and the routed IHP netlist give the same 2,112 LLR words as the
+model.
 
 Since the first signed-off pass the trace follows the partner path of every
 step over the whole update window, and a new stream starts at once after
@@ -211,10 +218,6 @@ specification applies to power.
   netlist came out 5,167 um2 smaller than tcm_sova's at 10 ns) and the
   repair on global routes stopping short of the routed extraction, whose
   misses the routed ECO stage now repairs (run record 20).
-- Release 1.5 is not finished (above): `make signoff-b`, `make signoff-110`
-  and the `--release` runs of tcm_sova_b and the grade are still to run in its checkout at
-  bb06e4c. tcm_sova_c is signed off in that checkout (its make run and its
-  `--release` run), but is not released until they end.
 - The grade's and tcm_sova_c's views name the block `tcm_sova`, like
   tcm_sova's, so each chip must take them from its level's build folder.
   Neither runs a port comparison with release 1.1 (their RTL and bench are
@@ -256,9 +259,10 @@ project's own checks in `build/tcm_sova_b/`.
 
 It carries the same spare cells as tcm_sova (95 groups and the five
 clusters, 0.76 points of its free area) and no fix. Figures from the
-`make signoff-b` run of release 1.4 from a clean checkout at commit ad4b02d
-(run record `runs/20_release_1_4.rst`), on a layout that is release 1.3's to
-the byte (its whole-DEF and base-layer digests match):
+`make signoff-b` run of release 1.5 from a clean checkout at commit bb06e4c
+(run record `runs/21_release_1_5.rst`), on a layout that is release 1.3's to
+the byte (its whole-DEF and base-layer digests match); release 1.4's run
+gave the same:
 
 | target | specification | measured |
 |---|---|---|
@@ -289,8 +293,9 @@ builds it to GDS, the whole sign-off and the project's own checks in
 
 ![routed layout of tcm_sova_110](doc/layout_110.png)
 
-Figures from the `make signoff-110` run of release 1.4 from a clean checkout
-at commit ad4b02d (run record `runs/20_release_1_4.rst`):
+Figures from the `make signoff-110` run of release 1.5 from a clean checkout
+at commit bb06e4c (run record `runs/21_release_1_5.rst`), on release 1.4's
+layout (its whole-DEF digest matches); release 1.4's run gave the same:
 
 | target | specification | measured |
 |---|---|---|
