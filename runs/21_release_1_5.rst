@@ -419,6 +419,18 @@ the working checkout's layout, and the release checkout's final DEF matches
 both; its self-tests pass (12 and 8 cases), and ``make signoff-c`` checks
 them from the next release on.
 
+CI
+--
+
+The derivative's lane (``ci-lane-c`` in ``tests/ci.mk``) runs its early
+sign-off run on its synthesized netlist and the flow to its stitched
+placement with the floorplan and scan checks (keep-out, pin edges and spans,
+utilization held, macro orientation, chains, layers) and the check's
+self-test. ``.ci/run`` on a clean clone at 71c0bb1 (this record's first
+commit with the release's verdicts), with an empty HOME and nothing else
+running on the host, passed in 748 s (12.5 minutes). At bb06e4c it had
+passed in 13.6 minutes beside a whole sign-off run.
+
 What failed on the way, and what was not run
 --------------------------------------------
 

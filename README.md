@@ -59,7 +59,9 @@ one whole run at a time; the record gives their times. Since 1.4:
   utilization within a point of 46%;
 - CI runs the derivative's early sign-off run on its synthesized netlist and
   the floorplan and scan checks on its placed design; its bench, coverage
-  and mutants are tcm_sova's and run in its whole sign-off run.
+  and mutants are tcm_sova's and run in its whole sign-off run. `.ci/run`
+  on a clean clone at 71c0bb1, with an empty HOME and nothing else running,
+  passed in 12.5 minutes (748 s).
 
 Release 1.4 was made on 2026-12-25 from one clean checkout at commit
 ad4b02d, placed where the locked limits are found. It carries four levels:
