@@ -10,6 +10,8 @@ include tools/flow.mk
 # read the grade's own settings after tcm_sova's from FLOW_LEVEL. The derivative tcm_sova_c
 # (DESIGN=tcm_sova_c, or make signoff-c) is tcm_sova's RTL and clocks on the second chip's
 # portrait outline, in its own folder, with its own settings and floorplan from FLOW_LEVEL.
+# The derivative tcm_sova_d (DESIGN=tcm_sova_d, or make signoff-d) is the same on the cost-down
+# chip's smaller slot, with its settings from FLOW_LEVEL.
 # The layout scripts read the layout's design name from FLOW_DESIGN.
 DESIGN ?= tcm_sova
 LAYOUT_DESIGN := $(DESIGN)
@@ -44,8 +46,14 @@ LAYOUT_DESIGN := tcm_sova
 LAYOUT_DOC_PICTURE := doc/layout_c.png
 FLOW_LEVEL := tcm_sova_c
 FLOORPLAN_SCRIPT := flow/designs/tcm_sova_c_floorplan.tcl
+else ifeq ($(DESIGN),tcm_sova_d)
+BUILD_DIR := build/tcm_sova_d
+FILE_LIST := rtl/ihp.f
+LAYOUT_DESIGN := tcm_sova
+LAYOUT_DOC_PICTURE := doc/layout_d.png
+FLOW_LEVEL := tcm_sova_d
 else
-$(error DESIGN is tcm_sova, tcm_sova_b, tcm_sova_a1, tcm_sova_110 or tcm_sova_c, not '$(DESIGN)')
+$(error DESIGN is tcm_sova, tcm_sova_b, tcm_sova_a1, tcm_sova_110, tcm_sova_c or tcm_sova_d, not '$(DESIGN)')
 endif
 FLOORPLAN_SCRIPT ?= flow/designs/$(LAYOUT_DESIGN)_floorplan.tcl
 export FLOW_DESIGN := $(LAYOUT_DESIGN)

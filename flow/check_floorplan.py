@@ -14,7 +14,8 @@ foreach name {die_width die_height core_margin_x core_margin_y keepout_corner
               signal_layer_names tech_lef cell_lef} {
     puts "$name\t[set $name]"
 }
-foreach name {keepout_width keepout_height keepout_width_share keepout_height_share utilization_points} {
+foreach name {keepout_width keepout_height keepout_width_share keepout_height_share utilization_points
+              utilization_ceiling} {
     if {[info exists $name]} {
         puts "$name\t[set $name]"
     }
@@ -95,6 +96,7 @@ class Settings:
                      number("die_height") - number("core_margin_y"))
         self.target = number("target_utilization")
         self.utilization_points = number("utilization_points") if "utilization_points" in values else None
+        self.utilization_ceiling = number("utilization_ceiling") if "utilization_ceiling" in values else None
         self.placed_share = number("placed_cell_share")
         self.signal_layers = values["signal_layer_names"].split()
         self.lefs = [values["tech_lef"], values["cell_lef"]] + values["macro_lefs"].split()
@@ -392,7 +394,8 @@ class Checker:
         utilization = cells / free
         # An outline frozen at the target keeps its size when a later RTL change moves the
         # utilization, so there the figure is reported. A design whose settings give
-        # utilization_points holds it within that many points of the target.
+        # utilization_points holds it within that many points of the target, and one whose
+        # outline is given by the chip holds it under utilization_ceiling.
         self.notes.append(f"cell area {cells:.0f} um2 over a free area of {free:.0f} um2: "
                           f"utilization {100 * utilization:.1f}% (target "
                           f"{100 * self.settings.target:.1f}%, now "
@@ -401,6 +404,9 @@ class Checker:
         if points is not None and abs(utilization - self.settings.target) * 100 > points:
             self.fail(f"utilization {100 * utilization:.1f}% is more than {points:g} points from "
                       f"{100 * self.settings.target:.1f}%")
+        ceiling = self.settings.utilization_ceiling
+        if ceiling is not None and utilization > ceiling:
+            self.fail(f"utilization {100 * utilization:.1f}% is over the ceiling of {100 * ceiling:.1f}%")
 
     def check_keepout(self):
         keepout = self.settings.keepout
@@ -641,6 +647,8 @@ def main():
     settings = Settings(arguments.settings)
     if arguments.placed:
         settings.target *= settings.placed_share
+        if settings.utilization_ceiling is not None:
+            settings.utilization_ceiling *= settings.placed_share
     checker = Checker(settings, Library(settings.lefs), Def(arguments.def_file))
     checker.run()
     for note in checker.notes:

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import fnmatch
+import math
 import pathlib
 import re
 import subprocess
@@ -8,12 +9,31 @@ import tempfile
 
 CHECKER = pathlib.Path(__file__).with_name("check_floorplan.py")
 sys.path.insert(0, str(CHECKER.parent))
-from check_floorplan import Settings  # noqa: E402
+from check_floorplan import Library, Settings  # noqa: E402
 
 
 def run(def_path, settings):
     result = subprocess.run([sys.executable, str(CHECKER), "--placed", str(def_path), settings], text=True, capture_output=True)
     return result.returncode, result.stdout
+
+
+def grown(text, settings, cells, free):
+    """Copies of one flop added on top of it, enough to take the placed cells a point over the
+    utilization that the settings allow."""
+    if settings.utilization_ceiling is not None:
+        limit = settings.utilization_ceiling
+    else:
+        limit = settings.target + settings.utilization_points / 100
+    limit *= settings.placed_share
+    flop = component_line(text, r"\S+ sg13g2_sdfrbpq_1")
+    master = "sg13g2_sdfrbpq_1"
+    width, height = Library(settings.lefs).size[master]
+    copies = math.ceil(((limit + 0.01) * free - cells) / (width * height))
+    point = f"+ PLACED ( {flop.group(2)} {flop.group(3)} ) N ;"
+    extra = "".join(f"    - utilization_extra_{index} {master} {point}\n" for index in range(copies))
+    count = re.search(r"^COMPONENTS (\d+) ;\n", text, re.M)
+    return (text[:count.start()] + f"COMPONENTS {int(count.group(1)) + copies} ;\n" + extra
+            + text[count.end():])
 
 
 def component_line(text, pattern):
@@ -120,6 +140,15 @@ def main():
     patch = (f" + ROUTED Metal2 ( {(keepout[0] + keepout[2]) // 2} {(keepout[1] + keepout[3]) // 2} )"
              f" RECT ( -100 45 100 565 )")
     cases["wire in keep-out"] = (text[:first.end(1)] + patch + text[first.end(1):], "shapes lie in the keep-out")
+    # cells added beyond what the utilization target or ceiling allows
+    if settings.utilization_ceiling is not None or settings.utilization_points is not None:
+        code, output = run(good_def, settings_path)
+        area = re.search(r"cell area (\d+) um2 over a free area of (\d+) um2", output)
+        if not area:
+            sys.exit("test_check_floorplan: no utilization note for the DEF as built")
+        expected = "over the ceiling" if settings.utilization_ceiling is not None else "points from"
+        cases["utilization over its limit"] = (grown(text, settings, float(area.group(1)), float(area.group(2))),
+                                               expected)
 
     failures = 0
     code, output = run(good_def, settings_path)

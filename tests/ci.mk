@@ -5,14 +5,15 @@
 # here, and their coverage and mutants in their whole sign-off runs (make signoff, make
 # signoff-110), so that CI stays within its time. The derivative tcm_sova_c, whose RTL and
 # bench are tcm_sova's, runs its early run on its synthesized netlist and the floorplan and scan
-# checks on its placed design here, and its bench, coverage and mutants in make signoff-c.
+# checks on its placed design here, and its bench, coverage and mutants in make signoff-c. The
+# derivative tcm_sova_d does the same, with its bench, coverage and mutants in make signoff-d.
 #
 # It runs in lanes side by side, each lane's steps in order (-j1), with each lane's output kept
 # together. First: tcm_sova's and tcm_sova_b's bench, coverage and mutants at six threads each,
 # and beside them, on at most three, the model tests, the flow to stitching with its checks,
 # equivalence and the early runs of tcm_sova and tcm_sova_b. Then A1 and the grade, each lane
-# its bench and its early run at five threads, beside the derivative tcm_sova_c's early run and
-# its placement with the floorplan checks. No two lanes share a build folder.
+# its bench and its early run at five threads, beside the derivatives' early runs and
+# placements with the floorplan checks. No two lanes share a build folder.
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_THREADS := 8
 CI_LANE_THREADS := 6
@@ -21,11 +22,11 @@ CI_LANES := $(MAKE) --output-sync=recurse -j
 
 .PHONY: test test-model bench-signoff bench-signoff-b bench-signoff-a1 bench-signoff-110 early-signoff \
 	early-signoff-netlist early-signoff-b early-signoff-a1 early-signoff-110 \
-	ci-lane-function ci-lane-function-b ci-lane-flow ci-lane-a1 ci-lane-110 ci-lane-c
+	ci-lane-function ci-lane-function-b ci-lane-flow ci-lane-a1 ci-lane-110 ci-lane-c ci-lane-d
 
 test:
 	$(CI_LANES) 3 ci-lane-function ci-lane-function-b ci-lane-flow
-	$(CI_LANES) 3 ci-lane-a1 ci-lane-110 ci-lane-c
+	$(CI_LANES) 4 ci-lane-a1 ci-lane-110 ci-lane-c ci-lane-d
 
 ci-lane-function:
 	$(MAKE) -j1 bench-signoff SIGNOFF_THREADS=$(CI_LANE_THREADS)
@@ -46,6 +47,9 @@ ci-lane-110:
 # floorplan and scan targets (keep-out, pin edges, utilization, macro orientation, chains, layers).
 ci-lane-c:
 	$(MAKE) -j1 DESIGN=tcm_sova_c early-signoff-netlist ci-flow check-selftest SIGNOFF_THREADS=4
+
+ci-lane-d:
+	$(MAKE) -j1 DESIGN=tcm_sova_d early-signoff-netlist ci-flow check-selftest SIGNOFF_THREADS=4
 
 test-model:
 	python3 -m pytest -q tests/test_model.py
@@ -86,7 +90,7 @@ early-signoff-110:
 # Rebuilds the block to GDS from the committed files, runs the whole sign-off, then the
 # project's own checks on the routed layout. It runs outside CI. The derivative has no sky130
 # reference, so it has no reference match.
-.PHONY: signoff signoff-b signoff-110 signoff-c check-floorplan-routed own-checks
+.PHONY: signoff signoff-b signoff-110 signoff-c signoff-d check-floorplan-routed own-checks
 
 check-floorplan-routed: final
 	python3 flow/check_floorplan.py $(FLOW_DIR)/final.def flow/settings.tcl
@@ -146,6 +150,17 @@ signoff: layout
 	$(MAKE) base-digest-check layout-digest-check
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(BUILD_DIR)/signoff/$(DESIGN)
 	$(MAKE) own-checks
+else ifeq ($(DESIGN),tcm_sova_d)
+own-checks: layout
+	$(MAKE) check-spares check-spares-selftest
+	$(MAKE) scan-sim scan-sim-selftest xreset-sim VERIFY_STAGE=final
+	$(MAKE) check-floorplan check-selftest check-floorplan-routed
+	$(MAKE) refmatch clock-report path-groups-placed path-groups views views-selftest
+	$(MAKE) power-table power-table-selftest
+
+signoff: layout
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(BUILD_DIR)/signoff/$(DESIGN)
+	$(MAKE) own-checks
 else
 own-checks: layout
 	$(MAKE) base-digest-check base-digest-selftest layout-digest-check layout-digest-selftest
@@ -169,3 +184,6 @@ signoff-110:
 
 signoff-c:
 	$(MAKE) DESIGN=tcm_sova_c signoff
+
+signoff-d:
+	$(MAKE) DESIGN=tcm_sova_d signoff
