@@ -655,3 +655,81 @@ or run that answers it, with results in run record ``21_release_1_5``.
        (3,843,306 um2, inside the locked die-area goal).
      - the floorplan check (die equal to the settings) and sign-off's
        ``die_area_um2`` goal
+
+Derivative tcm_sova_d
+---------------------
+
+The plan's section on the derivative for the cost-down chip's smaller slot
+was reviewed before the first script. Findings H1 to H6 follow; each names
+the test or run that answers it, with results in run record
+``22_release_1_6``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - At the shared placement density of 0.62, set at 46%, the padded
+       cells (about 0.89 mm2 over about 1.358 mm2 of placeable area) need a
+       uniform density of about 0.65 to 0.66, and the first placement and
+       CI's flow to stitching stop.
+     - serious
+     - The derivative's own settings give a density of 0.72 from this
+       budget; the shared setting stays, so the released layouts keep their
+       digests.
+     - the first placement of candidate A at 0.72 (padded cells need 0.70
+       after the timing-driven repair); a trial at 0.62, where the placer
+       warned (GPL-0302) and raised the target to 0.65 itself instead of
+       stopping
+   * - H2
+     - The first text dropped the utilization and keep-out targets, so the
+       floorplan check held nothing (a layout grown to 65% by repair would
+       pass) and the derivative departed from 46% and 30% by 25% with no
+       stated target.
+     - serious
+     - Two targets of the derivative's own, with the reason, in the
+       specification: at most 61% of the free area, spares counted, and the
+       keep-out at the monitor's size. The floorplan check holds both in CI
+       and in make.
+     - the floorplan check on the placed and routed layouts
+       (``make DESIGN=tcm_sova_d check-floorplan check-floorplan-routed``),
+       and its self-test, which fails on cells added over the ceiling
+   * - H3
+     - The derivative's settings are read after tcm_sova's, whose keep-out
+       is 0.30 and 0.25 of the outline: 704.16 x 366.66 um here, short of
+       the monitor, and every check reading the same settings would pass.
+     - minor
+     - The settings give ``keepout_width`` 743.90 and ``keepout_height``
+       387.45 um (box at 1602.72, 1077.30).
+     - the floorplan check's keep-out figures on the routed layout
+   * - H4
+     - Candidate B's examples did not fit: two turned reorder memories need
+       about 318 um and the strip east of D3 is about 180 um, and one there
+       leaves rows without a TopMetal1 strap.
+     - minor
+     - B is computed from the LEF sizes first and trims the 30 um pin-side
+       halos instead (10 um less gives about 47,000 um2).
+     - B's geometry (47,204 um2 more free area) and global route in the
+       record's first table
+   * - H5
+     - The detailed-route gate (no overflow at all) was stricter than any
+       released level: tcm_sova ended its repair 21 tracks over the cut
+       capacity and tcm_sova_c 49, and both routed clean.
+     - minor
+     - Detailed routing starts when no edge is short of real tracks and
+       the overflow over the cut capacity is no worse than the released
+       levels'.
+     - the routed candidate's overflow in the record (8 tracks, no edge
+       short of real tracks, 0 routing violations)
+   * - H6
+     - A die-area goal of 3,441,000 to 3,444,000 um2 passes 4888 to 4892
+       sites at 388 rows.
+     - minor
+     - The locked goal is 3,441,500 to 3,442,100 um2, within half a site
+       column of 3,441,793 um2.
+     - sign-off's goals check on the routed layout

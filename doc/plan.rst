@@ -1053,3 +1053,139 @@ from facing each other under S to turned under D0, which took the
 global-route overflow from 566 to 53 tracks. The turned memories needed
 their own connection to the grid, and the floorplan check's DEF reader was
 corrected for the south-west keep-out (run record ``21_release_1_5``).
+
+Derivative tcm_sova_d
+---------------------
+
+The product chip's cost-down stepping keeps the decoder in the same place,
+with the same shape and neighbours, and gives it 10.4% less area. The level
+``tcm_sova_d`` is tcm_sova's RTL (A0), bench, cases, memory models, clocks,
+``UPDATE_DEPTH`` of 24 and spare plan on that outline. The cells and memories
+do not shrink, so the free area does, and the utilization is what the outline
+leaves.
+
+================  ==============================  ===================================
+item              tcm_sova                        tcm_sova_d
+================  ==============================  ===================================
+outline           2479.68 x 1549.80 um            2346.72 x 1466.64 um (4889 sites by
+                                                  388 rows), 3,441,793 um2
+core              2439.36 x 1504.44 um            2306.40 x 1421.28 um
+keep-out          north-east, 30% x 25% of the    north-east, 743.90 x 387.45 um,
+                  outline, 744.00 x 389.34 um     snapped outwards to 744.00 x
+                  snapped                         389.34 um at (1602.72, 1077.30)
+free area         1,752,406 um2                   1,360,575 um2
+utilization       46% +- 1 point                  at most 61%
+================  ==============================  ===================================
+
+Targets of its own
+~~~~~~~~~~~~~~~~~~
+
+The chip gives the derivative a smaller outline for the same cells, so two
+of tcm_sova's targets are replaced for it:
+
+* The standard cells, spares counted, take at most 61% of the free area. This
+  is a ceiling, not a band, because the outline is given: the cells may not
+  grow by more than a point over the estimate below, and trimming halos,
+  which adds free area, is allowed.
+* The keep-out is the process monitor's size, 743.90 x 387.45 um in the
+  north-east corner, and not 30% by 25% of the outline, which here would be
+  704.16 x 366.66 um and leave part of the monitor uncovered. The settings
+  give it in microns.
+
+Every other target is tcm_sova's. The floorplan check holds both, on the
+placed design in CI (where the ceiling is scaled by the placed cells' share
+of the routed area, 97.6%, to 59.5%) and on the routed one in
+``make signoff-d``.
+
+Free area and utilization
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the settings, before the first layout:
+
+=========================================  ============
+part of the core                           um2
+=========================================  ============
+core, 2306.40 x 1421.28 um                 3,278,040
+keep-out with the row beside it            268,139
+five 2-port memories with their halos      1,456,890
+two 1-port memories with their halos       192,594
+free area                                  1,360,417
+=========================================  ============
+
+The floorplan reports 1,360,575 um2, since R1's top halo and the keep-out's
+row overlap by 158 um2. tcm_sova's routed cell area with its spares was
+814,386 um2 at release 1.4, 59.9% of this free area, which leaves 15,600 um2
+under the ceiling (829,950 um2).
+
+A0's rows fit the smaller core as they are. The band between the rows of
+memories is 590.4 um inside the halos (673.5 um in tcm_sova), the strip
+between D3's halo and the keep-out 181.0 um (313.9 um) and the strip east of
+S's halo 139.2 um (272.2 um). The plan of release 1.6 put the cells' density
+about 29% higher everywhere and the tightest global-route area at 115 to 120%
+of its capacity.
+
+Placement density
+~~~~~~~~~~~~~~~~~
+
+The placer pads each cell by a site on either side. At the first placement
+of the derivative the padded cells took 878,834 um2 of 1,353,336 um2 of
+placeable area, a uniform density of 0.65, and 0.70 once the timing-driven
+repair had added its cells (951,860 um2). tcm_sova's setting of 0.62 is below
+both. Given 0.62, the placer warned (GPL-0302) and raised the target to 0.65
+itself, so the derivative's settings give their own density of 0.72, above
+the 0.70 that the cells need, and tcm_sova's setting stays as it is.
+
+Floorplan
+~~~~~~~~~
+
+Two floorplans were laid out to placement and global route (run record
+``22_release_1_6`` has the comparison):
+
+* Candidate A (kept) is A0's floorplan in the smaller core: D0, D1 and S in
+  the south row (MX, pins up) with the AXI gap between D1 and S, D2 and D3 in
+  the north row (R0, pins down), and R1 and R0 under the keep-out at the east
+  edge with the reorder channel between them. Its first global route was 4
+  tracks over the adjusted capacity, 8 after the repair, with no edge short of
+  real tracks. The tightest area, in the ACS array near the band's centre, is
+  at 93% of what the detailed router can fill, as in tcm_sova.
+* Candidate B takes 10 um off the 30 um halos on the memories' pin sides,
+  which adds 47,204 um2 of free area (3 x 705.49 + 2 x 695.49 um of the 2-port
+  memories' edges and 2 x 606.48 um of the 1-port ones, 10 um each) and takes
+  the utilization to 57.7%. Its first global route was 78 tracks over, 68 of
+  them along the die's east edge beside R0, where the wider reorder channel
+  drew the FIFO's nets round R0's east end, and its tightest area, in the
+  strip between D3 and the keep-out, at 96%.
+
+A was kept: it is the cleaner route, its timing after the repair on global
+routes is better (+0.173 against +0.137 ns by the estimate), and its cells
+are the same size (812,044 against 812,445 um2), at 59.7% of its free area,
+under the ceiling.
+
+Wiring against tcm_sova
+~~~~~~~~~~~~~~~~~~~~~~~
+
+================================  ==============  ==============
+first global route                tcm_sova        tcm_sova_d
+================================  ==============  ==============
+capacity, Metal2 to Metal5        1,753,323       1,472,574
+wire, um                          4,795,512       4,427,766
+usage of the capacity             29.2%           31.4%
+overflow after the repair         21              8
+tightest area                     93%             93%
+================================  ==============  ==============
+
+The capacity fell by 16%, but the wire fell by 7.7%, since every distance in
+the smaller core is shorter, and the placer spread the band's cells evenly.
+The plan's 115 to 120% assumed the same wiring in the smaller band, and did
+not happen.
+
+Budgets
+~~~~~~~
+
+Budgets are tcm_sova's at 10 ns. The shorter distances help the ACS loop and
+the trace's read address select (D0's data pins to D3's address pins about
+1.67 mm instead of 1.75 mm). At placement, before the tree, the ACS loop had
++0.602 ns, the read address select +1.183 ns and the memory reads +0.643 ns.
+Setup near tcm_sova's +0.6 ns, IR drop near 0.04% and power within a
+milliwatt or two of tcm_sova's are expected. No power limit applies, and the
+power table is reported.

@@ -10,9 +10,9 @@ released. The plan's section Derivative tcm_sova_c gives the floorplan and
 budgets; design review findings G1 to G5 name the test or run that answers
 each.
 
-The release was made from one clean clone of commit bb06e4c at
-``/work/release15``, beside the folder that holds the locked limits, with an
-empty build folder of its own. The clean clones' and trials' build folders
+The release was made from one clean clone of commit bb06e4c, placed beside
+the working checkout so that the locked limits lie at the same relative path
+from both, with an empty build folder of its own. The clean clones' and trials' build folders
 of earlier steps were removed first (112 GB free after); the working
 checkout's build folder stayed. Commit bb06e4c differs from the clone's first commit, 9e0730e,
 only in the floorplan check's DEF reader and its self-test (Closure, below);

@@ -74,3 +74,7 @@ run,date,commit or state,stage reached,WNS_ns,TNS_ns,hold_WNS_ns,overflow,DRC co
 21_release_1_5 --release (tcm_sova_a1),2026-12-25,bb06e4c (clean checkout beside the locked limits),signoff --release: SIGNOFF PASS with lock and frozen,0.646,0,0.052,0,0,814386
 21_release_1_5 (tcm_sova_b),2026-12-25,bb06e4c (clean checkout beside the locked limits),make signoff-b and signoff --release: SIGNOFF PASS with lock and record,0.584,0,0.057,0,0,848359
 21_release_1_5 (tcm_sova_110),2026-12-25,bb06e4c (clean checkout beside the locked limits),make signoff-110 and signoff --release: SIGNOFF PASS with lock and record,0.152,0,0.050,0,0,820971
+22_candidate A at the shared density of 0.62 (tcm_sova_d),2026-12-25,working tree (density trial),place (the placer raised the density to 0.65 with GPL-0302),,,,,,
+22_candidate A (tcm_sova_d),2026-12-25,edcac64,global_route (after its repair),0.173,0,0.066,8,,812044
+22_trial candidate B with 20 um pin-side halos (tcm_sova_d),2026-12-25,working tree (floorplan trial),global_route (after its repair),0.137,0,0.078,78,,812445
+22_candidate A routed (tcm_sova_d),2026-12-25,edcac64,final (flow figures),0.580,0,0.063,0,0,812060
