@@ -420,3 +420,77 @@ Its supply sources for the drop analysis are in
 ``signoff/tcm_sova_c.sources.toml``, at the chip's TopMetal2 straps over the
 block's TopMetal1 straps, as for tcm_sova. Its own fill figures were not
 measured.
+
+Derivative tcm_sova_d
+---------------------
+
+The derivative tcm_sova_d is tcm_sova's RTL, clocks, resets, port budgets,
+supply scheme, scan and floorplan on the cost-down chip's smaller slot, in
+the same place and with the same neighbours. Everything above holds for it
+except its outline, the keep-out's place and the figures of its own layout
+(run record ``22_release_1_6``, first whole sign-off run and own checks at
+ecd7b22's layout):
+
+============================  ==============================================
+item                          tcm_sova_d
+============================  ==============================================
+outline                       2346.72 x 1466.64 um (4889 sites by 388 rows)
+keep-out                      north-east, from (1602.72, 1077.30) um to the
+                              block's corner: no cells, wiring, straps or
+                              obstructions of the abstract
+ID register                   tcm_sova's
+``clk`` insertion, slow       1.715 to 2.153 ns, skew 0.257 ns
+``clk`` insertion, fast       0.717 to 0.960 ns, skew 0.168 ns
+``axi_clk`` insertion         0.497 to 0.671 ns slow, 0.192 to 0.270 ns fast
+``llr_clk`` insertion         0.561 to 0.671 ns slow, 0.227 to 0.289 ns fast
+static IR drop                0.060% (worst rail, VDD; VSS 0.053%)
+power, typical, workload      72.8 mW with the memories' accesses counted,
+                              63.6 mW at sign-off (estimates)
+============================  ==============================================
+
+==========  ==================================  =====================  ===============
+edge        ports                               span (um)              layers
+==========  ==================================  =====================  ===============
+west        ``clk``, ``rst_n``, symbols, scan,  y 443.5 to 1022.3      Metal3
+            ``test_mode``
+south       ``axi_clk``, ``axi_rst_n``, AXI     x 1417.0 to 1486.1     Metal2, Metal4
+east        ``llr_clk``, ``llr_rst_n``, LLRs    y 400.7 to 560.3       Metal3
+==========  ==================================  =====================  ===============
+
+The pins are on tcm_sova's edges: the west pins between the two rows of
+memories, the south pins in the AXI gap between D1 and S, and the east pins
+below the reorder memories, clear of the keep-out.
+
+Its views come from ``make DESIGN=tcm_sova_d views`` and are named
+``tcm_sova``, like tcm_sova's, so the chip must take them from this level's
+build (``build/tcm_sova_d/views``). The abstract has the smaller outline, its
+185 signal pins on the edges above, its supply pins on TopMetal1 (38 VDD, 38
+VSS) and no obstruction in the keep-out. The read-back and the comparison
+with the block's derated timing passed with no arc optimistic (at most 7 ps
+pessimistic on AXI setup):
+
+=====================  ==========  ==========  ==========
+arc (worst bit)        slow, ns    typ, ns     fast, ns
+=====================  ==========  ==========  ==========
+symbol setup           0.129       -0.027      -0.108
+symbol hold            1.167       0.756       0.525
+AXI setup              3.006       1.738       1.045
+AXI hold               0.200       0.123       0.084
+AXI output, max        1.744       1.058       0.663
+AXI output, min        0.953       0.595       0.395
+LLR output, max        1.479       0.911       0.586
+LLR output, min        0.977       0.626       0.417
+``m_llr_ready`` setup  2.891       1.721       1.080
+``m_llr_ready`` hold   -0.178      -0.101      -0.054
+``clk`` late           2.027       1.322       0.918
+``clk`` early          1.601       1.013       0.679
+``axi_clk`` late       0.537       0.338       0.225
+``axi_clk`` early      0.376       0.232       0.151
+``llr_clk`` late       0.538       0.355       0.245
+``llr_clk`` early      0.426       0.271       0.181
+=====================  ==========  ==========  ==========
+
+Its supply sources for the drop analysis are in
+``signoff/tcm_sova_d.sources.toml``, at the chip's TopMetal2 straps over the
+block's TopMetal1 straps, as for tcm_sova. Its own fill figures were not
+measured.
