@@ -428,8 +428,8 @@ The derivative tcm_sova_d is tcm_sova's RTL, clocks, resets, port budgets,
 supply scheme, scan and floorplan on the cost-down chip's smaller slot, in
 the same place and with the same neighbours. Everything above holds for it
 except its outline, the keep-out's place and the figures of its own layout
-(run record ``22_release_1_6``, first whole sign-off run and own checks at
-ecd7b22's layout):
+(run record ``22_release_1_6``, its first whole sign-off run and own checks
+on the layout of commit edcac64):
 
 ============================  ==============================================
 item                          tcm_sova_d
