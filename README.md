@@ -10,8 +10,9 @@ the LLR words leave through an asynchronous FIFO on the outer stage's clock.
 The same RTL also builds a synthesized sky130hd reference netlist, which
 gives the same LLR stream bit for bit, a derivative, `tcm_sova_b`, whose
 decision memories let the trace follow every partner path, a 110 MHz
-speed grade, `tcm_sova_110`, at 220 Mb/s, and `tcm_sova_c`, tcm_sova laid out
-again for a second chip's portrait slot (below).
+speed grade, `tcm_sova_110`, at 220 Mb/s, `tcm_sova_c`, tcm_sova laid out
+again for a second chip's portrait slot, and `tcm_sova_d`, tcm_sova laid out
+again on the product chip's smaller cost-down slot (below).
 
 ![routed layout](doc/layout.png)
 
@@ -365,6 +366,54 @@ layout (equal digests) gave the same figures:
 | timing views | bound the block | 16 port arcs at 3 corners, optimism at most 0.00 ps |
 | power, typical, workload | none | 64.0 mW (sign-off); 73.2 mW with the memories' accesses counted, an estimate |
 
+## Derivative tcm_sova_d
+
+`tcm_sova_d` is tcm_sova's RTL (A0), clocks, bench, cases, spare plan and
+floorplan on the product chip's cost-down slot: 2346.72 x 1466.64 um, 10.4%
+less area than tcm_sova's, with the process monitor's keep-out in the same
+north-east corner at the monitor's size and the pins on tcm_sova's edges. The
+same cells in the smaller free area take 59.7% of it, so the specification
+gives the derivative two targets of its own: at most 61% of its free area,
+spares counted, and the keep-out at the monitor's size instead of 30% by 25%
+of the outline (plan, Derivative tcm_sova_d). Its own settings set the
+placement density to 0.72. tcm_sova's floorplan routed with 8 tracks of
+global-route overflow after the repair and was kept; trimming the memories'
+pin-side halos added free area but overflowed by 78 tracks along the east
+edge (run record 22). `make signoff-d` builds it to GDS, the whole sign-off
+and the project's own checks in `build/tcm_sova_d/`. Its views are named
+`tcm_sova` and must be taken from this build.
+
+![routed layout of tcm_sova_d](doc/layout_d.png)
+
+Figures from its first whole sign-off run and own checks in the working
+checkout on the layout of commit edcac64 (SIGNOFF PASS, 29 checks with
+`lock`; `record` wrote its figures; run record `runs/22_release_1_6.rst`).
+The derivative is not yet part of a release.
+
+| target | specification | measured |
+|---|---|---|
+| core clock, slow corner with OCV | 100 MHz, setup slack >= 0 | +0.646 ns |
+| hold, fast corner | slack >= 0 | +0.056 ns |
+| scan shift | 25 MHz, slack >= 0 | +1.994 ns setup, +0.056 ns hold |
+| throughput | >= 200 Mb/s | 200.0 Mb/s |
+| latency | <= 1,600 cycles | 661 cycles |
+| static IR drop per rail | <= 3% | 0.060% (VDD) |
+| utilization of its own free area | at most 61%, spares counted | 59.7% (812,060 of 1,360,575 um2) |
+| outline | 3,441,500 to 3,442,100 um2 (locked), 2346.72 x 1466.64 um | 3,441,793 um2 |
+| keep-out | north-east, the monitor's 743.90 x 387.45 um (744.00 x 389.34 um snapped), clear | no cell, macro, wire or strap in it; blocked on placement and every routing layer; no obstruction of the abstract in it |
+| pin edges | symbols, `clk`, `rst_n`, scan, `test_mode` west; LLR east; AXI south | west 33 pins (y 443.5 to 1022.3 um), east 52 (y 400.7 to 560.3 um), south 100 (x 1417.0 to 1486.1 um) |
+| layers | signals Metal1 to Metal5; supply Metal5 and TopMetal1 | as specified; TopMetal2 unused |
+| DRC, LVS | 0, clean | 0 markers (862 rules, with the extra rules), clean |
+| spare plan | A0's | `make check-spares` passed, with its self-test; the plan's lattice gives 67 groups on the smaller core (76 on tcm_sova's), every cell within 137.5 um of one |
+| scan shift simulation | every chain, every memory idle | 8 chains |
+| reset from X | control outputs known | passed |
+| floorplan check, clock report, path groups | run | passed, with the floorplan check's self-test; clk insertion 1.715 to 2.153 ns slow; every group positive |
+| reference match | bit for bit, 2,112 words | 2,112 of 2,112 words (its routed netlist) |
+| coverage, mutants | under its configuration | 100% lines, 99.2% branches by the locked bench; mutants 26 of 30, 18 of 20 by the locked bench, 27 of 30, 19 of 20 with the test-mode bench |
+| cells | at most 64,000 | 45,283 synthesized, 54,745 placed and routed |
+| timing views | bound the block | 16 port arcs at 3 corners, optimism at most 0.01 ps |
+| power, typical, workload | none | 63.6 mW (sign-off); 72.8 mW with the memories' accesses counted, an estimate |
+
 ## Documents
 
 - `doc/plan.rst`: the specification, with the decoding rules, clocking,
@@ -377,8 +426,8 @@ layout (equal digests) gave the same figures:
   builds were compared.
 - `doc/design_review.rst`: the review findings and the tests that cover them.
 - `eco/`: revision A1's RTL and bench changes as patches, its design file,
-  the digests of tcm_sova's and tcm_sova_b's released base layers, and the
-  digests of the four released routed layouts.
+  the digests of the released base layers (tcm_sova, tcm_sova_b,
+  tcm_sova_c), and the digests of the five released routed layouts.
 - `runs/`: the run table (`runs/runs.csv`) and a record of each run that
   decided something.
 
@@ -391,12 +440,13 @@ in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make test` | the landing check, in lanes side by side within 15 threads: model tests, the bench, coverage and mutants through sign-off on both builds, the bench alone on revision A1 (its patches applied) and on the 110 MHz grade, the flow through placement and scan stitching with its checks on tcm_sova and tcm_sova_c, equivalence of that netlist with the RTL, and the early sign-off run on each level |
+| `make test` | the landing check, in lanes side by side within 15 threads: model tests, the bench, coverage and mutants through sign-off on both builds, the bench alone on revision A1 (its patches applied) and on the 110 MHz grade, the flow through placement and scan stitching with its checks on tcm_sova, tcm_sova_c and tcm_sova_d, equivalence of that netlist with the RTL, and the early sign-off run on each level |
 | `make layout` | synthesis to the routed, filled GDS with the spare cells, and the layout picture |
 | `make signoff` | everything to GDS, the base-layer and layout digest checks, the whole sign-off run and the project's own checks on the routed layout (spares, scan shift, reset from X, floorplan, clock report, path groups, views, power table, port comparison, reference match), then the same for revision A1 (`make DESIGN=tcm_sova_a1 signoff`) |
 | `make signoff-b` | the same for the derivative tcm_sova_b (also `make DESIGN=tcm_sova_b TARGET`), with its digests |
 | `make signoff-110` | the same for the 110 MHz grade in `build/tcm_sova_110/` (also `make DESIGN=tcm_sova_110 TARGET`), with its layout digest |
-| `make signoff-c` | the same for the derivative tcm_sova_c in `build/tcm_sova_c/` (also `make DESIGN=tcm_sova_c TARGET`) |
+| `make signoff-c` | the same for the derivative tcm_sova_c in `build/tcm_sova_c/` (also `make DESIGN=tcm_sova_c TARGET`), with its digests |
+| `make signoff-d` | the same for the derivative tcm_sova_d in `build/tcm_sova_d/` (also `make DESIGN=tcm_sova_d TARGET`) |
 | `make crossing-count` | the nets that must cross between two logic bands of a floorplan in rows, from the netlist with the units' borders, against the channel's tracks |
 | `make density-picture`, `make congestion-picture` | the placed cells' density map and the global router's congestion map, to compare floorplans |
 | `make layout-digest-check` | a rebuilt released layout's whole final DEF against the digest recorded at its release (`layout-digest-record`, `layout-digest-selftest`) |
