@@ -97,6 +97,11 @@ match of A0, A1, the grade and tcm_sova_c, in which the sky130 reference
 netlist and the routed IHP netlist give the same 2,112 LLR words as the
 model.
 
+The derivative tcm_sova_d, release 1.6's new level, passed its first whole
+sign-off run (SIGNOFF PASS, 29 checks) and its own checks in the working
+checkout on the layout of commit edcac64; it is not yet released, since the
+release's runs from a clean checkout are still to come.
+
 Since the first signed-off pass the trace follows the partner path of every
 step over the whole update window, and a new stream starts at once after
 the previous one ends (design review S1 and S2, run record 09). Closed with
@@ -168,11 +173,14 @@ specification applies to power.
   netlist came out 5,167 um2 smaller than tcm_sova's at 10 ns) and the
   repair on global routes stopping short of the routed extraction, whose
   misses the routed ECO stage now repairs (run record 20).
-- The grade's and tcm_sova_c's views name the block `tcm_sova`, like
-  tcm_sova's, so each chip must take them from its level's build folder.
-  Neither runs a port comparison with release 1.1 (their RTL and bench are
-  A0's, which runs it), and neither has density figures of its own. Both
-  have A0's mutant survivors.
+- The grade's, tcm_sova_c's and tcm_sova_d's views name the block
+  `tcm_sova`, like tcm_sova's, so each chip must take them from its level's
+  build folder. None of them runs a port comparison with release 1.1 (their
+  RTL and bench are A0's, which runs it), and none has density figures of
+  its own. All three have A0's mutant survivors.
+- tcm_sova_d's spare groups follow A0's plan (a group within 150 um of every
+  cell), which gives 67 groups on its smaller core against 76 on tcm_sova's;
+  the control units' clusters are the same.
 - The crossing count of a floorplan in rows (`make crossing-count`) counts
   the nets between the units as synthesized; the placer moved parts of band
   1's logic into band 2, so the demand at global route was about twice the
