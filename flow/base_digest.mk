@@ -3,8 +3,8 @@
 # orientation, filler cells included), and a rebuilt layout is checked against it. Both read
 # the final DEF as it stands, so run them after `make final`. BASE_DIGEST_REFERENCE can name
 # the recorded layout's DEF, to list the instances that changed. Revision A1 keeps A0's base
-# layers and is checked against A0's digest. The derivatives tcm_sova_b and tcm_sova_c have
-# digests of their own.
+# layers and is checked against A0's digest. The derivatives tcm_sova_b, tcm_sova_c and
+# tcm_sova_d have digests of their own.
 BASE_DIGEST_DESIGN := $(if $(FLOW_LEVEL),$(DESIGN),$(or $(LAYOUT_DESIGN),$(DESIGN)))
 BASE_DIGEST := eco/$(BASE_DIGEST_DESIGN)$(if $(filter tcm_sova,$(BASE_DIGEST_DESIGN)),_a0)_base_layers.txt
 BASE_DIGEST_WORK := $(BUILD_DIR)/base_digest

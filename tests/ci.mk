@@ -136,8 +136,9 @@ signoff: layout
 	$(MAKE) layout-digest-check
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(BUILD_DIR)/signoff/$(DESIGN)
 	$(MAKE) own-checks
-else ifeq ($(DESIGN),tcm_sova_c)
-# The derivative's layout was released at 1.5 and is held to its digests from then on.
+else ifneq ($(filter tcm_sova_c tcm_sova_d,$(DESIGN)),)
+# The derivatives are held to their digests: tcm_sova_c's since its release at 1.5, tcm_sova_d's
+# from its first layout on, so that its release and every later one rebuild exactly that layout.
 own-checks: layout
 	$(MAKE) base-digest-check base-digest-selftest layout-digest-check layout-digest-selftest
 	$(MAKE) check-spares check-spares-selftest
@@ -148,17 +149,6 @@ own-checks: layout
 
 signoff: layout
 	$(MAKE) base-digest-check layout-digest-check
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(BUILD_DIR)/signoff/$(DESIGN)
-	$(MAKE) own-checks
-else ifeq ($(DESIGN),tcm_sova_d)
-own-checks: layout
-	$(MAKE) check-spares check-spares-selftest
-	$(MAKE) scan-sim scan-sim-selftest xreset-sim VERIFY_STAGE=final
-	$(MAKE) check-floorplan check-selftest check-floorplan-routed
-	$(MAKE) refmatch clock-report path-groups-placed path-groups views views-selftest
-	$(MAKE) power-table power-table-selftest
-
-signoff: layout
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(BUILD_DIR)/signoff/$(DESIGN)
 	$(MAKE) own-checks
 else
