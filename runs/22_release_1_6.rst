@@ -334,6 +334,26 @@ layouts were built one after another and checked against their digests
 The clone's only changed files were the layout pictures, which ``make
 layout`` draws again.
 
+The derivative's own digests
+----------------------------
+
+The digests of tcm_sova_d's whole final DEF (176,551 statements, sha256
+3e85ab03c09345d4) and of its base layers (121,347 instances, sha256
+84f521620c2cc415) were recorded from its first layout, built at edcac64
+(a2505e4), and their self-tests pass on it (12 and 8 cases). ``make
+signoff-d`` checks both before its whole run and again in its own checks,
+so the release's layout must be that one.
+
+CI
+--
+
+``make test`` runs the derivative's early sign-off run on its synthesized
+netlist and its placement with the floorplan checks and their self-test as a
+fourth lane beside A1's, the grade's and tcm_sova_c's. ``.ci/run`` on a
+clean clone at 340468f, with an empty HOME, passed in 684 s (11.4 minutes).
+It was not alone on the host: the survivor proofs (below) ran beside it on
+up to three threads, so the figure is an upper bound of the time alone.
+
 What was not run
 ----------------
 
