@@ -41,6 +41,14 @@ module survivor_ctrl_checks (
     end
   end
 
+  // slot_after_reset: the slot leaves a core reset at 0
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n && !rst_last) begin
+      slot_after_reset: assert (sym_slot == 2'd0)
+        else $error("slot %0d in the first cycle after reset", sym_slot);
+    end
+  end
+
   // slot_order: the slot moves on by one with every take and may only clear between takes
   always_ff @(posedge clk) begin
     if (rst_n && rst_last) begin

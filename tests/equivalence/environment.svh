@@ -33,7 +33,12 @@
     if (rising) reset_cycles <= rst_n ? 5'd0 : (reset_cycles == 5'd31 ? 5'd31 : reset_cycles + 5'd1);
   end
 
+  // The self-tests' bounded checks shorten the reset, so that they reach a difference sooner.
+`ifndef RESET_MINIMUM
+`define RESET_MINIMUM 16
+`endif
+
   always @* begin
     if (!started) assume (!rst_n);
-    if (started && rst_n && !reset_last) assume (reset_cycles >= 5'd16);
+    if (started && rst_n && !reset_last) assume (reset_cycles >= 5'(`RESET_MINIMUM));
   end
