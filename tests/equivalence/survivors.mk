@@ -19,7 +19,11 @@ SURVIVOR_RUNS := \
 	sova-104-select:bmu_select:none:PASS \
 	sova-104-select-selftest:bmu_select:bmu_use_b_first:FAIL \
 	sova-104:bmu:bmu_use_b_second:PASS:prove \
-	sova-104-selftest:bmu:bmu_use_b_first:FAIL:selftest
+	sova-104-selftest:bmu:bmu_use_b_first:FAIL:selftest \
+	sova_b-93-start:trace_start:none:PASS:prove \
+	sova_b-93-start-selftest:trace_start:trace_group_gate_start_only:FAIL:selftest \
+	sova_b-93:trace_gate:trace_group_gate_open:PASS:prove \
+	sova_b-93-selftest:trace_gate:trace_group_gate_start_only:FAIL:selftest
 
 survivor_field = $(word $(2),$(subst :, ,$(1)))
 SURVIVOR_TARGETS := $(foreach run,$(SURVIVOR_RUNS),survivor-$(call survivor_field,$(run),1))
