@@ -23,7 +23,11 @@ SURVIVOR_RUNS := \
 	sova_b-93-start:trace_start:none:PASS:prove \
 	sova_b-93-start-selftest:trace_start:trace_group_gate_start_only:FAIL:selftest \
 	sova_b-93:trace_gate:trace_group_gate_open:PASS:prove \
-	sova_b-93-selftest:trace_gate:trace_group_gate_start_only:FAIL:selftest
+	sova_b-93-selftest:trace_gate:trace_group_gate_start_only:FAIL:selftest \
+	sova_b-111-other:trace_other:none:PASS:prove \
+	sova_b-111-other-selftest:trace_other:trace_second_cycle_read_all:FAIL:selftest \
+	sova_b-111:trace_slot:trace_slot2_valid_inverted:PASS:prove \
+	sova_b-111-selftest:trace_slot:trace_second_cycle_read_all:FAIL:selftest
 
 survivor_field = $(word $(2),$(subst :, ,$(1)))
 SURVIVOR_TARGETS := $(foreach run,$(SURVIVOR_RUNS),survivor-$(call survivor_field,$(run),1))

@@ -1,4 +1,4 @@
-// Original and mutated trace unit of the banked build, with their outputs and register agreement brought out.
+// Original and mutated trace unit of the banked build, with their outputs, register agreement and lemmas brought out.
 module trace_copies (
   input  logic         clk,
   input  logic         rst_n,
@@ -19,7 +19,10 @@ module trace_copies (
   output logic         start_node_differs,
   output logic [2:0]   start_original,       // {surv_go, start_node, start}
   output logic [2:0]   start_mutant,
-  output logic [14:0]  start_lemmas          // invariants of the mutated copy behind start_node's use
+  output logic [9:0]   other_original,       // {read2, other2, slot 2 cut, moved, group, data_groups}
+  output logic [9:0]   other_mutant,
+  output logic [14:0]  start_lemmas,         // invariants of the mutated copy behind start_node's use
+  output logic [25:0]  slot_lemmas           // and behind slot 2 in a node's second data cycle
 );
 
   // COPIES
@@ -121,9 +124,13 @@ module trace_copies (
 
   assign start_node_differs = u_original.g_bank_issue.start_node != u_mutant.g_bank_issue.start_node;
 
-  // START
+  // START AND SECOND DATA CYCLE
   assign start_original = {u_original.surv_go, u_original.g_bank_issue.start_node, u_original.start};
   assign start_mutant = {u_mutant.surv_go, u_mutant.g_bank_issue.start_node, u_mutant.start};
+  assign other_original = {u_original.read2, u_original.other2, u_original.slot_cut[2], u_original.slot_moved[2],
+                           u_original.slot_state[2][5:4], u_original.data_groups};
+  assign other_mutant = {u_mutant.read2, u_mutant.other2, u_mutant.slot_cut[2], u_mutant.slot_moved[2],
+                         u_mutant.slot_state[2][5:4], u_mutant.data_groups};
 
   // START NODE LEMMAS
   // The first bit is the condition itself. The others tie start_node to the pass start and the
@@ -155,5 +162,22 @@ module trace_copies (
     !(u_mutant.word3_valid && u_mutant.word3_final) || u_mutant.surv_left == 7'd0,
     !u_mutant.pass_done || u_mutant.surv_left == 7'd0
   };
+
+  // SLOT LEMMAS
+  // During a pass the valid paths fill the slots from slot 0 up, chain2 only rises with the
+  // depth, and a plan is made only while slot 0 is valid and two more nodes remain.
+  assign slot_lemmas[25] = !u_mutant.busy || (u_mutant.surv_left <= u_mutant.nodes &&
+                                              u_mutant.surv_depth <= u_mutant.nodes);
+  assign slot_lemmas[24] = !u_mutant.busy || u_mutant.plan_others == 4'd0 ||
+                           (u_mutant.slot_valid[0] &&
+                            7'(u_mutant.surv_depth + (u_mutant.other_go ? 7'd1 : 7'd2)) <= u_mutant.nodes);
+  assign slot_lemmas[23] = !(u_mutant.read2 && !u_mutant.other2) ||
+                           u_mutant.chain2 == (7'(u_mutant.surv_depth - 7'd1) >= u_mutant.k_offset);
+  assign slot_lemmas[22] = !u_mutant.busy || !u_mutant.slot_valid[0] ||
+                           (u_mutant.surv_depth != 7'd0 && 7'(u_mutant.surv_depth - 7'd1) >= u_mutant.k_offset);
+
+  for (genvar i = 1; i < 23; i++) begin : g_prefix
+    assign slot_lemmas[i - 1] = !u_mutant.busy || !u_mutant.slot_valid[i] || u_mutant.slot_valid[i - 1];
+  end
 
 endmodule

@@ -29,6 +29,7 @@ module trace_miter (
   logic        start_node_differs;
   logic [2:0]  start_original;
   logic [2:0]  start_mutant;
+  logic [9:0]  other_original;
 
   trace_copies u_copies (
     .clk (clk), .rst_n (rst_n), .pass_valid (pass_valid), .pass_position (pass_position), .pass_best (pass_best),
@@ -36,7 +37,8 @@ module trace_miter (
     .dmem_rd_data (dmem_rd_data), .smem_rd_data (smem_rd_data), .read_original (read_original),
     .read_mutant (read_mutant), .rest_original (rest_original), .rest_mutant (rest_mutant),
     .state_differs (state_differs), .start_node_differs (start_node_differs), .start_original (start_original),
-    .start_mutant (start_mutant), .start_lemmas ()
+    .start_mutant (start_mutant), .other_original (other_original), .other_mutant (), .start_lemmas (),
+    .slot_lemmas ()
   );
 
   // MEMORY READS
@@ -59,6 +61,16 @@ module trace_miter (
     assert (!state_differs);
   end
 
+`ifdef SLOT_TWO
+  // SLOT 2 IN THE SECOND DATA CYCLE
+  // The mutation changes slot 2's read there only where its path is neither cut nor moved,
+  // and the original never reads that path's group there (trace_other.sby proves it).
+  always @* begin
+    if (rst_n && other_original[9] && other_original[8] && !other_original[7] && !other_original[6])
+      assume (!other_original[other_original[5:4]]);
+    assert (!start_node_differs);
+  end
+`else
   // START NODE
   // With its gate always open, the mutated start_node holds start from the cycle before. The
   // original's equals it in every survivor read (trace_start.sby proves it).
@@ -67,5 +79,6 @@ module trace_miter (
   always @(posedge clk) start_last <= start_original[0];
 
   always @* if (rst_n && start_original[2]) assume (start_original[1] == start_last);
+`endif
 
 endmodule

@@ -30,7 +30,8 @@ module trace_start_top (
     .pass_last (pass_last), .pass_nodes (pass_nodes), .pass_slot (pass_slot), .slot_busy (slot_busy),
     .dmem_rd_data (dmem_rd_data), .smem_rd_data (smem_rd_data), .read_original (), .read_mutant (),
     .rest_original (), .rest_mutant (), .state_differs (), .start_node_differs (), .start_original (),
-    .start_mutant (start_signals), .start_lemmas (start_lemmas)
+    .start_mutant (start_signals), .other_original (), .other_mutant (), .start_lemmas (start_lemmas),
+    .slot_lemmas ()
   );
 
   // LEMMAS
