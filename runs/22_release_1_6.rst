@@ -354,6 +354,69 @@ clean clone at 340468f, with an empty HOME, passed in 684 s (11.4 minutes).
 It was not alone on the host: the survivor proofs (below) ran beside it on
 up to three threads, so the figure is an upper bound of the time alone.
 
+Mutant survivors
+----------------
+
+tcm_sova's survivor 104 (also A1's, the grade's, tcm_sova_c's and
+tcm_sova_d's) and tcm_sova_b's 93 and 111 (record 17's 110) had stood unproven
+since record 17. Each is now proven equivalent by formal runs in ``make
+survivor-proofs``, each run with a self-test on a mutation that is not
+equivalent and must fail. Every proof holds ``test_en`` at 0, as the earlier
+ones do.
+
+==========  ===================================  ============================================
+survivor    mutant                               proof
+==========  ===================================  ============================================
+sova 104    the select of ``use_b`` stuck at 1   stream control obeys the slot rules (PDR, 1 s);
+            (``phase ? pair_b[1] : pair_b[0]``   under them the unchanged branch-metric unit's
+            always takes ``pair_b[1]``)          select equals ``pair_b[1]`` whenever a pair
+                                                 table loads (PDR, 1 s); the miter of the unit
+                                                 and the mutant, with that assumed on the
+                                                 original, by k-induction (151 s)
+b 93        the trace's group gate always open   on the unchanged banked trace unit every
+                                                 survivor read uses ``start_node`` equal to
+                                                 ``start`` of the cycle before (k-induction
+                                                 with 15 lemmas, 9 s); the miter with that
+                                                 assumed (k-induction, 180 s)
+b 111       ``slot_valid[2]`` inverted in        slot 2's group is never read in a node's
+            ``followed_other``                   second data cycle unless its path is cut or
+                                                 has moved (k-induction at depth 16 with 26
+                                                 lemmas and b 93's, 18 s); the miter with that
+                                                 assumed (k-induction, 212 s)
+==========  ===================================  ============================================
+
+Reading 104 first showed a gap in the slot rules that the bench asserts
+(``tests/assertions/survivor_constraints.sv``, bound into every bench test by
+``make survivor-bench-checks``): none checked the first cycle after a core
+reset, and under those rules alone the mutant differs on a take in slot 3
+right after reset. The design never does that, since stream control's slot
+is a register that the reset clears. The rules gain ``slot_after_reset``
+(the slot leaves a core reset at 0); all 12 bench runs pass with it, and the
+run that proves stream control obeys the slot rules covers it.
+
+``make -j4 survivor-proofs`` at ac23dec, from an empty folder, passed in 542 s
+beside the release's sign-off runs, every proof passing and every self-test
+failing; the times above are the proofs' own in that run. Earlier attempts that did not close: PDR on each
+condition alone, undecided after 21 to 70 minutes, and PDR and k-induction
+at depth 8 on 104's miter with the rules assumed directly. The lemmas that
+closed the induction were read off the solver's counterexamples (valid paths
+as a prefix, the pass counters without wrap, a plan only while two nodes
+remain).
+
+The proofs leave these out:
+
+* Test mode. With ``test_en`` high every clock gate is open, and mutant 104
+  then changes the pair tables, which no bench observes. For b 93 the gate is
+  open in test mode anyway.
+* The derivative's two proofs share the memories' read words between the
+  copies and compare the read addresses only while a read is on, so they
+  rest on the macro ignoring its address while its read is off, as the
+  memory model does.
+* The self-tests of the k-induction miters are bounded checks from a reset of
+  2 cycles instead of the proofs' 16, which took 14 to 21 minutes a check.
+* The proof of b 111's condition cuts the trace's capture registers to free
+  values, which only adds behaviour.
+
 What was not run
 ----------------
 

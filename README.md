@@ -148,16 +148,14 @@ specification applies to power.
   every case at 12.5 dB match word for word. This stands in
   `signoff/pending` as tcm_sova's own row. tcm_sova_b follows every path
   and matches the reference rule on every case.
-- Mutant survivors not caught and not proven (run records 17 to 19):
-  tcm_sova's 104 (`use_b` in the branch-metric unit, which appears
-  equivalent under the slot rule that the bench asserts; the formal run did
-  not finish), and the derivative's 93 and 111 (both appear equivalent; 111
-  held a bounded check of its masking condition over a whole pass, 240
-  cycles, on the current RTL, run outside the repository and not a proof).
-  tcm_sova's 6, 7 and 14 and the derivative's 6 and 19 are proven equivalent
-  by `make survivor-proofs`. tcm_sova's 12 and 106 are caught by the
-  test-mode bench, which does not count at a release. A1 has the same
-  survivors.
+- Every mutant survivor is caught or proven: tcm_sova's 6, 7, 14 and 104 and
+  the derivative's 6, 19, 93 and 111 are proven equivalent by `make
+  survivor-proofs` (104, 93 and 111 since release 1.6, run record 22), and
+  tcm_sova's 12 and 106 are caught by the test-mode bench, which does not
+  count at a release. The proofs hold `test_en` at 0: in test mode mutant
+  104 changes the branch-metric unit's pair tables, which no bench observes.
+  The proofs of 93 and 111 rest on the memories ignoring their read address
+  while the read is off, as the memory model does.
 - The sign-off power figure understates the memories (above).
 - Revision A1 takes the write handshakes from the `s_axi_awready` and
   `s_axi_wready` nets ahead of their port buffers, and the added load moves
@@ -177,7 +175,7 @@ specification applies to power.
   `tcm_sova`, like tcm_sova's, so each chip must take them from its level's
   build folder. None of them runs a port comparison with release 1.1 (their
   RTL and bench are A0's, which runs it), and none has density figures of
-  its own. All three have A0's mutant survivors.
+  its own. All three have A0's mutant survivors, which the same proofs cover.
 - tcm_sova_d's spare groups follow A0's plan (a group within 150 um of every
   cell), which gives 67 groups on its smaller core against 76 on tcm_sova's;
   the control units' clusters are the same.
