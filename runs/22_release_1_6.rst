@@ -11,9 +11,10 @@ Derivative tcm_sova_d gives the slot, its two targets of its own, the
 floorplan and the budgets; design review findings H1 to H6 name the test or
 run that answers each.
 
-This record is written as the work goes. The derivative's layout, its first
-whole sign-off run and its own checks are below; the release's runs from a
-clean checkout are still to come.
+The release is part-way. Its clean checkout has built all six layouts to
+their digests and signed off tcm_sova_d, tcm_sova and revision A1 with their
+make and ``--release`` runs; the make and ``--release`` runs of tcm_sova_c,
+tcm_sova_b and the grade are still to come (Release, below).
 
 The slot
 --------
@@ -417,10 +418,74 @@ The proofs leave these out:
 * The proof of b 111's condition cuts the trace's capture registers to free
   values, which only adds behaviour.
 
+Release
+-------
+
+The release is made from one clean clone of commit a2505e4, placed beside
+the working checkout so that the locked limits lie at the same relative path
+from both (``signoff lock``: 0 of 72 locked files missing or changed), with
+an empty build folder of its own. Before it the build folders of release
+1.5's clone, of CI's clone, of the rebuild above and of the trials were
+removed (108 GB free after). The commits after a2505e4 change no input of a
+release run: the survivor proofs (``tests/equivalence``, and
+``tests/assertions``, which only ``make survivor-proofs`` reads), this
+record, the plan, the README and the integration notes.
+
+Since release 1.5 (bb06e4c) these files that the released levels' make runs
+read have changed, so every one of them runs again in this checkout:
+
+* ``Makefile`` (the derivative's level) and ``tests/ci.mk`` (``make
+  signoff-d``, its CI lane, the derivatives' own checks in one branch), read
+  by every make run;
+* ``flow/check_floorplan.py`` and ``flow/test_check_floorplan.py`` (the
+  ceiling and its self-test case), read by every level's floorplan check
+  and by tcm_sova_c's self-test;
+* ``flow/base_digest.mk`` and ``flow/layout_digest.mk`` (comments), and
+  ``eco/tcm_sova_c_*.txt`` (tcm_sova_c's digests, checked by ``make
+  signoff-c`` from this release on);
+* ``runs/signoff.csv`` (tcm_sova_d's rows), read by every run's ``record``.
+
+In that clone, one whole sign-off run at a time:
+
+* the six layouts one after another (``make DESIGN=... layout``, 23:12 to
+  23:27, 1 to 3 minutes each), then every digest: the base layers of A0,
+  tcm_sova_b, tcm_sova_c and tcm_sova_d and the whole layouts of all six
+  match;
+* ``make signoff-d``: 23:27 to 00:12, SIGNOFF PASS (30 checks, ``lock`` and
+  ``record``), both digests before the run and again with their self-tests
+  in the own checks, every own check passing, figures equal to the working
+  checkout's run above;
+* ``signoff run signoff/tcm_sova_d.toml --release``: 00:12 to 00:27, SIGNOFF
+  PASS (30 checks);
+* ``make signoff`` (tcm_sova, then revision A1): 00:27 to 02:16, SIGNOFF PASS
+  for tcm_sova (30 checks) and A1 (31, with ``frozen``), every digest check
+  and own check passing on both (setup +0.646 ns on both, hold +0.051 and
+  +0.052 ns, release 1.5's figures);
+* ``signoff run signoff/tcm_sova.toml --release``: 02:16 to 02:32, SIGNOFF
+  PASS (30 checks);
+* ``signoff run signoff/tcm_sova_a1.toml --release``: 02:32 to 02:49, SIGNOFF
+  PASS (31 checks, with ``frozen``).
+
+Still to run, in the same clone and build folder in the next working
+session: ``make signoff-c``, ``make signoff-b`` and ``make signoff-110``,
+each with its level's ``--release`` run.
+
+.. code-block:: text
+
+   tcm_sova_d    SIGNOFF PASS tcm_sova_d: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   tcm_sova      SIGNOFF PASS tcm_sova: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   tcm_sova_a1   SIGNOFF PASS tcm_sova_a1: 31 passed; not applicable: rebuilt, levels, faults
+   --release:
+   tcm_sova_d    SIGNOFF PASS tcm_sova_d: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   tcm_sova      SIGNOFF PASS tcm_sova: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   tcm_sova_a1   SIGNOFF PASS tcm_sova_a1: 31 passed; not applicable: rebuilt, levels, faults
+
 What was not run
 ----------------
 
 * A third floorplan was not laid out: A met every target at its first route.
+* CI's time was taken with the survivor proofs running beside it, not alone.
+* The release's runs of tcm_sova_c, tcm_sova_b and the grade (above).
 * The derivative's fill density for the chip was not measured, as for the
   grade and tcm_sova_c.
 * No port comparison with release 1.1 runs for the derivative; its RTL and

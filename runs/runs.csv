@@ -78,3 +78,5 @@ run,date,commit or state,stage reached,WNS_ns,TNS_ns,hold_WNS_ns,overflow,DRC co
 22_candidate A (tcm_sova_d),2026-12-25,edcac64,global_route (after its repair),0.173,0,0.066,8,,812044
 22_trial candidate B with 20 um pin-side halos (tcm_sova_d),2026-12-25,working tree (floorplan trial),global_route (after its repair),0.137,0,0.078,78,,812445
 22_candidate A routed (tcm_sova_d),2026-12-25,edcac64,final (flow figures),0.580,0,0.063,0,0,812060
+22_release_1_6 (tcm_sova_d),2026-12-26,a2505e4 (clean checkout beside the locked limits),make signoff-d and signoff --release: SIGNOFF PASS with lock and record,0.646,0,0.056,0,0,812060
+22_release_1_6 (tcm_sova and A1; part-way),2026-12-26,a2505e4 (clean checkout beside the locked limits),make signoff and signoff --release of tcm_sova and A1: SIGNOFF PASS,0.646,0,0.051,0,0,814386

@@ -27,9 +27,13 @@ levels signed off: tcm_sova (revision A0), its metal-only revision A1
 (`tcm_sova_a1`), the derivative tcm_sova_b, the 110 MHz speed grade
 `tcm_sova_110` and the derivative `tcm_sova_c` (run record
 `runs/21_release_1_5.rst`). Release 1.6 adds the derivative `tcm_sova_d`
-(below); its layout has passed its first whole sign-off run and its own
-checks in the working checkout, and the release's runs from a clean checkout
-are still to come (run record `runs/22_release_1_6.rst`).
+(below) and proves the last three mutant survivors equivalent. It is
+part-way, from one clean checkout at commit a2505e4 (run record
+`runs/22_release_1_6.rst`): all six layouts rebuilt to their digests, and
+`make signoff-d`, `make signoff` (tcm_sova and A1) and the `--release` runs
+of tcm_sova_d, tcm_sova and A1 ended in SIGNOFF PASS with every digest
+check and own check passing. The make and `--release` runs of tcm_sova_c,
+tcm_sova_b and the grade are still to come.
 
 Earlier releases, with their notes in `doc/releases.rst`:
 
@@ -97,10 +101,10 @@ match of A0, A1, the grade and tcm_sova_c, in which the sky130 reference
 netlist and the routed IHP netlist give the same 2,112 LLR words as the
 model.
 
-The derivative tcm_sova_d, release 1.6's new level, passed its first whole
-sign-off run (SIGNOFF PASS, 29 checks) and its own checks in the working
-checkout on the layout of commit edcac64; it is not yet released, since the
-release's runs from a clean checkout are still to come.
+The derivative tcm_sova_d, release 1.6's new level, is signed off: in the
+release's clean checkout at a2505e4, `make signoff-d` (30 checks with `lock`
+and `record`, its digests and own checks) and its `--release` run ended in
+SIGNOFF PASS. Release 1.6 itself is not finished (above).
 
 Since the first signed-off pass the trace follows the partner path of every
 step over the whole update window, and a new stream starts at once after
@@ -338,10 +342,11 @@ and the project's own checks in `build/tcm_sova_d/`. Its views are named
 
 ![routed layout of tcm_sova_d](doc/layout_d.png)
 
-Figures from its first whole sign-off run and own checks in the working
-checkout on the layout of commit edcac64 (SIGNOFF PASS, 29 checks with
-`lock`; `record` wrote its figures; run record `runs/22_release_1_6.rst`).
-The derivative is not yet part of a release.
+Figures from `make signoff-d` in release 1.6's clean checkout at commit
+a2505e4 (SIGNOFF PASS, 30 checks with `lock` and `record`; its `--release`
+run passed too; run record `runs/22_release_1_6.rst`). Its first whole run in
+the working checkout, on the same layout (equal digests), gave the same
+figures.
 
 | target | specification | measured |
 |---|---|---|
