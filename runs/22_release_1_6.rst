@@ -351,9 +351,11 @@ CI
 ``make test`` runs the derivative's early sign-off run on its synthesized
 netlist and its placement with the floorplan checks and their self-test as a
 fourth lane beside A1's, the grade's and tcm_sova_c's. ``.ci/run`` on a
-clean clone at 340468f, with an empty HOME, passed in 684 s (11.4 minutes).
-It was not alone on the host: the survivor proofs (below) ran beside it on
-up to three threads, so the figure is an upper bound of the time alone.
+clean clone at 340468f, with an empty HOME, passed in 684 s (11.4 minutes)
+with the survivor proofs (below) running beside it on up to three threads.
+Alone on the host, on a clean clone at 40ed977 with an empty HOME, it passed
+in 743 s (12.4 minutes), under the 20-minute bound. Why the run alone took
+59 s longer was not looked into.
 
 Mutant survivors
 ----------------
@@ -484,7 +486,6 @@ What was not run
 ----------------
 
 * A third floorplan was not laid out: A met every target at its first route.
-* CI's time was taken with the survivor proofs running beside it, not alone.
 * The release's runs of tcm_sova_c, tcm_sova_b and the grade (above).
 * The derivative's fill density for the chip was not measured, as for the
   grade and tcm_sova_c.
