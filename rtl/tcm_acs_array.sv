@@ -7,7 +7,7 @@ module tcm_acs_array (
   input  logic             bm_first,
   input  logic [16*9-1:0]  bm,
   input  logic [16*8-1:0]  sub_entry,
-  input  logic [1:0]       delta_scale,
+  input  logic [1:0]       bm_scale,
   output logic [3:0]       dec_we,
   output logic [4*10-1:0]  dec_addr,
   output logic [4*32-1:0]  dec_data,
@@ -199,6 +199,22 @@ module tcm_acs_array (
     end
   end
 
+  // STEP SCALE
+  // A step's scale is taken with bm_valid and follows each state into the
+  // entry stage, where its delta is formed, so the last states of a step
+  // keep it while the next step enters.
+  logic [1:0] step_scale;
+  logic [1:0] entry_scale;
+
+  always_ff @(posedge clk) begin
+    if (bm_valid) begin
+      step_scale <= bm_scale;
+    end
+    if (step_active) begin
+      entry_scale <= step_scale;
+    end
+  end
+
   // ACS UNITS
   logic        entry_stage;
   logic [11:0] pm_held [16];
@@ -221,7 +237,7 @@ module tcm_acs_array (
       .test_en     (test_en),
       .load_stage  (step_active),
       .load_entry  (entry_stage),
-      .delta_scale (delta_scale),
+      .delta_scale (entry_scale),
       .pm_in       (unit_pm),
       .bm_in       (unit_bm),
       .pm_out      (pm_new[n]),

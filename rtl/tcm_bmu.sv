@@ -8,8 +8,10 @@ module tcm_bmu (
   input  logic             sym_take,
   input  logic [1:0]       sym_slot,
   input  logic             step_first,     // the step completed by this symbol is step 0
+  input  logic [1:0]       delta_scale,
   output logic             bm_valid,
   output logic             bm_first,
+  output logic [1:0]       bm_scale,       // DELTA_SCALE of the step, with bm_valid
   output logic [16*9-1:0]  bm,
   output logic [16*8-1:0]  sub_entry
 );
@@ -88,6 +90,17 @@ module tcm_bmu (
       first_go <= {first_go[1:0], sym_take & (sym_slot == 2'd3) & step_first};
       bm_valid <= step_go[2];
       bm_first <= first_go[2];
+    end
+  end
+
+  // STEP SCALE
+  // Each step takes DELTA_SCALE as its fourth symbol is taken. ENABLE is 1
+  // then, so the register still holds the value the stream started with,
+  // and a register reset after it cannot reach the step. The next step
+  // overwrites it no earlier than the edge that passes it on with bm_valid.
+  always_ff @(posedge clk) begin
+    if (sym_take && sym_slot == 2'd3) begin
+      bm_scale <= delta_scale;
     end
   end
 

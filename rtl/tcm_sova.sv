@@ -59,37 +59,40 @@ module tcm_sova #(
   logic axi_sync_rst_n;
   logic llr_sync_rst_n;
 
+  logic core_first_n;
+
   tcm_reset_sync #(.ASYNC_ASSERT(1'b0)) u_core_reset (
     .clk       (clk),
     .rst_in_n  (rst_n),
     .test_mode (test_mode),
-    .rst_out_n (core_rst_n)
+    .rst_out_n (core_rst_n),
+    .first_n   (core_first_n)
   );
 
   tcm_reset_sync #(.ASYNC_ASSERT(1'b0)) u_axi_reset (
     .clk       (axi_clk),
     .rst_in_n  (axi_rst_n),
     .test_mode (test_mode),
-    .rst_out_n (axi_sync_rst_n)
+    .rst_out_n (axi_sync_rst_n),
+    .first_n   ()
   );
 
   tcm_reset_sync #(.ASYNC_ASSERT(1'b1)) u_llr_reset (
     .clk       (llr_clk),
     .rst_in_n  (llr_rst_n),
     .test_mode (test_mode),
-    .rst_out_n (llr_sync_rst_n)
+    .rst_out_n (llr_sync_rst_n),
+    .first_n   ()
   );
 
   // The LLR side and the register block take the core reset as a level
-  // from this flop, never from the reset net.
+  // from this flop, never from the reset net. It is a copy of the
+  // synchronizer's last stage, so they leave reset at the same clk edge as
+  // the core and a write to ENABLE just after it is not cleared.
   logic core_active;
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      core_active <= 1'b0;
-    end else begin
-      core_active <= 1'b1;
-    end
+  always_ff @(posedge clk) begin
+    core_active <= core_first_n;
   end
 
   // SYMBOL INPUT REGISTERS
@@ -171,22 +174,25 @@ module tcm_sova #(
   // BRANCH METRICS
   logic            bm_valid;
   logic            bm_first;
+  logic [1:0]      bm_scale;
   logic [16*9-1:0] bm;
   logic [16*8-1:0] sub_entry;
 
   tcm_bmu u_bmu (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
-    .test_en    (test_en),
-    .sym_i      (sym_i_q),
-    .sym_q      (sym_q_q),
-    .sym_take   (sym_take),
-    .sym_slot   (sym_slot),
-    .step_first (step_first),
-    .bm_valid   (bm_valid),
-    .bm_first   (bm_first),
-    .bm         (bm),
-    .sub_entry  (sub_entry)
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .test_en     (test_en),
+    .sym_i       (sym_i_q),
+    .sym_q       (sym_q_q),
+    .sym_take    (sym_take),
+    .sym_slot    (sym_slot),
+    .step_first  (step_first),
+    .delta_scale (delta_scale),
+    .bm_valid    (bm_valid),
+    .bm_first    (bm_first),
+    .bm_scale    (bm_scale),
+    .bm          (bm),
+    .sub_entry   (sub_entry)
   );
 
   // ADD-COMPARE-SELECT
@@ -205,7 +211,7 @@ module tcm_sova #(
     .bm_first         (bm_first),
     .bm               (bm),
     .sub_entry        (sub_entry),
-    .delta_scale      (delta_scale),
+    .bm_scale         (bm_scale),
     .dec_we           (dec_we),
     .dec_addr         (dec_addr),
     .dec_data         (dec_data),

@@ -935,8 +935,10 @@ module tcm_trace #(
   int reads;
   int subset_reads;
 
+  // The counters clear in reset too, since a pass start is the only other
+  // clear and they would keep their start value or reads from before it.
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (!rst_n || start) begin
       reads <= 0;
       subset_reads <= 0;
     end else begin
@@ -962,8 +964,13 @@ module tcm_trace #(
     logic [3:0] used;
 
     always_ff @(posedge clk) begin
-      opened1 <= node_go ? dmem_rd_memories : 4'd0;
-      opened2 <= opened1;
+      if (!rst_n) begin
+        opened1 <= 4'd0;
+        opened2 <= 4'd0;
+      end else begin
+        opened1 <= node_go ? dmem_rd_memories : 4'd0;
+        opened2 <= opened1;
+      end
     end
 
     always_comb begin

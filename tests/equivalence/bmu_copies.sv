@@ -7,8 +7,9 @@ module bmu_copies (
   input  logic         sym_take,
   input  logic [1:0]   sym_slot,
   input  logic         step_first,
-  output logic [273:0] out_original,
-  output logic [273:0] out_mutant,
+  input  logic [1:0]   delta_scale,
+  output logic [275:0] out_original,
+  output logic [275:0] out_mutant,
   output logic [577:0] state_original,
   output logic [577:0] state_mutant,
   output logic [4:0]   select_original,    // {pair_go, pair_b, use_b}
@@ -18,13 +19,15 @@ module bmu_copies (
   tcm_bmu u_original (
     .clk (clk), .rst_n (rst_n), .test_en (1'b0), .sym_i (sym_i), .sym_q (sym_q), .sym_take (sym_take),
     .sym_slot (sym_slot), .step_first (step_first), .bm_valid (out_original[0]), .bm_first (out_original[1]),
-    .bm (out_original[145:2]), .sub_entry (out_original[273:146])
+    .bm (out_original[145:2]), .sub_entry (out_original[273:146]), .delta_scale (delta_scale),
+    .bm_scale (out_original[275:274])
   );
 
   mut_tcm_bmu u_mutant (
     .clk (clk), .rst_n (rst_n), .test_en (1'b0), .sym_i (sym_i), .sym_q (sym_q), .sym_take (sym_take),
     .sym_slot (sym_slot), .step_first (step_first), .bm_valid (out_mutant[0]), .bm_first (out_mutant[1]),
-    .bm (out_mutant[145:2]), .sub_entry (out_mutant[273:146])
+    .bm (out_mutant[145:2]), .sub_entry (out_mutant[273:146]), .delta_scale (delta_scale),
+    .bm_scale (out_mutant[275:274])
   );
 
   assign state_original = {

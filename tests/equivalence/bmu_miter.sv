@@ -6,27 +6,28 @@ module bmu_miter (
   input logic [5:0] sym_q,
   input logic       sym_take,
   input logic [1:0] sym_slot,
-  input logic       step_first
+  input logic       step_first,
+  input logic [1:0] delta_scale
 );
 
-  logic [16:0] stimulus;
+  logic [18:0] stimulus;
 
-  assign stimulus = {rst_n, sym_i, sym_q, sym_take, sym_slot, step_first};
+  assign stimulus = {rst_n, sym_i, sym_q, sym_take, sym_slot, step_first, delta_scale};
 
   `include "environment.svh"
 
   // COPIES
   // The registers make the induction close. Assumed equal at the start, they and the output
   // registers give both copies the same arbitrary power-up state.
-  logic [273:0] out_original;
-  logic [273:0] out_mutant;
+  logic [275:0] out_original;
+  logic [275:0] out_mutant;
   logic [577:0] state_original;
   logic [577:0] state_mutant;
   logic [4:0]   select_original;       // {pair_go, pair_b, use_b}
 
   bmu_copies u_copies (
     .clk (clk), .rst_n (rst_n), .sym_i (sym_i), .sym_q (sym_q), .sym_take (sym_take), .sym_slot (sym_slot),
-    .step_first (step_first), .out_original (out_original), .out_mutant (out_mutant),
+    .step_first (step_first), .delta_scale (delta_scale), .out_original (out_original), .out_mutant (out_mutant),
     .state_original (state_original), .state_mutant (state_mutant), .select_original (select_original),
     .select_mutant ()
   );

@@ -6,12 +6,13 @@ module bmu_select_top (
   input logic [5:0] sym_q,
   input logic       sym_take,
   input logic [1:0] sym_slot,
-  input logic       step_first
+  input logic       step_first,
+  input logic [1:0] delta_scale
 );
 
-  logic [16:0] stimulus;
+  logic [18:0] stimulus;
 
-  assign stimulus = {rst_n, sym_i, sym_q, sym_take, sym_slot, step_first};
+  assign stimulus = {rst_n, sym_i, sym_q, sym_take, sym_slot, step_first, delta_scale};
 
   `include "environment.svh"
 
@@ -27,7 +28,7 @@ module bmu_select_top (
 
   bmu_copies u_copies (
     .clk (clk), .rst_n (rst_n), .sym_i (sym_i), .sym_q (sym_q), .sym_take (sym_take), .sym_slot (sym_slot),
-    .step_first (step_first), .out_original (), .out_mutant (), .state_original (), .state_mutant (),
+    .step_first (step_first), .delta_scale (delta_scale), .out_original (), .out_mutant (), .state_original (), .state_mutant (),
     .select_original (), .select_mutant (select)
   );
 

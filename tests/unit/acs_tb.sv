@@ -33,7 +33,7 @@ module acs_tb;
     .bm_first         (bm_first),
     .bm               (bm),
     .sub_entry        (sub_entry),
-    .delta_scale      (delta_scale),
+    .bm_scale         (delta_scale),
     .dec_we           (dec_we),
     .dec_addr         (dec_addr),
     .dec_data         (dec_data),

@@ -29,7 +29,9 @@ module bmu_tb;
     .sym_take  (sym_take),
     .sym_slot   (sym_slot),
     .step_first (step_first),
+    .delta_scale (2'd2),
     .bm_valid   (bm_valid),
+    .bm_scale   (),
     .bm_first   (bm_first),
     .bm        (bm),
     .sub_entry (sub_entry)
