@@ -48,8 +48,7 @@ module tcm_llr_fifo (
     .clk       (clk),
     .rst_in_n  (core_seen_n),
     .test_mode (1'b0),
-    .rst_out_n (read_held_n),
-    .first_n   ()
+    .rst_out_n (read_held_n)
   );
 
   assign wr_rst_n = test_mode ? llr_rst_n : read_held_n;

@@ -5,8 +5,7 @@ module tcm_reset_sync #(
   input  logic clk,
   input  logic rst_in_n,
   input  logic test_mode,
-  output logic rst_out_n,
-  output logic first_n            // first stage, for copies of the last
+  output logic rst_out_n
 );
 
   logic [1:0] stage;
@@ -27,6 +26,5 @@ module tcm_reset_sync #(
   end
 
   assign rst_out_n = test_mode ? rst_in_n : stage[1];
-  assign first_n = stage[0];
 
 endmodule

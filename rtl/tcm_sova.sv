@@ -54,46 +54,37 @@ module tcm_sova #(
 
   // RESETS
   // The core and register resets move on their own clock edges only. The LLR
-  // reset is asserted at once so that m_llr_valid falls with it.
+  // reset is asserted at once so that m_llr_valid falls with it. The core
+  // reset synchronizer is written out here, because its last flop also gives
+  // the LLR side and the register block the core reset as a level, so that
+  // they leave reset at the same clk edge as the core. They never take it
+  // from the reset net.
+  logic core_first;
+  logic core_active;
   logic core_rst_n;
   logic axi_sync_rst_n;
   logic llr_sync_rst_n;
 
-  logic core_first_n;
+  always_ff @(posedge clk) begin
+    core_first <= rst_n;
+    core_active <= core_first;
+  end
 
-  tcm_reset_sync #(.ASYNC_ASSERT(1'b0)) u_core_reset (
-    .clk       (clk),
-    .rst_in_n  (rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_rst_n),
-    .first_n   (core_first_n)
-  );
+  assign core_rst_n = test_mode ? rst_n : core_active;
 
   tcm_reset_sync #(.ASYNC_ASSERT(1'b0)) u_axi_reset (
     .clk       (axi_clk),
     .rst_in_n  (axi_rst_n),
     .test_mode (test_mode),
-    .rst_out_n (axi_sync_rst_n),
-    .first_n   ()
+    .rst_out_n (axi_sync_rst_n)
   );
 
   tcm_reset_sync #(.ASYNC_ASSERT(1'b1)) u_llr_reset (
     .clk       (llr_clk),
     .rst_in_n  (llr_rst_n),
     .test_mode (test_mode),
-    .rst_out_n (llr_sync_rst_n),
-    .first_n   ()
+    .rst_out_n (llr_sync_rst_n)
   );
-
-  // The LLR side and the register block take the core reset as a level
-  // from this flop, never from the reset net. It is a copy of the
-  // synchronizer's last stage, so they leave reset at the same clk edge as
-  // the core and a write to ENABLE just after it is not cleared.
-  logic core_active;
-
-  always_ff @(posedge clk) begin
-    core_active <= core_first_n;
-  end
 
   // SYMBOL INPUT REGISTERS
   logic       sym_valid_q;

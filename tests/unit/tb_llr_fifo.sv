@@ -38,27 +38,22 @@ module tb_llr_fifo;
   logic llr_rst_n = 1'b0;
   logic core_rst_n;
   logic core_active;
-  logic core_first_n;
   logic llr_sync_rst_n;
 
-  tcm_reset_sync #(.ASYNC_ASSERT(1'b0)) u_core_reset (
-    .clk       (clk),
-    .rst_in_n  (rst_n),
-    .test_mode (1'b0),
-    .rst_out_n (core_rst_n),
-    .first_n   (core_first_n)
-  );
+  logic core_first;
 
   always_ff @(posedge clk) begin
-    core_active <= core_first_n;
+    core_first <= rst_n;
+    core_active <= core_first;
   end
+
+  assign core_rst_n = core_active;
 
   tcm_reset_sync #(.ASYNC_ASSERT(1'b1)) u_llr_reset (
     .clk       (llr_clk),
     .rst_in_n  (llr_rst_n),
     .test_mode (1'b0),
-    .rst_out_n (llr_sync_rst_n),
-    .first_n   ()
+    .rst_out_n (llr_sync_rst_n)
   );
 
   // DEVICE UNDER TEST
