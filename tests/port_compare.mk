@@ -44,6 +44,7 @@ port-compare-selftest:
 		echo "port-compare-selftest: the late read responses went unseen"; exit 1; fi
 	@python3 tests/port_compare.py selftest --port $(PORT_COMPARE_SELFTEST_PORT) \
 		--good-log $(PORT_COMPARE_DIR)/release_1_1/logs/$(firstword $(port_compare_runs)).log \
+		--reset-log $(PORT_COMPARE_DIR)/release_1_1/logs/test-reset_min.log \
 		$(call port_compare_results,late_rvalid)
 
 # RTL

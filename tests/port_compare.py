@@ -74,24 +74,68 @@ def read_log(path):
     return problems, header, count
 
 
-def first_difference(names, reference, candidate, sides):
-    """Equal lines before the first difference, its text and the ports that differ there."""
-    lengths = [0, 0]
+# REGISTER RESET WINDOWS
+# A stream that the register reset ends keeps its DELTA_SCALE to its last step since the
+# reset mend, while release 1.1 stored the steps still in the pipeline with the reset value.
+# Only m_llr_data may therefore differ, from a line with axi_rst_n low and rst_n high (a
+# core reset empties the LLR side) until m_llr_valid has
+# been low for QUIET_LINES lines, and at most RESET_WORDS words in each such window. The
+# last of them is held on m_llr_data while m_llr_valid is low.
+QUIET_LINES = 2000
+RESET_WORDS = 32
+
+
+def differences(names, reference, candidate, sides):
+    """Equal lines before the first difference that no register reset explains, its text,
+    the ports that differ there, and the words that differ inside register reset windows."""
+    index = {name: number for number, name in enumerate(names)}
+    window = False
+    quiet = 0
+    window_words = 0
+    allowed = 0
+    held_allowed = False
     for number, (left, right) in enumerate(zip(port_lines(reference), port_lines(candidate))):
-        if left == right:
-            continue
         left_fields = left.split()
         right_fields = right.split()
+        if len(left_fields) == len(names) and len(right_fields) == len(names):
+            register_reset = all(fields[index["axi_rst_n"]] == "0" and fields[index["rst_n"]] == "1"
+                                 for fields in (left_fields, right_fields))
+            if register_reset:
+                if not window:
+                    window_words = 0
+                window = True
+                quiet = 0
+            elif window:
+                valid = left_fields[index["m_llr_valid"]] == "1" or right_fields[index["m_llr_valid"]] == "1"
+                quiet = 0 if valid else quiet + 1
+                if quiet >= QUIET_LINES:
+                    window = False
+        if left == right:
+            if len(left_fields) == len(names) and left_fields[index["m_llr_valid"]] == "1":
+                held_allowed = False
+            continue
         time = left_fields[0]
         if left_fields[:2] != right_fields[:2]:
             return number, (f"line {number + 1}: {sides[0]} has an edge at {time} ns ({left_fields[1]}), "
-                            f"{sides[1]} at {right_fields[0]} ns ({right_fields[1]})"), []
+                            f"{sides[1]} at {right_fields[0]} ns ({right_fields[1]})"), [], allowed
         ports = [(name, a, b) for name, a, b in zip(names[2:], left_fields[2:], right_fields[2:]) if a != b]
         text = ", ".join(f"{name} {sides[0]} {a} {sides[1]} {b}" for name, a, b in ports)
         if len(left_fields) != len(right_fields):
             text += f" ({len(left_fields)} fields against {len(right_fields)})"
-        return number, f"at {time} ns (line {number + 1}): {text}", [name for name, _, _ in ports]
-    return None, None, []
+        elif [name for name, _, _ in ports] == ["m_llr_data"]:
+            # m_llr_data holds the last word while m_llr_valid is low.
+            if left_fields[index["m_llr_valid"]] == "0" and held_allowed:
+                continue
+            transfer = left_fields[index["m_llr_valid"]] == "1" and left_fields[index["m_llr_ready"]] == "1"
+            if window:
+                window_words += transfer
+                allowed += transfer
+                held_allowed = True
+                if window_words <= RESET_WORDS:
+                    continue
+                text += f", the {window_words}th word of one register reset window"
+        return number, f"at {time} ns (line {number + 1}): {text}", [name for name, _, _ in ports], allowed
+    return None, None, [], allowed
 
 
 # COMMANDS
@@ -100,13 +144,14 @@ def compare(args):
     ref_problems, ref_names, ref_count = read_log(args.reference)
     new_problems, new_names, new_count = read_log(args.candidate)
     problems = ref_problems + new_problems
-    result = {"run": args.run, "lines": 0, "difference": None, "ports": [], "problems": problems}
+    result = {"run": args.run, "lines": 0, "difference": None, "ports": [], "problems": problems,
+              "reset_words": 0}
 
     if ref_names and new_names and ref_names != new_names:
         problems.append("the two logs name different ports")
     elif ref_names and ref_count and new_count:
-        equal, result["difference"], result["ports"] = first_difference(ref_names, args.reference, args.candidate,
-                                                                        sides)
+        equal, result["difference"], result["ports"], result["reset_words"] = differences(
+            ref_names, args.reference, args.candidate, sides)
         result["lines"] = min(ref_count, new_count) if equal is None else equal
         if equal is None and ref_count != new_count:
             ended = sides[0] if ref_count < new_count else sides[1]
@@ -120,6 +165,8 @@ def compare(args):
         print(f"{args.run}: port difference {result['difference']}")
     for problem in problems:
         print(f"{args.run}: {problem}")
+    if result["reset_words"]:
+        print(f"{args.run}: {result['reset_words']} words differ after a register reset")
     print(f"{args.run}: {result['lines']} lines compared, {result['verdict']}")
     return 0 if result["verdict"] == "PASS" else 1
 
@@ -139,9 +186,10 @@ def load_results(paths):
 def summary(args):
     results = load_results(args.results)
     width = max([len(result["run"]) for result in results] + [3])
-    rows = [args.title, "", f"{'run':<{width}}  {'lines':>9}  verdict"]
+    rows = [args.title, "", f"{'run':<{width}}  {'lines':>9}  {'reset words':>11}  verdict"]
     for result in results:
-        rows.append(f"{result['run']:<{width}}  {result['lines']:>9}  {result['verdict']}")
+        rows.append(f"{result['run']:<{width}}  {result['lines']:>9}  {result.get('reset_words', 0):>11}  "
+                    f"{result['verdict']}")
     notes = [f"{result['run']}: {text}" for result in results
              for text in ([f"port difference {result['difference']}"] if result["difference"] else [])
              + result["problems"]]
@@ -152,7 +200,9 @@ def summary(args):
         rows.append("no runs")
     verdict = "PORT COMPARE PASS" if results and not failed else "PORT COMPARE FAIL"
     rows += ["", f"{len(results) - len(failed)} of {len(results)} runs equal, "
-             f"{sum(result['lines'] for result in results)} lines compared", verdict]
+             f"{sum(result['lines'] for result in results)} lines compared, "
+             f"{sum(result.get('reset_words', 0) for result in results)} words differ after a register reset",
+             verdict]
     Path(args.out).write_text("\n".join(rows) + "\n")
     print("\n".join(rows))
     return 0 if verdict.endswith("PASS") else 1
@@ -175,6 +225,47 @@ def bad_logs(good_log):
     }
 
 
+def changed_logs(good_log, reset_log):
+    """Copies whose changes the register reset windows must not explain."""
+    copies = {}
+    for case, path in (("word changed outside a register reset", good_log),
+                       ("symbol changed in a register reset window", reset_log),
+                       ("more words changed than a register reset window allows", reset_log)):
+        lines = Path(path).read_text().splitlines(keepends=True)
+        names = next(line[len(HEADER):].split() for line in lines if line.startswith(HEADER))
+        index = {name: number for number, name in enumerate(names)}
+        seen_transfer = False
+        in_reset = False
+        changed = 0
+        # The word case takes the log's last word, far from any reset.
+        order = range(len(lines) - 1, -1, -1) if case.startswith("word") else range(len(lines))
+        for number in order:
+            line = lines[number]
+            if not line.startswith(PREFIX) or line.startswith(HEADER):
+                continue
+            fields = line[len(PREFIX):].split()
+            transfer = fields[index["m_llr_valid"]] == "1" and fields[index["m_llr_ready"]] == "1"
+            reset = fields[index["axi_rst_n"]] == "0"
+            target = None
+            if case.startswith("word") and transfer:
+                target = "m_llr_data"
+            elif case.startswith("symbol") and reset and seen_transfer:
+                target = "sym_i"
+            elif case.startswith("more") and (in_reset or (reset and seen_transfer)):
+                in_reset = True
+                target = "m_llr_data" if transfer else None
+            seen_transfer |= transfer
+            if target:
+                value = fields[index[target]]
+                fields[index[target]] = "1" + value[1:] if value[0] != "1" else "2" + value[1:]
+                lines[number] = PREFIX + " ".join(fields) + "\n"
+                changed += 1
+                if not case.startswith("more") or changed > RESET_WORDS:
+                    break
+        copies[case] = ("".join(lines), changed, path)
+    return copies
+
+
 def selftest(args):
     """Broken logs must fail, and the changed copy must differ first at the given port in every run."""
     failures = 0
@@ -195,6 +286,22 @@ def selftest(args):
                 failures += 1
     print(f"port-compare-selftest: {len(bad_logs(args.good_log)) - failures} of {len(bad_logs(args.good_log))} "
           "broken logs failed")
+
+    with tempfile.TemporaryDirectory() as folder:
+        for case, (content, changed, path) in changed_logs(args.good_log, args.reset_log).items():
+            log = Path(folder) / "changed.log"
+            log.write_text(content)
+            log.with_suffix(".exit").write_text("0\n")
+            result = Path(folder) / "result.json"
+            with contextlib.redirect_stdout(io.StringIO()):
+                status = compare(argparse.Namespace(reference=path, candidate=str(log), run=case,
+                                                    result=str(result), sides=["good", "changed"]))
+            verdict = json.loads(result.read_text())["verdict"]
+            if changed == 0 or status == 0 or verdict != "FAIL":
+                print(f"port-compare-selftest: a log with a {case} ({changed} lines) passed")
+                failures += 1
+            else:
+                print(f"port-compare-selftest: a log with a {case} ({changed} lines) failed")
 
     results = load_results(args.results)
     missed = []
@@ -243,6 +350,7 @@ def main():
     command.add_argument("results", nargs="*")
     command.add_argument("--port", required=True)
     command.add_argument("--good-log", required=True, help="a passing log, to break")
+    command.add_argument("--reset-log", required=True, help="a passing log with a register reset in a stream")
 
     args = parser.parse_args()
     if args.command == "runs":
