@@ -142,8 +142,10 @@ The block routes its signals on Metal1 to Metal5 only.
 Port budgets
 ------------
 
-The constraints give every port a budget against its clock at the pin. The
-chip must meet the other side of each.
+The constraints give every port a budget against its clock's mean arrival at
+the registers inside the block, not against the clock pin. That arrival lies
+within the insertion delays given under Clocks. The chip must meet the other
+side of each budget.
 
 =========================  ===================  ==============================
 ports                      clock                budget
@@ -162,7 +164,22 @@ resets                     none                 at most 8 ns to the first
 =========================  ===================  ==============================
 
 Every input is driven by a small buffer of the kit in the constraints and
-every port is loaded with 20 fF. The minimum input and output delay is 0.
+every port is loaded with 20 fF. The minimum input and output delays are 0
+against the same mean arrival. Measured from the edge at the clock pin, the
+inputs need the following minimum input delays, which are the worst hold arcs
+of the timing views. A negative delay means that the input may change that
+long before the edge.
+
+=================  ===========  ========  ========
+inputs             clock        slow, ns  fast, ns
+=================  ===========  ========  ========
+``sym_*``          ``clk``      0.952     0.488
+``s_axi_*``        ``axi_clk``  0.195     0.084
+``m_llr_ready``    ``llr_clk``  -0.272    -0.110
+=================  ===========  ========  ========
+
+For the outputs, the earliest change after the pin edge is the min output
+arc of the timing views.
 
 Timing views
 ------------
@@ -286,6 +303,10 @@ with the same checks and self-test as tcm_sova's, and its supply sources for
 the drop analysis from ``signoff/tcm_sova_b.sources.toml``. Its own fill
 figures were not measured.
 
+Its views' hold arcs have not been recorded, so its minimum input delays at
+the pins are still to be given: symbols ? ns at the slow corner and ? ns at
+the fast one, AXI inputs ? and ? ns, and ``m_llr_ready`` ? and ? ns.
+
 Speed grade tcm_sova_110
 ------------------------
 
@@ -305,7 +326,10 @@ all           40 ns     scan shift
 
 The port budgets are tcm_sova's in nanoseconds (symbols 4.5 ns, AXI 11 ns,
 LLR 3.2 ns), and the 300 ps bound on the skew between the ``clk`` and
-``axi_clk`` pins holds as before.
+``axi_clk`` pins holds as before. The minimum input delays at the pins are the
+grade's own, from the hold arcs of its views below: symbols 1.251 ns at the
+slow corner and 0.610 ns at the fast one, AXI inputs 0.249 and 0.098 ns, and
+``m_llr_ready`` -0.223 and -0.076 ns.
 
 ============================  ==========================================
 item                          tcm_sova_110
@@ -416,6 +440,10 @@ LLR output, min        1.066       0.674       0.459
 ``llr_clk`` early      0.491       0.308       0.199
 =====================  ==========  ==========  ==========
 
+From the hold arcs, its inputs need these minimum input delays at the pins:
+symbols 0.644 ns at the slow corner and 0.368 ns at the fast one, AXI inputs
+0.269 and 0.107 ns, and ``m_llr_ready`` -0.077 and -0.029 ns.
+
 Its supply sources for the drop analysis are in
 ``signoff/tcm_sova_c.sources.toml``, at the chip's TopMetal2 straps over the
 block's TopMetal1 straps, as for tcm_sova. Its own fill figures were not
@@ -489,6 +517,10 @@ LLR output, min        0.977       0.626       0.417
 ``llr_clk`` late       0.538       0.355       0.245
 ``llr_clk`` early      0.426       0.271       0.181
 =====================  ==========  ==========  ==========
+
+From the hold arcs, its inputs need these minimum input delays at the pins:
+symbols 1.167 ns at the slow corner and 0.525 ns at the fast one, AXI inputs
+0.200 and 0.084 ns, and ``m_llr_ready`` -0.178 and -0.054 ns.
 
 Its supply sources for the drop analysis are in
 ``signoff/tcm_sova_d.sources.toml``, at the chip's TopMetal2 straps over the

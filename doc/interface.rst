@@ -63,8 +63,9 @@ stream may start in any cycle after the previous one has ended. The one
 exception is a new stream due while four trace passes wait or the next
 waiting pass has no free reorder slot, which only streams of a few steps,
 stopped and restarted by software, can cause: it does not start, and its
-symbols are ignored and counted in SYMBOL_DROPS until both have cleared
-(block plan, Streams section).
+symbols are ignored until both have cleared (block plan, Streams section).
+The cycle at which a held-off stream may start is free, and its refused
+symbols are counted in SYMBOL_DROPS.
 
 LLR stream
 ----------
@@ -82,7 +83,9 @@ Registers
 The register block is an AXI4-Lite slave with 8-bit byte addresses and
 32-bit data. It accepts one write and one read at a time. A write needs its
 address and its data, in either order or together, and answers with OKAY.
-Byte strobes are honoured. Unused addresses read as 0 and ignore writes.
+The low two address bits are ignored, and the byte strobes select the bytes.
+Unused addresses, and bits that the table does not list, read as 0 and
+ignore writes.
 
 =======  ==============  ====  ===========  ==================================================
 offset   name            type  reset        fields
@@ -99,11 +102,12 @@ offset   name            type  reset        fields
 =======  ==============  ====  ===========  ==================================================
 
 * ENABLE: setting it arms the decoder, and the next valid symbol starts a
-  stream. Clearing it ends the stream in progress, whose words still leave.
-  A core reset clears it.
+  stream. A write of 1 while ENABLE is 1 has no effect. Clearing it ends the
+  stream in progress, whose words still leave. A core reset clears it.
 * RUNNING is 1 while a stream is in progress or DRAINING is 1. DRAINING is 1
   from the end of a stream until its last word has been read from the
-  reorder memories, and stays 1 while streams follow each other.
+  reorder memories. Where another stream ends before then, it stays 1 until
+  that stream's last word has been read.
 * ID reads 0x534F5641 in tcm_sova and 0x534F5642 in the derivative
   tcm_sova_b, so that software tells the builds apart.
 * CHAIN_CUTS counts each partner path that a trace pass stops following
@@ -113,7 +117,8 @@ offset   name            type  reset        fields
   budget has no effect there. Everything else on this page holds for both
   builds.
 * CONFIG ignores writes while ENABLE or RUNNING is 1.
-* STEPS counts each complete step of a stream as its fourth symbol is taken.
+* STEPS counts each complete step of a stream at the second ``clk`` edge
+  after its fourth symbol is taken.
 
 Write order
 ~~~~~~~~~~~
@@ -132,8 +137,11 @@ data first                  the edge of the address handshake  any number
 ==========================  =================================  ==============================
 
 CONTROL and CONFIG hold the new value from that edge, so a read whose address
-is taken at the next edge returns it. In every order ``s_axi_bvalid`` rises
-in the cycle after that edge with OKAY and stays 1 until ``s_axi_bready``.
+is taken at the next edge returns it. The decoder sees the new ENABLE at that
+edge, so a write that sets it makes the symbol at its edge the first of a
+stream, and one that clears it takes no symbol at its edge. In every order
+``s_axi_bvalid`` rises in the cycle after that edge with OKAY and stays 1
+until ``s_axi_bready``.
 The ready of a half stays 0 from its handshake until the response has been
 accepted, and both readies are 0 while ``s_axi_bvalid`` is 1, so the next
 write is taken at the earliest at the edge after the one that accepts the
@@ -151,8 +159,8 @@ Requests that meet
   returns the value from before the write.
 * OVERFLOW set by a drop in the same cycle as software clears it: it stays
   set.
-* A counter read in the cycle that it increments: the read returns the value
-  from before the increment. The 32 bits of a read are taken in one cycle.
+* A read whose address is taken at an ``axi_clk`` edge returns every counter
+  as it stood before that edge. All 32 bits are taken at that one edge.
 * ENABLE cleared and set again by two writes: the first write ends the
   stream, and the next valid symbol starts a new stream at once.
 
@@ -202,8 +210,10 @@ reset          minimum     what it does
 =============  ==========  ================================================================
 ``rst_n``      16 clk      clears the decoder, its counters, OVERFLOW and ENABLE; the LLR
                            side empties, and no word produced before the reset leaves
-``axi_rst_n``  4 axi_clk   clears the register block; ENABLE falls, so a stream in progress
-                           ends as if software had stopped it
+``axi_rst_n``  4 axi_clk   resets CONTROL, CONFIG and the AXI handshakes. ENABLE falls, so a
+                           stream in progress ends as if software had stopped it. The
+                           counters, OVERFLOW and SYMBOL_LOSS (A1) keep their values, since
+                           only ``rst_n`` clears them
 ``llr_rst_n``  8 llr_clk   empties the FIFO; ``m_llr_valid`` falls at once; words due while
                            it is held are discarded and not counted
 =============  ==========  ================================================================

@@ -141,8 +141,6 @@ forms
 * the uncoded choice v0 = nA[0], v1 = nA[0] ^ q*, v2 = nB[0], v3 = nA[1],
   v4 = nB[1], where nA and nB are the options chosen at q*.
 
-An erasure step has BM(c) = 0, rel(c) = 0 and v = 0 for every subset.
-
 Add-compare-select
 ------------------
 
@@ -370,7 +368,9 @@ pass waits when the next stream's first pass is due, and that pass is not
 late. Streams ended by clearing CONTROL.ENABLE can follow each other faster
 than the trace covers them. While four passes wait, or while the reorder
 slots of the next waiting pass are still full, a new stream does not start:
-its symbols are ignored and counted in SYMBOL_DROPS until both have cleared.
+its symbols are ignored until both have cleared. The cycle at which a
+held-off stream may start is free, and its refused symbols are counted in
+SYMBOL_DROPS.
 The second condition keeps the ring from being overrun when many short
 streams fill the reorder slots faster than they are read out. Either
 condition needs several streams to end within a few hundred cycles, so
