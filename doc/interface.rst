@@ -116,7 +116,9 @@ offset   name            type  reset        fields
   In tcm_sova_b no path is ever cut, so it always reads 0, and the read
   budget has no effect there. Everything else on this page holds for both
   builds.
-* CONFIG ignores writes while ENABLE or RUNNING is 1.
+* CONFIG ignores writes while ENABLE or RUNNING is 1. A stream keeps the
+  DELTA_SCALE it started with to its last step, also when a register reset
+  ends it and CONFIG returns to 0x2.
 * STEPS counts each complete step of a stream at the second ``clk`` edge
   after its fourth symbol is taken.
 
@@ -224,6 +226,15 @@ are 0 while the register block is, and ``m_llr_valid`` is 0 while the LLR
 side is. The core reset reaches the LLR side through a synchronizer in
 ``llr_clk``, so ``m_llr_valid`` falls on an ``llr_clk`` edge when ``rst_n``
 alone is asserted. A transfer may start in the first cycle after a reset ends.
+
+The core leaves reset at the second ``clk`` edge after ``rst_n`` rises.
+Symbols at those two edges are ignored and not counted, and the symbol at the
+third edge is the first that a stream can take. A write to CONTROL while
+``rst_n`` is low, or one that takes effect at either of those two edges, is
+answered with OKAY and leaves ENABLE at 0, as the core reset still clears it.
+A write that sets ENABLE at the third edge or later arms the decoder as
+usual. The register block and the LLR side leave the core reset at the same
+edge as the core.
 
 Test
 ----

@@ -168,7 +168,12 @@ The metric difference to the best competitor is D = (M_second - M_x*) mod
 4096, where M_second is the best of the three candidates that lost directly
 to x* (at levels 1, 2 and 3). The stored difference is
 delta = min(31, D >> DELTA_SCALE), five bits, where DELTA_SCALE is the
-configuration register's field (0 to 3, reset value 2).
+configuration register's field (0 to 3, reset value 2). Each step takes the
+field as its fourth symbol is taken and carries it through the branch-metric
+unit and the ACS array. ENABLE is 1 then and CONFIG ignores writes, so every
+step of a stream uses the value the stream started with, also the steps still
+in the pipeline when a register reset ends the stream. A stream that starts
+afterwards uses the reset value, even while the ended one drains.
 
 Best state
 ~~~~~~~~~~
