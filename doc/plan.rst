@@ -141,8 +141,6 @@ forms
 * the uncoded choice v0 = nA[0], v1 = nA[0] ^ q*, v2 = nB[0], v3 = nA[1],
   v4 = nB[1], where nA and nB are the options chosen at q*.
 
-An erasure step has BM(c) = 0, rel(c) = 0 and v = 0 for every subset.
-
 Add-compare-select
 ------------------
 
@@ -170,7 +168,12 @@ The metric difference to the best competitor is D = (M_second - M_x*) mod
 4096, where M_second is the best of the three candidates that lost directly
 to x* (at levels 1, 2 and 3). The stored difference is
 delta = min(31, D >> DELTA_SCALE), five bits, where DELTA_SCALE is the
-configuration register's field (0 to 3, reset value 2).
+configuration register's field (0 to 3, reset value 2). Each step takes the
+field as its fourth symbol is taken and carries it through the branch-metric
+unit and the ACS array. ENABLE is 1 then and CONFIG ignores writes, so every
+step of a stream uses the value the stream started with, also the steps still
+in the pipeline when a register reset ends the stream. A stream that starts
+afterwards uses the reset value, even while the ended one drains.
 
 Best state
 ~~~~~~~~~~
@@ -370,7 +373,9 @@ pass waits when the next stream's first pass is due, and that pass is not
 late. Streams ended by clearing CONTROL.ENABLE can follow each other faster
 than the trace covers them. While four passes wait, or while the reorder
 slots of the next waiting pass are still full, a new stream does not start:
-its symbols are ignored and counted in SYMBOL_DROPS until both have cleared.
+its symbols are ignored until both have cleared. The cycle at which a
+held-off stream may start is free, and its refused symbols are counted in
+SYMBOL_DROPS.
 The second condition keeps the ring from being overrun when many short
 streams fill the reorder slots faster than they are read out. Either
 condition needs several streams to end within a few hundred cycles, so
