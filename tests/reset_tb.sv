@@ -564,7 +564,8 @@ module reset_tb;
   endtask
 
   // POWER-UP
-  // The resets are low from time zero and rise in a random order at random points of the cycle.
+  // The resets are high for 4 clk cycles from time zero, then low together and released in a random order at
+  // random points of the cycle.
   task automatic test_powerup();
     int low [3];
     int frac [3];
@@ -573,7 +574,20 @@ module reset_tb;
       low[r] = 16 + draw(0, 24);
       frac[r] = draw(0, 999);
     end
+    // A two-state start can leave a clear net low with no edge, where a four-state simulator or the hardware
+    // would clear by level, so the resets start released and every reset net inside the design falls once.
+    rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    llr_rst_n = 1'b1;
+    repeat (4) @(negedge clk);
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    llr_rst_n = 1'b0;
     fork
+      begin
+        repeat (8) @(negedge clk);
+        $asserton;
+      end
       begin
         #(period_ns * (low[0] + frac[0] / 1000.0));
         rst_n = 1'b1;
@@ -587,7 +601,7 @@ module reset_tb;
         llr_rst_n = 1'b1;
       end
     join
-    $display("NOTE resets released after %0d.%03d (rst_n), %0d.%03d (axi_rst_n) and %0d.%03d (llr_rst_n) cycles",
+    $display("NOTE resets low from cycle 4 for %0d.%03d (rst_n), %0d.%03d (axi_rst_n) and %0d.%03d (llr_rst_n)",
              low[0], frac[0], low[1], frac[1], low[2], frac[2]);
     if (draw(0, 1) == 1) begin
       repeat (draw(1, 20)) @(negedge clk);
@@ -634,14 +648,16 @@ module reset_tb;
       end
     join_none
     // The resets are low from time zero, but the core runs on its power-up state until the synchronizers have
-    // taken them, so the design's own checks are switched on only after 8 clk cycles.
+    // taken them, so the design's own checks are switched on only after 8 clk cycles. The power-up run switches
+    // them on itself.
     $assertoff;
-    fork
-      begin
-        repeat (8) @(posedge clk);
-        $asserton;
-      end
-    join_none
+    if (test_name != "powerup")
+      fork
+        begin
+          repeat (8) @(posedge clk);
+          $asserton;
+        end
+      join_none
     $display("NOTE test %s, seed %0d, clk %0.3f ns", test_name, seed, period_ns);
     case (test_name)
       "enable_after_reset": test_enable_after_reset();
