@@ -77,6 +77,14 @@ top = "test_mode_tb"
 files = ["tests/test_mode_tb.sv"]
 plusargs = ["+test=after_test", "+test=status_clear"]
 
+# RESETS
+# The power-up runs start from random state. Their seeds are ones at which the trace's
+# read-count check fired before its counters cleared in reset.
+[[extra_bench]]
+top = "reset_tb"
+files = ["tests/reset_tb.sv"]
+plusargs = ["+test=enable_after_reset", "+test=scale_after_reset", "+test=powerup +seed=31 +verilator+rand+reset+2 +verilator+seed+31", "+test=powerup +seed=136 +verilator+rand+reset+2 +verilator+seed+136", "+test=powerup +seed=1884 +verilator+rand+reset+2 +verilator+seed+1884", "+test=powerup +seed=307 +verilator+rand+reset+2 +verilator+seed+307", "+test=powerup +seed=1646 +verilator+rand+reset+2 +verilator+seed+1646", "+test=powerup +seed=1679 +verilator+rand+reset+2 +verilator+seed+1679"]
+
 # STRUCTURE
 [[allow]]
 what = "constant_output"
