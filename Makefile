@@ -37,7 +37,7 @@ LAYOUT_DESIGN := tcm_sova
 LAYOUT_DOC_PICTURE := doc/layout_110.png
 FLOW_LEVEL := tcm_sova_110
 SDC_GRADE := 110
-SYNTH_EFFORT := high
+SYNTH_EFFORT := max
 CORE_PERIOD_NS := 9.09
 else ifeq ($(DESIGN),tcm_sova_c)
 BUILD_DIR := build/tcm_sova_c
