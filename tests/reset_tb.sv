@@ -234,7 +234,7 @@ module reset_tb;
   always @(posedge llr_clk) begin
     if (llr_judge && llr_rst_n === 1'b1) begin
       if ($isunknown(m_llr_valid)) fail("m_llr_valid is unknown");
-      else if (m_llr_valid === 1'b1) begin
+      else if (m_llr_valid === 1'b1 && m_llr_ready === 1'b1) begin
         if (got_count < MAX_WORDS) got_data[got_count] = m_llr_data;
         got_count++;
       end
@@ -335,6 +335,27 @@ module reset_tb;
     end
     if (s_axi_rvalid !== 1'b1) fail($sformatf("read of %02h: no s_axi_rvalid", addr));
     if (s_axi_rresp !== 2'b00) fail($sformatf("read of %02h: s_axi_rresp %b", addr, s_axi_rresp));
+    data = s_axi_rdata;
+    before_axi_edge();
+    @(negedge clk);
+    s_axi_rready = 1'b0;
+  endtask
+
+  // Read whose address is taken at clk edge at, an axi_clk edge. The data is taken in the cycle after.
+  task automatic axi_read_at(input logic [7:0] addr, input int at, input string what, output logic [31:0] data);
+    do @(negedge clk); while (clk_cycle < at - 1);
+    if (clk_cycle != at - 1 || !axi_edge(at)) fail($sformatf("%s: edge %0d cannot take a read", what, at));
+    s_axi_araddr = addr;
+    s_axi_arvalid = 1'b1;
+    s_axi_rready = 1'b1;
+    #(period_ns / 4.0);
+    if (s_axi_arready !== 1'b1) fail($sformatf("%s: no s_axi_arready for edge %0d", what, at));
+    @(negedge clk);
+    s_axi_arvalid = 1'b0;
+    s_axi_araddr = 8'(next_noise());
+    if (s_axi_rvalid !== 1'b1 || s_axi_rresp !== 2'b00)
+      fail($sformatf("%s: s_axi_rvalid %b, s_axi_rresp %b in the cycle after the read", what, s_axi_rvalid,
+                     s_axi_rresp));
     data = s_axi_rdata;
     before_axi_edge();
     @(negedge clk);
@@ -626,6 +647,101 @@ module reset_tb;
     expect_reg(A_STEPS, short_count / 4, '1, "STEPS after short_a");
   endtask
 
+  // RESET ENTRY
+  // rst_n falls between edges F and F + 1. The core runs through F + 1 and F + 2, so a read taken at either
+  // edge returns the value from before the fall, and one taken at F + 3 or later returns the reset value.
+  localparam int ENTRY_RESET = 80;      // clk cycles of rst_n low
+  localparam int ENTRY_REGS  = 6;
+
+  logic [7:0]  entry_addr [ENTRY_REGS] = '{A_STEPS, A_WORD_DROPS, A_SYMBOL_DROPS, A_CHAIN_CUTS, A_STATUS, A_CONTROL};
+  string       entry_name [ENTRY_REGS] = '{"STEPS", "WORD_DROPS", "SYMBOL_DROPS", "CHAIN_CUTS", "STATUS", "CONTROL"};
+  logic [31:0] entry_mask [ENTRY_REGS] = '{'1, '1, '1, '1, 32'h7, '1};
+  logic [31:0] entry_value [ENTRY_REGS];
+
+  // A stream two symbols short of short_a with m_llr_ready low, so that STEPS, WORD_DROPS, SYMBOL_DROPS and
+  // OVERFLOW are set, then ENABLE set again with no symbols to follow. CHAIN_CUTS stays 0.
+  task automatic entry_stream(input string what);
+    logic [31:0] status;
+    int first, count, steps, words, waited;
+    first = got_count;
+    count = short_count - 2;
+    steps = count / 4;
+    m_llr_ready = 1'b0;
+    start_stream(write_edge(2), 0, count, what);
+    while (clk_cycle < play_end()) @(negedge clk);
+    reg_write(A_CONTROL, 32'd0);
+    waited = 0;
+    do begin
+      axi_read(A_STATUS, status);
+      waited += 10;
+    end while (status[1] !== 1'b0 && waited < DRAIN_LIMIT);
+    if (status[2:0] !== 3'b001)
+      fail($sformatf("%s: STATUS reads %08h once the stream has drained", what, status));
+    m_llr_ready = 1'b1;
+    repeat (40) @(negedge clk);
+    words = got_count - first;
+    check_words(first, words, what);
+    if (words < 1 || words >= steps) fail($sformatf("%s: %0d LLR words left of %0d steps", what, words, steps));
+    expect_reg(A_STEPS, steps, '1, what);
+    expect_reg(A_WORD_DROPS, steps - words, '1, what);
+    expect_reg(A_SYMBOL_DROPS, count % 4, '1, what);
+    reg_write(A_CONTROL, 32'd1);
+    repeat (10) @(negedge clk);
+    for (int r = 0; r < ENTRY_REGS; r++) axi_read(entry_addr[r], entry_value[r]);
+    if (entry_value[5] !== 32'd1) fail($sformatf("%s: CONTROL reads %08h before the reset", what, entry_value[5]));
+    if (entry_value[4][2:0] !== 3'b001)
+      fail($sformatf("%s: STATUS reads %08h before the reset", what, entry_value[4]));
+  endtask
+
+  // With f2 set, F + 2 is the first axi_clk edge after the fall, else F + 1. With late clear, the register is
+  // read there and 4 clk edges later, else at the last axi_clk edge before the fall and at the first from F + 3.
+  task automatic entry_read(input int r, input bit f2, input bit late, input logic [31:0] old);
+    logic [31:0] data;
+    int fall, first_after, at;
+    string what;
+    fall = clk_cycle + 6;
+    if (axi_edge(fall + 1) == f2) fall++;
+    first_after = f2 ? fall + 2 : fall + 1;
+    at = late ? first_after - 2 : first_after;
+    fork
+      begin
+        while (clk_cycle < fall) @(negedge clk);
+        #(period_ns / 4.0);
+        rst_n = 1'b0;
+      end
+    join_none
+    what = $sformatf("%s read at F + %0d", entry_name[r], at - fall);
+    axi_read_at(entry_addr[r], at, what, data);
+    if ((data & entry_mask[r]) !== (old & entry_mask[r]))
+      fail($sformatf("%s: reads %08h, %08h before the fall is due", what, data, old));
+    what = $sformatf("%s read at F + %0d", entry_name[r], at + 4 - fall);
+    axi_read_at(entry_addr[r], at + 4, what, data);
+    if ((data & entry_mask[r]) !== 32'd0) fail($sformatf("%s: reads %08h, the reset value 0 is due", what, data));
+    expect_reset_values($sformatf("%s, rst_n low", what));
+    if (clk_cycle >= fall + ENTRY_RESET) fail($sformatf("%s: rst_n released before the reads", what));
+    while (clk_cycle < fall + ENTRY_RESET) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (4) @(negedge clk);
+    $display("NOTE %s: %08h before the fall after edge %0d", entry_name[r], old, fall);
+  endtask
+
+  task automatic test_reset_entry();
+    int first;
+    power_up();
+    load_case("short_a", 0, short_count);
+    for (int f2 = 0; f2 < 2; f2++)
+      for (int late = 0; late < 2; late++)
+        for (int r = 0; r < ENTRY_REGS; r++) begin
+          entry_stream($sformatf("stream before the %s fall", entry_name[r]));
+          entry_read(r, f2, late, entry_value[r]);
+        end
+    first = got_count;
+    start_stream(write_edge(2), 0, short_count, "short_a after the resets");
+    stop_stream(first, first + short_count / 4, "short_a after the resets");
+    check_words(first, short_count / 4, "short_a after the resets");
+    expect_reg(A_STEPS, short_count / 4, '1, "STEPS after short_a");
+  endtask
+
   // MAIN
   initial begin
     string text;
@@ -638,6 +754,7 @@ module reset_tb;
       "enable_after_reset": watchdog_cycles = 30000;
       "scale_after_reset":  watchdog_cycles = 80000;
       "powerup":            watchdog_cycles = 10000;
+      "reset_entry":        watchdog_cycles = 60000;
       default: ;
     endcase
     fork
@@ -663,6 +780,7 @@ module reset_tb;
       "enable_after_reset": test_enable_after_reset();
       "scale_after_reset":  test_scale_after_reset();
       "powerup":            test_powerup();
+      "reset_entry":        test_reset_entry();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     repeat (20) @(posedge clk);
