@@ -227,14 +227,19 @@ side is. The core reset reaches the LLR side through a synchronizer in
 ``llr_clk``, so ``m_llr_valid`` falls on an ``llr_clk`` edge when ``rst_n``
 alone is asserted. A transfer may start in the first cycle after a reset ends.
 
-The core leaves reset at the second ``clk`` edge after ``rst_n`` rises.
-Symbols at those two edges are ignored and not counted, and the symbol at the
-third edge is the first that a stream can take. A write to CONTROL while
-``rst_n`` is low, or one that takes effect at either of those two edges, is
-answered with OKAY and leaves ENABLE at 0, as the core reset still clears it.
-A write that sets ENABLE at the third edge or later arms the decoder as
-usual. The register block and the LLR side leave the core reset at the same
-edge as the core.
+The core reset is asserted and released on ``clk`` edges, and the register
+block takes it at the same edges as the core:
+
+* The core enters reset at the second ``clk`` edge after ``rst_n`` falls. A
+  read whose address is taken at either of the first two edges still returns
+  the counters and ENABLE as they stood.
+* The core leaves reset at the second ``clk`` edge after ``rst_n`` rises.
+  Symbols at the first two edges are ignored and not counted, and the symbol
+  at the third edge is the first that a stream can take.
+* A write to CONTROL while ``rst_n`` is low, or one that takes effect at the
+  first or second edge after it rises, is answered with OKAY and leaves
+  ENABLE at 0, as the core reset still clears it. A write that sets ENABLE at
+  the third edge or later arms the decoder as usual.
 
 Test
 ----
