@@ -227,12 +227,14 @@ side is. The core reset reaches the LLR side through a synchronizer in
 ``llr_clk``, so ``m_llr_valid`` falls on an ``llr_clk`` edge when ``rst_n``
 alone is asserted. A transfer may start in the first cycle after a reset ends.
 
-The core reset is asserted and released on ``clk`` edges, and the register
-block takes it at the same edges as the core:
+The core reset is asserted and released on ``clk`` edges:
 
 * The core enters reset at the second ``clk`` edge after ``rst_n`` falls. A
   read whose address is taken at either of the first two edges still returns
-  the counters and ENABLE as they stood.
+  the counters as they stood, and a later one returns 0. The register block
+  clears ENABLE at the first ``axi_clk`` edge after the core has entered
+  reset, so a CONTROL read taken at that edge still returns 1, as for a
+  write at that edge, and one taken later returns 0.
 * The core leaves reset at the second ``clk`` edge after ``rst_n`` rises.
   Symbols at the first two edges are ignored and not counted, and the symbol
   at the third edge is the first that a stream can take.
