@@ -649,7 +649,9 @@ module reset_tb;
 
   // RESET ENTRY
   // rst_n falls between edges F and F + 1. The core runs through F + 1 and F + 2, so a read taken at either
-  // edge returns the value from before the fall, and one taken at F + 3 or later returns the reset value.
+  // edge returns the value from before the fall, and one taken at F + 3 or later returns the reset value. The
+  // register block clears ENABLE at the first axi_clk edge from F + 3, so a CONTROL read taken at that edge
+  // still returns 1, and one taken at the next axi_clk edge or later returns 0.
   localparam int ENTRY_RESET = 80;      // clk cycles of rst_n low
   localparam int ENTRY_REGS  = 6;
 
@@ -693,16 +695,25 @@ module reset_tb;
       fail($sformatf("%s: STATUS reads %08h before the reset", what, entry_value[4]));
   endtask
 
-  // With f2 set, F + 2 is the first axi_clk edge after the fall, else F + 1. With late clear, the register is
-  // read there and 4 clk edges later, else at the last axi_clk edge before the fall and at the first from F + 3.
+  // last edge after the fall F at which a read of register r still returns the value from before the fall
+  function automatic int entry_last(input int r, input int fall);
+    if (entry_addr[r] == A_CONTROL) return axi_edge(fall + 3) ? fall + 3 : fall + 4;
+    return fall + 2;
+  endfunction
+
+  // With f2 set, F + 2 is the first axi_clk edge after the fall, else F + 1. Without late, the register is read
+  // there and 4 clk edges later, else at the last axi_clk edge before the fall and at the first from F + 3.
+  // The port takes the next address 4 clk edges on at the earliest, so CONTROL is read at the edge that clears
+  // ENABLE in the runs with late, and at the next axi_clk edge in the runs without.
   task automatic entry_read(input int r, input bit f2, input bit late, input logic [31:0] old);
     logic [31:0] data;
-    int fall, first_after, at;
+    int fall, first_after, at, last;
     string what;
     fall = clk_cycle + 6;
     if (axi_edge(fall + 1) == f2) fall++;
     first_after = f2 ? fall + 2 : fall + 1;
     at = late ? first_after - 2 : first_after;
+    last = entry_last(r, fall);
     fork
       begin
         while (clk_cycle < fall) @(negedge clk);
@@ -716,7 +727,11 @@ module reset_tb;
       fail($sformatf("%s: reads %08h, %08h before the fall is due", what, data, old));
     what = $sformatf("%s read at F + %0d", entry_name[r], at + 4 - fall);
     axi_read_at(entry_addr[r], at + 4, what, data);
-    if ((data & entry_mask[r]) !== 32'd0) fail($sformatf("%s: reads %08h, the reset value 0 is due", what, data));
+    if (at + 4 <= last) begin
+      if ((data & entry_mask[r]) !== (old & entry_mask[r]))
+        fail($sformatf("%s: reads %08h, %08h before the fall is due", what, data, old));
+    end
+    else if ((data & entry_mask[r]) !== 32'd0) fail($sformatf("%s: reads %08h, the reset value 0 is due", what, data));
     expect_reset_values($sformatf("%s, rst_n low", what));
     if (clk_cycle >= fall + ENTRY_RESET) fail($sformatf("%s: rst_n released before the reads", what));
     while (clk_cycle < fall + ENTRY_RESET) @(negedge clk);
