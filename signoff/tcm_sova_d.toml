@@ -85,7 +85,7 @@ plusargs = ["+test=after_test", "+test=status_clear"]
 [[extra_bench]]
 top = "reset_tb"
 files = ["tests/reset_tb.sv"]
-plusargs = ["+test=enable_after_reset", "+test=scale_after_reset", "+test=powerup +seed=31 +verilator+rand+reset+2 +verilator+seed+31", "+test=powerup +seed=136 +verilator+rand+reset+2 +verilator+seed+136", "+test=powerup +seed=1884 +verilator+rand+reset+2 +verilator+seed+1884", "+test=powerup +seed=307 +verilator+rand+reset+2 +verilator+seed+307", "+test=powerup +seed=1646 +verilator+rand+reset+2 +verilator+seed+1646", "+test=powerup +seed=1679 +verilator+rand+reset+2 +verilator+seed+1679"]
+plusargs = ["+test=enable_after_reset", "+test=scale_after_reset", "+test=powerup +seed=31 +verilator+rand+reset+2 +verilator+seed+31", "+test=powerup +seed=136 +verilator+rand+reset+2 +verilator+seed+136", "+test=powerup +seed=1884 +verilator+rand+reset+2 +verilator+seed+1884", "+test=powerup +seed=307 +verilator+rand+reset+2 +verilator+seed+307", "+test=powerup +seed=1646 +verilator+rand+reset+2 +verilator+seed+1646", "+test=powerup +seed=1679 +verilator+rand+reset+2 +verilator+seed+1679", "+test=reset_entry"]
 
 # STRUCTURE
 [[allow]]
