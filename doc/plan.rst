@@ -929,6 +929,13 @@ making no edit (run record ``20_release_1_4``). Settings that did not serve
 are listed there: synthesis at 10 ns with the layout at 9.09 ns, synthesis for
 area, a lower recovery margin, and four synthesis draws.
 
+The reset mend (run record ``23_resets``) moved the grade over its ceiling
+at high effort: 830,636 um2 (47.4%), with 345 hold buffers added in the
+routed ECO. Since then the grade is synthesized at the highest effort, whose
+netlist is the smallest, and the routed ECO's setup repair covers the timing
+that kept it out at release 1.4. It took 820,669 um2 (46.8%) with setup
++0.113 ns and the ECO making no edit.
+
 Derivative tcm_sova_c
 ---------------------
 
