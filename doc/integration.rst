@@ -28,16 +28,17 @@ between the two clocks, so a larger skew is not covered. ``axi_clk`` must
 not be inverted or shifted by half a ``clk`` period.
 
 Inside the block the clock trees add the following insertion delay from the
-pin to the register and memory clock pins (``make clock-report``, layout of
-release 1.3, run record ``19_release_1_3``; revision A1 has the same trees,
-which its frozen check holds):
+pin to the register and memory clock pins (``make clock-report``). The figures
+are from the layouts of run record ``23_resets``, laid out again after the
+reset mend. Revision A1 is a metal-only change of A0's layout and keeps A0's
+trees, which its frozen check holds.
 
 ============  =========================  =========================
 clock         slow corner                fast corner
 ============  =========================  =========================
-``clk``       1.54 to 2.01 ns            0.70 to 0.90 ns
-``axi_clk``   0.54 to 0.62 ns            0.20 to 0.26 ns
-``llr_clk``   0.59 to 0.70 ns            0.24 to 0.30 ns
+``clk``       1.678 to 2.050 ns          0.705 to 0.888 ns
+``axi_clk``   0.593 to 0.710 ns          0.230 to 0.316 ns
+``llr_clk``   0.678 to 0.796 ns          0.262 to 0.323 ns
 ============  =========================  =========================
 
 Resets
@@ -167,15 +168,15 @@ Every input is driven by a small buffer of the kit in the constraints and
 every port is loaded with 20 fF. The minimum input and output delays are 0
 against the same mean arrival. Measured from the edge at the clock pin, the
 inputs need the following minimum input delays, which are the worst hold arcs
-of the timing views. A negative delay means that the input may change that
-long before the edge.
+of the timing views of run record ``23_resets``. A negative delay means that
+the input may change that long before the edge.
 
 =================  ===========  ========  ========
 inputs             clock        slow, ns  fast, ns
 =================  ===========  ========  ========
-``sym_*``          ``clk``      0.952     0.488
-``s_axi_*``        ``axi_clk``  0.195     0.084
-``m_llr_ready``    ``llr_clk``  -0.272    -0.110
+``sym_*``          ``clk``      0.860     0.444
+``s_axi_*``        ``axi_clk``  0.233     0.105
+``m_llr_ready``    ``llr_clk``  -0.086    -0.036
 =================  ===========  ========  ========
 
 For the outputs, the earliest change after the pin edge is the min output
@@ -200,30 +201,30 @@ difference from the block's derated figure: the late arcs and latency up,
 the early ones down. Each corrected view says so near its top, and the
 writer's own output stays beside it. ``make views`` compares every port group
 in both directions at every corner with the block's derated timing, and
-fails where a view is more than 5 ps optimistic. On the layout of release
-1.0.1 (run record ``14_release_1_0_1``) every arc equals the block's figure
-to the picosecond, or is pessimistic by at most 3 ps (AXI setup), so the chip
-needs no margin for the views at the block's 20 fF port load:
+fails where a view is more than 5 ps optimistic. On the layout of run record
+``23_resets``, laid out again after the reset mend, every arc equals the
+block's figure to the picosecond, so the chip needs no margin for the views
+at the block's 20 fF port load:
 
 =====================  ==========  ==========  ==========  ============
 arc (worst bit)        slow, ns    typ, ns     fast, ns    view - block
 =====================  ==========  ==========  ==========  ============
-symbol setup           -0.142      -0.158      -0.174      0.000
-symbol hold            0.952       0.666       0.488       0.000
-AXI setup              2.983       1.755       1.087       <= +0.003
-AXI hold               0.195       0.121       0.084       0.000
-AXI output, max        1.514       0.944       0.616       0.000
-AXI output, min        1.002       0.633       0.420       0.000
-LLR output, max        1.827       1.104       0.699       0.000
-LLR output, min        1.016       0.645       0.428       0.000
-``m_llr_ready`` setup  2.550       1.502       0.927       0.000
-``m_llr_ready`` hold   -0.272      -0.173      -0.110      0.000
-``clk`` late           1.944       1.262       0.885       0.000
-``clk`` early          1.632       1.057       0.730       0.000
-``axi_clk`` late       0.527       0.342       0.232       0.000
-``axi_clk`` early      0.443       0.279       0.187       0.000
-``llr_clk`` late       0.549       0.356       0.242       0.000
-``llr_clk`` early      0.453       0.281       0.186       0.000
+symbol setup           -0.145      -0.149      -0.162      0.000
+symbol hold            0.860       0.600       0.444       0.000
+AXI setup              2.780       1.625       0.973       0.000
+AXI hold               0.233       0.143       0.105       0.000
+AXI output, max        1.647       1.018       0.652       0.000
+AXI output, min        1.013       0.627       0.408       0.000
+LLR output, max        1.960       1.190       0.754       0.000
+LLR output, min        1.165       0.726       0.477       0.000
+``m_llr_ready`` setup  2.616       1.556       0.981       0.000
+``m_llr_ready`` hold   -0.086      -0.057      -0.036      0.000
+``clk`` late           1.907       1.225       0.842       0.000
+``clk`` early          1.548       0.985       0.663       0.000
+``axi_clk`` late       0.589       0.388       0.274       0.000
+``axi_clk`` early      0.468       0.289       0.186       0.000
+``llr_clk`` late       0.642       0.406       0.274       0.000
+``llr_clk`` early      0.527       0.329       0.213       0.000
 =====================  ==========  ==========  ==========  ============
 
 Each table is moved as a whole, so the part of an output arc that grows
@@ -282,8 +283,10 @@ Derivative tcm_sova_b
 
 The derivative tcm_sova_b is a block of its own with the same ports, pin
 edges, clocks, resets, port budgets, supply scheme, keep-out rule and scan,
-so everything above holds for it except the figures of its own layout (run
-record ``19_release_1_3``):
+so everything above holds for it except the figures of its own layout. Its
+insertion delays and views come from its layout of run record ``23_resets``.
+The IR drop is still the figure of run record ``19_release_1_3``, on the
+layout from before the reset mend.
 
 ============================  ==========================================
 item                          tcm_sova_b
@@ -291,10 +294,10 @@ item                          tcm_sova_b
 outline                       2582.40 x 1614.06 um, keep-out north-east
                               of 30% by 25%
 ID register                   0x534F5642
-``clk`` insertion, slow       1.757 to 2.100 ns, skew 0.159 ns
-``clk`` insertion, fast       0.789 to 1.000 ns, skew 0.128 ns
-``axi_clk`` insertion         0.511 to 0.601 ns slow, 0.193 to 0.249 ns fast
-``llr_clk`` insertion         0.648 to 0.736 ns slow, 0.259 to 0.307 ns fast
+``clk`` insertion, slow       1.910 to 2.347 ns, skew 0.236 ns
+``clk`` insertion, fast       0.813 to 1.051 ns, skew 0.153 ns
+``axi_clk`` insertion         0.472 to 0.603 ns slow, 0.184 to 0.240 ns fast
+``llr_clk`` insertion         0.652 to 0.763 ns slow, 0.261 to 0.312 ns fast
 static IR drop                0.261% (worst rail)
 ============================  ==========================================
 
@@ -303,17 +306,21 @@ with the same checks and self-test as tcm_sova's, and its supply sources for
 the drop analysis from ``signoff/tcm_sova_b.sources.toml``. Its own fill
 figures were not measured.
 
-Its views' hold arcs have not been recorded, so its minimum input delays at
-the pins are still to be given: symbols ? ns at the slow corner and ? ns at
-the fast one, AXI inputs ? and ? ns, and ``m_llr_ready`` ? and ? ns.
+The comparison with the block's derated timing passed with no arc optimistic
+(at most 7 ps pessimistic on AXI setup). From the hold arcs of its views, its
+inputs need these minimum input delays at the pins: symbols 1.235 ns at the
+slow corner and 0.571 ns at the fast one, AXI inputs 0.144 and 0.060 ns, and
+``m_llr_ready`` -0.275 and -0.094 ns.
 
 Speed grade tcm_sova_110
 ------------------------
 
 The 110 MHz grade is tcm_sova's RTL laid out again on the same outline, pin
 edges, keep-out, supply scheme and scan, so everything above holds for it
-except its clocks and the figures of its own layout (run record
-``20_release_1_4``):
+except its clocks and the figures of its own layout. Its insertion delays and
+views come from its layout of run record ``23_resets``, which was synthesized
+at the highest mapping effort. The IR drop and power are still the figures of
+run record ``20_release_1_4``, on the layout from before the reset mend.
 
 ============  ========  =============================================================
 clock         period    relation
@@ -327,17 +334,17 @@ all           40 ns     scan shift
 The port budgets are tcm_sova's in nanoseconds (symbols 4.5 ns, AXI 11 ns,
 LLR 3.2 ns), and the 300 ps bound on the skew between the ``clk`` and
 ``axi_clk`` pins holds as before. The minimum input delays at the pins are the
-grade's own, from the hold arcs of its views below: symbols 1.251 ns at the
-slow corner and 0.610 ns at the fast one, AXI inputs 0.249 and 0.098 ns, and
-``m_llr_ready`` -0.223 and -0.076 ns.
+grade's own, from the hold arcs of its views below: symbols 1.213 ns at the
+slow corner and 0.582 ns at the fast one, AXI inputs 0.263 and 0.105 ns, and
+``m_llr_ready`` -0.121 and -0.049 ns.
 
 ============================  ==========================================
 item                          tcm_sova_110
 ============================  ==========================================
-``clk`` insertion, slow       1.967 to 2.440 ns, skew 0.266 ns
-``clk`` insertion, fast       0.855 to 1.109 ns, skew 0.164 ns
-``axi_clk`` insertion         0.556 to 0.729 ns slow, 0.211 to 0.285 ns fast
-``llr_clk`` insertion         0.640 to 0.745 ns slow, 0.258 to 0.312 ns fast
+``clk`` insertion, slow       1.919 to 2.410 ns, skew 0.289 ns
+``clk`` insertion, fast       0.812 to 1.056 ns, skew 0.159 ns
+``axi_clk`` insertion         0.533 to 0.689 ns slow, 0.210 to 0.277 ns fast
+``llr_clk`` insertion         0.644 to 0.731 ns slow, 0.258 to 0.313 ns fast
 static IR drop                0.054% (worst rail, VSS; VDD 0.045%)
 power, typical, workload      71.7 mW at sign-off; 81.9 mW with the memories'
                               accesses counted (``make power-table``), an
@@ -347,28 +354,28 @@ power, typical, workload      71.7 mW at sign-off; 81.9 mW with the memories'
 Its views come from ``make DESIGN=tcm_sova_110 views``, named ``tcm_sova``
 like tcm_sova's, so the chip must take them from the grade's build. They are
 timed at the grade's clocks, and the read-back and the comparison with the
-block's derated timing passed with no arc optimistic (at most 3 ps
+block's derated timing passed with no arc optimistic (at most 6 ps
 pessimistic on AXI setup):
 
 =====================  ==========  ==========  ==========
 arc (worst bit)        slow, ns    typ, ns     fast, ns
 =====================  ==========  ==========  ==========
-symbol setup           -0.652      -0.471      -0.363
-symbol hold            1.251       0.841       0.610
-AXI setup              2.918       1.693       1.034
-AXI hold               0.249       0.152       0.098
-AXI output, max        1.784       1.080       0.682
-AXI output, min        1.013       0.638       0.423
-LLR output, max        1.647       1.014       0.651
-LLR output, min        1.056       0.668       0.445
-``m_llr_ready`` setup  2.937       1.756       1.096
-``m_llr_ready`` hold   -0.223      -0.130      -0.076
-``clk`` late           2.290       1.509       1.062
-``clk`` early          1.831       1.178       0.812
-``axi_clk`` late       0.572       0.360       0.235
-``axi_clk`` early      0.415       0.258       0.165
-``llr_clk`` late       0.566       0.372       0.255
-``llr_clk`` early      0.462       0.297       0.200
+symbol setup           -0.391      -0.303      -0.256
+symbol hold            1.213       0.815       0.582
+AXI setup              1.971       1.171       0.725
+AXI hold               0.263       0.162       0.105
+AXI output, max        1.732       1.085       0.695
+AXI output, min        1.037       0.651       0.433
+LLR output, max        1.803       1.098       0.703
+LLR output, min        1.102       0.687       0.455
+``m_llr_ready`` setup  2.526       1.501       0.943
+``m_llr_ready`` hold   -0.121      -0.079      -0.049
+``clk`` late           2.285       1.473       1.016
+``clk`` early          1.806       1.146       0.775
+``axi_clk`` late       0.597       0.375       0.247
+``axi_clk`` early      0.450       0.282       0.182
+``llr_clk`` late       0.576       0.378       0.267
+``llr_clk`` early      0.512       0.323       0.213
 =====================  ==========  ==========  ==========
 
 Its supply sources for the drop analysis are in
@@ -380,7 +387,9 @@ Derivative tcm_sova_c
 The derivative tcm_sova_c is tcm_sova's RTL, clocks, resets, port budgets,
 supply scheme and scan on the second chip's portrait slot. Everything above
 holds for it except its outline, keep-out, pin edges and the figures of its
-own layout (run record ``21_release_1_5``):
+own layout. Its insertion delays and views come from its layout of run record
+``23_resets``. The IR drop is still the figure of run record
+``21_release_1_5``, on the layout from before the reset mend.
 
 ============================  ==============================================
 item                          tcm_sova_c
@@ -390,10 +399,10 @@ keep-out                      south-west, from the block's corner (0, 0) to
                               (744.00, 389.34) um: no cells, wiring, straps
                               or obstructions of the abstract
 ID register                   tcm_sova's
-``clk`` insertion, slow       1.528 to 2.031 ns, skew 0.342 ns
-``clk`` insertion, fast       0.699 to 0.937 ns, skew 0.165 ns
-``axi_clk`` insertion         0.516 to 0.689 ns slow, 0.203 to 0.281 ns fast
-``llr_clk`` insertion         0.621 to 0.707 ns slow, 0.241 to 0.310 ns fast
+``clk`` insertion, slow       1.712 to 2.161 ns, skew 0.269 ns
+``clk`` insertion, fast       0.697 to 0.890 ns, skew 0.120 ns
+``axi_clk`` insertion         0.445 to 0.603 ns slow, 0.177 to 0.246 ns fast
+``llr_clk`` insertion         0.621 to 0.718 ns slow, 0.245 to 0.299 ns fast
 static IR drop                0.040% (worst rail, VDD; VSS 0.038%)
 ============================  ==============================================
 
@@ -416,33 +425,34 @@ Its views come from ``make DESIGN=tcm_sova_c views`` and are named
 level's build (``build/tcm_sova_c/views``). The abstract has the portrait
 outline, its 185 signal pins on the edges above and its supply pins on
 TopMetal1, and no obstruction in the keep-out. The read-back and the
-comparison with the block's derated timing passed with no arc optimistic (at
-most 4 ps pessimistic on AXI setup):
+comparison with the block's derated timing passed, and every arc equals the
+block's figure to the picosecond:
 
 =====================  ==========  ==========  ==========
 arc (worst bit)        slow, ns    typ, ns     fast, ns
 =====================  ==========  ==========  ==========
-symbol setup           0.076       0.004       -0.046
-symbol hold            0.644       0.474       0.368
-AXI setup              2.270       1.327       0.823
-AXI hold               0.269       0.165       0.107
-AXI output, max        1.512       0.941       0.603
-AXI output, min        0.998       0.634       0.425
-LLR output, max        1.559       0.960       0.629
-LLR output, min        1.066       0.674       0.459
-``m_llr_ready`` setup  2.732       1.658       1.045
-``m_llr_ready`` hold   -0.077      -0.044      -0.029
-``clk`` late           1.877       1.248       0.889
-``clk`` early          1.389       0.921       0.655
-``axi_clk`` late       0.598       0.376       0.251
-``axi_clk`` early      0.433       0.272       0.176
-``llr_clk`` late       0.577       0.377       0.267
-``llr_clk`` early      0.491       0.308       0.199
+symbol setup           0.053       -0.008      -0.025
+symbol hold            0.874       0.563       0.382
+AXI setup              3.277       1.985       1.250
+AXI hold               0.186       0.115       0.077
+AXI output, max        1.514       0.939       0.600
+AXI output, min        0.921       0.580       0.385
+LLR output, max        1.640       0.998       0.641
+LLR output, min        1.059       0.663       0.443
+``m_llr_ready`` setup  2.785       1.684       1.055
+``m_llr_ready`` hold   0.103       0.067       0.041
+``clk`` late           2.026       1.266       0.846
+``clk`` early          1.589       0.998       0.657
+``axi_clk`` late       0.515       0.325       0.215
+``axi_clk`` early      0.366       0.229       0.149
+``llr_clk`` late       0.579       0.370       0.254
+``llr_clk`` early      0.489       0.309       0.203
 =====================  ==========  ==========  ==========
 
 From the hold arcs, its inputs need these minimum input delays at the pins:
-symbols 0.644 ns at the slow corner and 0.368 ns at the fast one, AXI inputs
-0.269 and 0.107 ns, and ``m_llr_ready`` -0.077 and -0.029 ns.
+symbols 0.874 ns at the slow corner and 0.382 ns at the fast one, AXI inputs
+0.186 and 0.077 ns, and ``m_llr_ready`` 0.103 and 0.041 ns. Unlike the other
+levels, ``m_llr_ready`` must be held after the ``llr_clk`` edge.
 
 Its supply sources for the drop analysis are in
 ``signoff/tcm_sova_c.sources.toml``, at the chip's TopMetal2 straps over the
@@ -455,9 +465,11 @@ Derivative tcm_sova_d
 The derivative tcm_sova_d is tcm_sova's RTL, clocks, resets, port budgets,
 supply scheme, scan and floorplan on the cost-down chip's smaller slot, in
 the same place and with the same neighbours. Everything above holds for it
-except its outline, the keep-out's place and the figures of its own layout
-(run record ``22_release_1_6``, its first whole sign-off run and own checks
-on the layout of commit edcac64):
+except its outline, the keep-out's place and the figures of its own layout.
+Its insertion delays and views come from its layout of run record
+``23_resets``. The IR drop and power are still the figures of run record
+``22_release_1_6``, its first whole sign-off run, on the layout of commit
+edcac64 from before the reset mend.
 
 ============================  ==============================================
 item                          tcm_sova_d
@@ -467,10 +479,10 @@ keep-out                      north-east, from (1602.72, 1077.30) um to the
                               block's corner: no cells, wiring, straps or
                               obstructions of the abstract
 ID register                   tcm_sova's
-``clk`` insertion, slow       1.715 to 2.153 ns, skew 0.257 ns
-``clk`` insertion, fast       0.717 to 0.960 ns, skew 0.168 ns
-``axi_clk`` insertion         0.497 to 0.671 ns slow, 0.192 to 0.270 ns fast
-``llr_clk`` insertion         0.561 to 0.671 ns slow, 0.227 to 0.289 ns fast
+``clk`` insertion, slow       1.625 to 2.028 ns, skew 0.232 ns
+``clk`` insertion, fast       0.755 to 0.958 ns, skew 0.123 ns
+``axi_clk`` insertion         0.482 to 0.571 ns slow, 0.187 to 0.238 ns fast
+``llr_clk`` insertion         0.565 to 0.656 ns slow, 0.221 to 0.282 ns fast
 static IR drop                0.060% (worst rail, VDD; VSS 0.053%)
 power, typical, workload      72.8 mW with the memories' accesses counted,
                               63.6 mW at sign-off (estimates)
@@ -494,33 +506,33 @@ Its views come from ``make DESIGN=tcm_sova_d views`` and are named
 build (``build/tcm_sova_d/views``). The abstract has the smaller outline, its
 185 signal pins on the edges above, its supply pins on TopMetal1 (38 VDD, 38
 VSS) and no obstruction in the keep-out. The read-back and the comparison
-with the block's derated timing passed with no arc optimistic (at most 7 ps
+with the block's derated timing passed with no arc optimistic (at most 1 ps
 pessimistic on AXI setup):
 
 =====================  ==========  ==========  ==========
 arc (worst bit)        slow, ns    typ, ns     fast, ns
 =====================  ==========  ==========  ==========
-symbol setup           0.129       -0.027      -0.108
-symbol hold            1.167       0.756       0.525
-AXI setup              3.006       1.738       1.045
-AXI hold               0.200       0.123       0.084
-AXI output, max        1.744       1.058       0.663
-AXI output, min        0.953       0.595       0.395
-LLR output, max        1.479       0.911       0.586
-LLR output, min        0.977       0.626       0.417
-``m_llr_ready`` setup  2.891       1.721       1.080
-``m_llr_ready`` hold   -0.178      -0.101      -0.054
-``clk`` late           2.027       1.322       0.918
-``clk`` early          1.601       1.013       0.679
-``axi_clk`` late       0.537       0.338       0.225
-``axi_clk`` early      0.376       0.232       0.151
-``llr_clk`` late       0.538       0.355       0.245
-``llr_clk`` early      0.426       0.271       0.181
+symbol setup           -0.145      -0.183      -0.225
+symbol hold            0.858       0.642       0.516
+AXI setup              2.929       1.722       1.062
+AXI hold               0.126       0.081       0.060
+AXI output, max        1.444       0.891       0.569
+AXI output, min        0.933       0.587       0.387
+LLR output, max        1.560       0.959       0.616
+LLR output, min        0.977       0.624       0.420
+``m_llr_ready`` setup  2.940       1.766       1.111
+``m_llr_ready`` hold   -0.097      -0.056      -0.037
+``clk`` late           1.881       1.266       0.911
+``clk`` early          1.492       0.998       0.713
+``axi_clk`` late       0.456       0.295       0.200
+``axi_clk`` early      0.382       0.238       0.153
+``llr_clk`` late       0.534       0.350       0.241
+``llr_clk`` early      0.443       0.278       0.181
 =====================  ==========  ==========  ==========
 
 From the hold arcs, its inputs need these minimum input delays at the pins:
-symbols 1.167 ns at the slow corner and 0.525 ns at the fast one, AXI inputs
-0.200 and 0.084 ns, and ``m_llr_ready`` -0.178 and -0.054 ns.
+symbols 0.858 ns at the slow corner and 0.516 ns at the fast one, AXI inputs
+0.126 and 0.060 ns, and ``m_llr_ready`` -0.097 and -0.037 ns.
 
 Its supply sources for the drop analysis are in
 ``signoff/tcm_sova_d.sources.toml``, at the chip's TopMetal2 straps over the
