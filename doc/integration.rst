@@ -72,13 +72,13 @@ function. In shift every clock pin runs at 25 MHz, ``scan_in`` is taken at
 the rising edge of the chain's clock and ``scan_out`` changes after it.
 ``scan_out`` is gated by ``scan_en``, so it is 0 in function.
 
-=======  ===========  ======
+=======  ===========  ===============
 chain    clock        flops
-=======  ===========  ======
-0 to 5   ``clk``      915 to 916 each
-6        ``axi_clk``  52
-7        ``llr_clk``  73
-=======  ===========  ======
+=======  ===========  ===============
+0 to 5   ``clk``      918 to 919 each
+6        ``axi_clk``  56
+7        ``llr_clk``  75
+=======  ===========  ===============
 
 Supply
 ------
