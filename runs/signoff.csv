@@ -2,19 +2,19 @@ name,figure,value
 tcm_sova,bench_cycles,9503
 tcm_sova,bench_latency_cycles,661
 tcm_sova,bench_throughput_mbps,200
-tcm_sova,cell_area_um2,814386
+tcm_sova,cell_area_um2,814473
 tcm_sova,core_area_um2,3.66987e+06
 tcm_sova,die_area_um2,3.84301e+06
-tcm_sova,excepted_endpoints,1122
+tcm_sova,excepted_endpoints,1120
 tcm_sova,exceptions,10
-tcm_sova,hold_slack_ns,0.051395
+tcm_sova,hold_slack_ns,0.056172
 tcm_sova,max_delays_ns,8
 tcm_sova,period_ns,10
-tcm_sova,power_mw,64.1782
-tcm_sova,setup_slack_ns,0.64622
-tcm_sova,synth_cells,45283
-tcm_sova,timed_endpoints,24163
-tcm_sova,wire_length_um,3.72514e+06
+tcm_sova,power_mw,64.347
+tcm_sova,setup_slack_ns,0.482798
+tcm_sova,synth_cells,44690
+tcm_sova,timed_endpoints,24183
+tcm_sova,wire_length_um,3.68415e+06
 tcm_sova_110,bench_cycles,9503
 tcm_sova_110,bench_latency_cycles,662
 tcm_sova_110,bench_throughput_mbps,220
