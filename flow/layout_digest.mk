@@ -1,5 +1,5 @@
 # LAYOUT DIGEST
-# Every released routed layout (tcm_sova, revision A1, tcm_sova_b, the 110 MHz grade and the
+# Every level's routed layout (tcm_sova, revision A1, tcm_sova_b, the 110 MHz grade and the
 # derivatives) is recorded as a digest of its whole final DEF, one SHA-256 per section, so a rebuild that moves a
 # single wire, via, pin, instance or supply shape is seen. Both read the final DEF as it stands, so run them after
 # `make final`. LAYOUT_DIGEST_REFERENCE can name the recorded layout's DEF, to name the nets,

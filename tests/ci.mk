@@ -95,9 +95,8 @@ early-signoff-110:
 check-floorplan-routed: final
 	python3 flow/check_floorplan.py $(FLOW_DIR)/final.def flow/settings.tcl
 
-# tcm_sova's run goes on to revision A1, whose layout starts from tcm_sova's. Every released
-# layout, rebuilt, must match the recorded digests of its base layers and of its whole routed
-# layout.
+# tcm_sova's run goes on to revision A1, whose layout starts from tcm_sova's. Every layout,
+# rebuilt, must match the recorded digests of its base layers and of its whole routed layout.
 ifeq ($(DESIGN),tcm_sova)
 own-checks: layout
 	$(MAKE) base-digest-check base-digest-selftest layout-digest-check layout-digest-selftest
@@ -137,8 +136,8 @@ signoff: layout
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(BUILD_DIR)/signoff/$(DESIGN)
 	$(MAKE) own-checks
 else ifneq ($(filter tcm_sova_c tcm_sova_d,$(DESIGN)),)
-# The derivatives are held to their digests: tcm_sova_c's since its release at 1.5, tcm_sova_d's
-# from its first layout on, so that its release and every later one rebuild exactly that layout.
+# The derivatives are held to their digests like the other levels, so that a release rebuilds
+# exactly the layout that was signed off.
 own-checks: layout
 	$(MAKE) base-digest-check base-digest-selftest layout-digest-check layout-digest-selftest
 	$(MAKE) check-spares check-spares-selftest
