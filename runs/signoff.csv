@@ -34,19 +34,19 @@ tcm_sova_110,wire_length_um,3.65999e+06
 tcm_sova_a1,bench_cycles,9503
 tcm_sova_a1,bench_latency_cycles,661
 tcm_sova_a1,bench_throughput_mbps,200
-tcm_sova_a1,cell_area_um2,814386
+tcm_sova_a1,cell_area_um2,814473
 tcm_sova_a1,core_area_um2,3.66987e+06
 tcm_sova_a1,die_area_um2,3.84301e+06
-tcm_sova_a1,excepted_endpoints,1122
+tcm_sova_a1,excepted_endpoints,1120
 tcm_sova_a1,exceptions,10
-tcm_sova_a1,hold_slack_ns,0.051586
+tcm_sova_a1,hold_slack_ns,0.056174
 tcm_sova_a1,max_delays_ns,8
 tcm_sova_a1,period_ns,10
-tcm_sova_a1,power_mw,64.1798
-tcm_sova_a1,setup_slack_ns,0.64622
-tcm_sova_a1,synth_cells,45599
-tcm_sova_a1,timed_endpoints,24175
-tcm_sova_a1,wire_length_um,3.74186e+06
+tcm_sova_a1,power_mw,64.3479
+tcm_sova_a1,setup_slack_ns,0.482798
+tcm_sova_a1,synth_cells,45570
+tcm_sova_a1,timed_endpoints,24195
+tcm_sova_a1,wire_length_um,3.69075e+06
 tcm_sova_b,bench_cycles,9511
 tcm_sova_b,bench_latency_cycles,669
 tcm_sova_b,bench_throughput_mbps,200
