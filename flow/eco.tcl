@@ -48,6 +48,27 @@ proc unroute_touched {before} {
     return [dict size $touched]
 }
 
+# Inputs whose net meets logic with no buffer between. A repair can take a port buffer out for
+# setup, as it did on axi_rst_n of tcm_sova_d, and each such port gets a buffer again.
+proc bare_inputs {} {
+    set bare {}
+    foreach port [[ord::get_db_block] getBTerms] {
+        set name [$port getName]
+        if {[$port getIoType] ne "INPUT" || $name in {clk axi_clk llr_clk} || [$port getNet] eq "NULL"} continue
+        set loads {}
+        foreach iterm [[$port getNet] getITerms] {
+            if {![string match *antenna* [[[$iterm getInst] getMaster] getName]]} {
+                lappend loads [[[$iterm getInst] getMaster] getName]
+            }
+        }
+        if {[llength $loads] > 1 || ([llength $loads] == 1 && ![string match sg13g2_buf_* [lindex $loads 0]]
+                                       && ![string match sg13g2_inv_* [lindex $loads 0]])} {
+            lappend bare $name
+        }
+    }
+    return $bare
+}
+
 # EDITS
 # Hold is repaired once more on the extracted wires, which read hold within 0.02 ns of
 # sign-off where the estimates of the earlier repairs did not, and so is setup where it is
@@ -55,7 +76,9 @@ proc unroute_touched {before} {
 # are added and come back once the new wires are routed.
 set worst_hold [expr {min([worst_slack_at fast min], [worst_slack_at slow min])}]
 set worst_setup [worst_slack_at slow max]
-if {[llength $eco_hold_buffers] || $worst_hold < $routed_hold_margin || $worst_setup < $routed_setup_margin} {
+set bare [bare_inputs]
+if {[llength $eco_hold_buffers] || [llength $bare] || $worst_hold < $routed_hold_margin
+    || $worst_setup < $routed_setup_margin} {
     remove_fillers
     set before [placement_snapshot]
     global_route -start_incremental
@@ -65,8 +88,13 @@ if {[llength $eco_hold_buffers] || $worst_hold < $routed_hold_margin || $worst_s
             -net_name eco_hold_$index
         incr index
     }
-    puts "eco: $index listed delay cells, worst setup [format %.3f $worst_setup] ns, worst hold\
-[format %.3f $worst_hold] ns"
+    foreach name $bare {
+        set label [regsub -all {[^A-Za-z0-9_]} $name _]
+        insert_buffer -net [[[$block findBTerm $name] getNet] getName] -buffer_cell sg13g2_buf_1 \
+            -buffer_name eco_${label}_input -net_name eco_${label}_input
+    }
+    puts "eco: $index listed delay cells, [llength $bare] port buffers ([join $bare {, }]), worst setup\
+[format %.3f $worst_setup] ns, worst hold [format %.3f $worst_hold] ns"
     if {$worst_setup < $routed_setup_margin} {
         repair_timing -setup -setup_margin $routed_setup_margin
     }
