@@ -60,6 +60,8 @@ export FLOW_DESIGN := $(LAYOUT_DESIGN)
 export FLOW_LEVEL
 export SDC_GRADE
 export SYNTH_EFFORT
+# Edits that a level's routed ECO makes by name, where its timing cannot see the cause.
+export ECO_EDITS := $(wildcard flow/designs/$(DESIGN)_eco.tcl)
 TOP := $(LAYOUT_DESIGN)
 # Revision A1 keeps tcm_sova's grid and its supply sources.
 LAYOUT_SOURCES := $(if $(filter tcm_sova_a1,$(DESIGN)),,signoff/$(DESIGN).sources.toml)
@@ -179,7 +181,7 @@ $(FLOW_DIR)/9_fill.odb: $(FLOW_DIR)/9_fill.key
 	$(call run_stage,fill,$(FLOW_DIR)/8_detail_route.odb,$@)
 
 $(FLOW_DIR)/10_eco.key: $(FLOW_DIR)/9_fill.odb FORCE
-	@$(STAMP) $@ flow/eco.tcl $(STAGE_COMMON) $(FLOW_DIR)/9_fill.odb \
+	@$(STAMP) $@ flow/eco.tcl $(STAGE_COMMON) $(ECO_EDITS) $(FLOW_DIR)/9_fill.odb \
 		$(FLOW_DIR)/8_detail_route.slow.spef $(FLOW_DIR)/8_detail_route.fast.spef --text "$(PNR_VERSION)"
 $(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/10_eco.key
 	$(call run_stage,eco,$(FLOW_DIR)/9_fill.odb,$@)

@@ -74,10 +74,14 @@ proc bare_inputs {} {
 # sign-off where the estimates of the earlier repairs did not, and so is setup where it is
 # missed there. Listed delay cells ahead of load pins come first. The fillers go while cells
 # are added and come back once the new wires are routed.
+set eco_resizes {}
+if {$::env(ECO_EDITS) ne ""} {
+    source $::env(ECO_EDITS)
+}
 set worst_hold [expr {min([worst_slack_at fast min], [worst_slack_at slow min])}]
 set worst_setup [worst_slack_at slow max]
 set bare [bare_inputs]
-if {[llength $eco_hold_buffers] || [llength $bare] || $worst_hold < $routed_hold_margin
+if {[llength $eco_hold_buffers] || [llength $eco_resizes] || [llength $bare] || $worst_hold < $routed_hold_margin
     || $worst_setup < $routed_setup_margin} {
     remove_fillers
     set before [placement_snapshot]
@@ -88,12 +92,15 @@ if {[llength $eco_hold_buffers] || [llength $bare] || $worst_hold < $routed_hold
             -net_name eco_hold_$index
         incr index
     }
+    foreach {inst cell} $eco_resizes {
+        replace_cell $inst $cell
+    }
     foreach name $bare {
         set label [regsub -all {[^A-Za-z0-9_]} $name _]
         insert_buffer -net [[[$block findBTerm $name] getNet] getName] -buffer_cell sg13g2_buf_1 \
             -buffer_name eco_${label}_input -net_name eco_${label}_input
     }
-    puts "eco: $index listed delay cells, [llength $bare] port buffers ([join $bare {, }]), worst setup\
+    puts "eco: $index listed delay cells, [expr {[llength $eco_resizes] / 2}] listed resizes, [llength $bare] port buffers ([join $bare {, }]), worst setup\
 [format %.3f $worst_setup] ns, worst hold [format %.3f $worst_hold] ns"
     if {$worst_setup < $routed_setup_margin} {
         repair_timing -setup -setup_margin $routed_setup_margin
