@@ -75,13 +75,15 @@ proc bare_inputs {} {
 # missed there. Listed delay cells ahead of load pins come first. The fillers go while cells
 # are added and come back once the new wires are routed.
 set eco_resizes {}
+set eco_reroutes {}
 if {$::env(ECO_EDITS) ne ""} {
     source $::env(ECO_EDITS)
 }
 set worst_hold [expr {min([worst_slack_at fast min], [worst_slack_at slow min])}]
 set worst_setup [worst_slack_at slow max]
 set bare [bare_inputs]
-if {[llength $eco_hold_buffers] || [llength $eco_resizes] || [llength $bare] || $worst_hold < $routed_hold_margin
+if {[llength $eco_hold_buffers] || [llength $eco_resizes] || [llength $eco_reroutes] || [llength $bare]
+    || $worst_hold < $routed_hold_margin
     || $worst_setup < $routed_setup_margin} {
     remove_fillers
     set before [placement_snapshot]
@@ -108,7 +110,14 @@ if {[llength $eco_hold_buffers] || [llength $eco_resizes] || [llength $bare] || 
     repair_timing -hold -hold_margin $routed_hold_margin
     detailed_placement
     check_placement
-    puts "eco: [unroute_touched $before] nets to route again"
+    foreach name $eco_reroutes {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+            error "eco: no routed net $name to route again"
+        }
+        odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: [unroute_touched $before] nets and [llength $eco_reroutes] listed nets to route again"
     global_route -end_incremental
     detailed_route -output_drc $::env(FLOW_REPORTS)/eco_drc.rpt -top_routing_layer $route_layer_high -verbose 1
     filler_placement $fill_cells
