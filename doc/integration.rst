@@ -434,7 +434,7 @@ arc (worst bit)        slow, ns    typ, ns     fast, ns
 symbol setup           0.053       -0.008      -0.025
 symbol hold            0.874       0.563       0.382
 AXI setup              3.277       1.985       1.250
-AXI hold               0.186       0.115       0.077
+AXI hold               0.174       0.109       0.074
 AXI output, max        1.514       0.939       0.600
 AXI output, min        0.921       0.580       0.385
 LLR output, max        1.640       0.998       0.641
@@ -451,7 +451,7 @@ LLR output, min        1.059       0.663       0.443
 
 From the hold arcs, its inputs need these minimum input delays at the pins:
 symbols 0.874 ns at the slow corner and 0.382 ns at the fast one, AXI inputs
-0.186 and 0.077 ns, and ``m_llr_ready`` 0.103 and 0.041 ns. Unlike the other
+0.174 and 0.074 ns, and ``m_llr_ready`` 0.103 and 0.041 ns. Unlike the other
 levels, ``m_llr_ready`` must be held after the ``llr_clk`` edge.
 
 Its supply sources for the drop analysis are in
@@ -512,11 +512,11 @@ pessimistic on AXI setup):
 =====================  ==========  ==========  ==========
 arc (worst bit)        slow, ns    typ, ns     fast, ns
 =====================  ==========  ==========  ==========
-symbol setup           -0.145      -0.183      -0.225
+symbol setup           -0.144      -0.183      -0.225
 symbol hold            0.858       0.642       0.516
-AXI setup              2.929       1.722       1.062
-AXI hold               0.126       0.081       0.060
-AXI output, max        1.444       0.891       0.569
+AXI setup              2.930       1.723       1.062
+AXI hold               0.127       0.081       0.060
+AXI output, max        1.446       0.892       0.569
 AXI output, min        0.933       0.587       0.387
 LLR output, max        1.560       0.959       0.616
 LLR output, min        0.977       0.624       0.420
@@ -532,7 +532,7 @@ LLR output, min        0.977       0.624       0.420
 
 From the hold arcs, its inputs need these minimum input delays at the pins:
 symbols 0.858 ns at the slow corner and 0.516 ns at the fast one, AXI inputs
-0.126 and 0.060 ns, and ``m_llr_ready`` -0.097 and -0.037 ns.
+0.127 and 0.060 ns, and ``m_llr_ready`` -0.097 and -0.037 ns.
 
 Its supply sources for the drop analysis are in
 ``signoff/tcm_sova_d.sources.toml``, at the chip's TopMetal2 straps over the
