@@ -22,18 +22,21 @@ north-east corner, and the logic band between them.
 
 ## Release
 
-Release 1.5 (2026-12-25, commit bb06e4c) is the current release, with five
-levels signed off: tcm_sova (revision A0), its metal-only revision A1
+Release 1.5 (2026-12-25, commit bb06e4c) is the last complete release, with
+five levels signed off: tcm_sova (revision A0), its metal-only revision A1
 (`tcm_sova_a1`), the derivative tcm_sova_b, the 110 MHz speed grade
 `tcm_sova_110` and the derivative `tcm_sova_c` (run record
-`runs/21_release_1_5.rst`). Release 1.6 adds the derivative `tcm_sova_d`
-(below) and proves the last three mutant survivors equivalent. It is
-part-way, from one clean checkout at commit a2505e4 (run record
-`runs/22_release_1_6.rst`): all six layouts rebuilt to their digests, and
-`make signoff-d`, `make signoff` (tcm_sova and A1) and the `--release` runs
-of tcm_sova_d, tcm_sova and A1 ended in SIGNOFF PASS with every digest
-check and own check passing. The make and `--release` runs of tcm_sova_c,
-tcm_sova_b and the grade are still to come.
+`runs/21_release_1_5.rst`). Release 1.6, which adds the derivative
+`tcm_sova_d` (below) and proves the last mutant survivors equivalent, was
+left part-way at commit a2505e4 (run record `runs/22_release_1_6.rst`).
+
+Since then three defects of the resets were mended in the RTL (run record
+`runs/23_resets.rst`): a CONTROL write just after a core reset was lost, a
+register reset changed DELTA_SCALE under the last steps of a stream, and a
+check of the trace unit could fire after a power-up. The mend changes every
+level's layout, so all six levels were laid out again and signed off in the
+working checkout. None of these layouts has been released from a clean
+checkout yet, and the digests in `eco/` are theirs, not release 1.5's.
 
 Earlier releases, with their notes in `doc/releases.rst`:
 
@@ -51,60 +54,58 @@ Earlier releases, with their notes in `doc/releases.rst`:
 
 ## Targets and results
 
-Figures come from the release run of 1.4 from a clean checkout at commit
-ad4b02d (run record `runs/20_release_1_4.rst`), whose layouts of A0 and A1
-are release 1.3's to the byte, unless another run is named. Release 1.5's
-`make signoff` run at bb06e4c gave the same slacks, rates, IR drop, areas
-and power on the same layouts (their digests match; run record
-`runs/21_release_1_5.rst`).
+Figures come from the whole sign-off runs of the layouts laid out again
+after the reset mend (run record `runs/23_resets.rst`), in the working
+checkout on the inputs of commit e2d4f5c (later commits changed documents,
+comments and the sign-off record only), both SIGNOFF PASS, and the project's
+own checks on the same layouts.
 
 | target | specification | tcm_sova (A0) | revision A1 |
 |---|---|---|---|
-| core clock, slow corner with OCV | 100 MHz, setup slack >= 0 | +0.646 ns | +0.646 ns |
-| hold, fast corner | slack >= 0 | +0.051 ns | +0.052 ns |
-| scan shift | 25 MHz, slack >= 0 | +1.583 ns setup (slow), +0.051 ns hold (fast) | +1.549 ns setup (slow), +0.052 ns hold (fast) |
+| core clock, slow corner with OCV | 100 MHz, setup slack >= 0 | +0.483 ns | +0.483 ns |
+| hold, fast corner | slack >= 0 | +0.056 ns | +0.056 ns |
+| scan shift | 25 MHz, slack >= 0 | +1.675 ns setup (slow), +0.064 ns hold (fast) | +1.678 ns setup (slow), +0.064 ns hold (fast) |
 | throughput | >= 200 Mb/s | 200.0 Mb/s | 200.0 Mb/s |
 | latency, symbol in to LLR out | <= 1,600 cycles | 661 cycles | 661 cycles |
-| static IR drop per rail | <= 3% | 0.036% | 0.036% |
-| released layout | the same as release 1.3 | whole-DEF and base-layer digests match | whole-DEF digest matches |
-| utilization of the free area | 46% +- 1 point, outline fixed at RTL freeze | 46.5% with the spares (0.65 points of them) | the same cells |
+| static IR drop per rail | <= 3% | 0.055% (VSS) | 0.055% (VSS) |
+| layout | laid out again after the reset mend | whole-DEF and base-layer digests recorded and matched | whole-DEF digest recorded and matched; A0's base layers |
+| utilization of the free area | 46% +- 1 point, outline fixed at RTL freeze | 46.5% with the spares (814,473 of 1,752,406 um2) | the same cells |
 | outline | 1.6:1, keep-out 30% x 25% north-east | 2479.68 x 1549.80 um, keep-out clear | frozen |
 | signal layers | Metal1 to Metal5 | Metal1 to Metal5 only | the same |
-| DRC (IHP, no waiver) | 0 | 0 (with the extra rules in `make signoff`) | 0 (with the extra rules) |
+| DRC (IHP, no waiver) | 0 | 0 (862 rules, with the extra rules) | 0 (with the extra rules) |
 | LVS | clean | clean (SRAMs as black boxes) | clean |
 | reference match | bit for bit | 2,112 of 2,112 words | 2,112 of 2,112 words (A1's routed netlist) |
-| port activity | equal to release 1.1 (A0); only STATUS[3] and 0x20 differ from A0 (A1) | equal on all 12 runs | 127,185 differences, all allowed (127,172 STATUS bit 3 after a logged drop, 13 at 0x20) |
+| port activity | equal to release 1.1 but for the reset mend (A0); only STATUS[3] and 0x20 differ from A0 (A1) | equal on all 12 runs, but for 3 words of a stream that a register reset ended at DELTA_SCALE 0 (allowed) | 127,185 differences, all allowed (127,172 STATUS bit 3 after a logged drop, 13 at 0x20) |
 | metal-only change | no cell added, removed, moved or resized | | 0 added, removed, moved or resized; base layers, clock tree, ports, pins and outline unchanged; 103 nets routed again |
-| instances | about 32,000 (estimate) | 45,283 synthesized, 55,016 placed and routed | 45,599 synthesized (the patched RTL); the same 55,016 |
-| power, typical, workload | at most 75.0 mW with the memories' accesses counted | 73.4 mW, an estimate (`make power-table`); 64.2 mW at sign-off | 73.4 mW with the accesses counted; 64.2 mW at sign-off |
-| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 by the locked bench; 27 of 30, 19 of 20 with the test-mode bench | 26 of 30, 18 of 20 by A1's bench; 27 of 30, 19 of 20 with the test-mode bench |
-| timing views | bound the block | 16 port arcs at 3 corners, optimism at most 0.01 ps | 16 port arcs at 3 corners, optimism at most 0.01 ps |
+| instances | about 32,000 (estimate) | 44,690 synthesized, 54,745 placed and routed | 45,570 synthesized (the patched RTL); the same 54,745 |
+| power, typical, workload | at most 75.0 mW with the memories' accesses counted | 73.5 mW, an estimate (`make power-table`); 64.3 mW at sign-off | 73.5 mW with the accesses counted; 64.3 mW at sign-off |
+| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 by the locked bench; 27 of 30, 19 of 20 with the test-mode and reset benches | 26 of 30, 17 of 20 by A1's bench; 27 of 30, 19 of 20 with the test-mode and reset benches |
+| timing views | bound the block | 16 port arcs at 3 corners, optimism at most 0.00 ps | 16 port arcs at 3 corners, optimism at most 0.00 ps |
 
 ## Status
 
-All five levels are signed off at release 1.5: tcm_sova (A0), its revision
-A1, tcm_sova_b, the 110 MHz grade tcm_sova_110 and the derivative
-tcm_sova_c. All ten sign-off runs of the release passed, A1's with its
-frozen check (no cell added, removed, moved or resized; base layers, clock
-tree, ports, pins and outline unchanged). The project's own checks passed on
-the release layouts: the whole-layout and base-layer digests with their
-self-tests (A0, A1, tcm_sova_b, the grade), the spare cells (reach, mix,
-ties, connections; A1's used spares from its change list) with the check's
-self-test, scan shift through all eight chains with every memory idle on
-every level, reset-from-X simulation, the floorplan check (outline,
-keep-out, pin edges, utilization; with its self-test on tcm_sova_c's placed
-design), the clock report, the
-path groups, the views with their self-test, the power table with its
-self-test, the port comparison with release 1.1 (A0 and tcm_sova_b) and
-between A0 and A1 with their self-tests, A1's new paths, and the reference
-match of A0, A1, the grade and tcm_sova_c, in which the sky130 reference
-netlist and the routed IHP netlist give the same 2,112 LLR words as the
-model.
+The six levels were laid out again after the reset mend and signed off in
+the working checkout, each with a whole sign-off run ending in SIGNOFF PASS
+(with `--record`, whose figures are in `runs/signoff.csv`) and the project's
+own checks on the same layout (run record `runs/23_resets.rst`):
+@@STATUSLEVELS. A1's run includes its frozen check against A0's new layout
+(no cell added, removed, moved or resized; base layers, clock tree, ports,
+pins and outline unchanged). The own checks were the whole-layout and
+base-layer digests with their self-tests, the spare cells with the check's
+self-test, scan shift through all eight chains with every memory idle,
+reset-from-X simulation, the floorplan check, the clock report, the path
+groups, the views with their self-test, the power table with its self-test,
+the port comparison with release 1.1 (A0 and tcm_sova_b) and between A0 and
+A1 with their self-tests, A1's new paths, and the reference match of A0, A1,
+the grade, tcm_sova_c and tcm_sova_d, in which the sky130 reference netlist
+and each routed IHP netlist give the same 2,112 LLR words as the model.
 
-The derivative tcm_sova_d, release 1.6's new level, is signed off: in the
-release's clean checkout at a2505e4, `make signoff-d` (30 checks with `lock`
-and `record`, its digests and own checks) and its `--release` run ended in
-SIGNOFF PASS. Release 1.6 itself is not finished (above).
+Every level's sign-off runs the reset bench (`tests/reset_tb.sv`) beside the
+test-mode bench: a CONTROL write at the edges after a core reset, DELTA_SCALE
+across a register reset, power-up from random state, and register reads at
+the edges around the core's entry into reset. Its first three runs fail on
+the RTL before the mend, and the fourth catches a mutant of the core reset's
+test-mode select that every other bench missed.
 
 Since the first signed-off pass the trace follows the partner path of every
 step over the whole update window, and a new stream starts at once after
@@ -115,14 +116,15 @@ for the chip recorded (record 11).
 
 ### Power
 
-The 110 MHz grade draws 81.9 mW on the workload with the memories' accesses
-counted and 71.7 mW at sign-off, about its clock ratio over tcm_sova's
+The 110 MHz grade draws 81.4 mW on the workload with the memories' accesses
+counted and @@110POWER mW at sign-off, about its clock ratio over tcm_sova's
 (`make DESIGN=tcm_sova_110 power-table`, workload at 9.09 ns). No power limit
 applies to the grade. The figures below are tcm_sova's at 100 MHz.
 
-Release 1.3's spares leave the power where it was: 73.4 mW with the
-memories' accesses counted and 64.2 mW at sign-off for tcm_sova, against
-73.8 and 64.6 mW at release 1.2, within the spread of a re-laid block.
+Laid out again after the reset mend, tcm_sova draws 73.5 mW with the
+memories' accesses counted and 64.3 mW at sign-off, against 73.4 and
+64.2 mW at release 1.3 and 73.8 and 64.6 mW at release 1.2, within the
+spread of a re-laid block.
 Release 1.2 took tcm_sova's power on the workload from 83.4 mW to 73.8 mW
 with the memories' accesses counted (`make power-table`, typical corner), and
 from 74.2 mW to 64.6 mW at sign-off. The memory reads fell from 26,732 to
@@ -152,14 +154,28 @@ specification applies to power.
   every case at 12.5 dB match word for word. This stands in
   `signoff/pending` as tcm_sova's own row. tcm_sova_b follows every path
   and matches the reference rule on every case.
-- Every mutant survivor is caught or proven: tcm_sova's 6, 7, 14 and 104 and
-  the derivative's 6, 19, 93 and 111 are proven equivalent by `make
-  survivor-proofs` (104, 93 and 111 since release 1.6, run record 22), and
-  tcm_sova's 12 and 106 are caught by the test-mode bench, which does not
-  count at a release. The proofs hold `test_en` at 0: in test mode mutant
-  104 changes the branch-metric unit's pair tables, which no bench observes.
-  The proofs of 93 and 111 rest on the memories ignoring their read address
-  while the read is off, as the memory model does.
+- Every mutant survivor is caught or proven. The draw on the mended RTL
+  numbers tcm_sova's survivors 5, 6, 14 and 104 (the same mutations as 6, 7,
+  14 and 104 before the mend), and `make survivor-proofs` proves them
+  equivalent, with the derivative's @@BSURV. The draw also holds a new
+  mutant, the core reset net's test-mode select inverted, which only the
+  reset bench's `reset_entry` run catches. The test-mode and reset benches
+  do not count at a release. The proofs hold `test_en` at 0: in test mode
+  mutant 104 changes the branch-metric unit's pair tables, which no bench
+  observes. The proofs of 93 and 111 rest on the memories ignoring their
+  read address while the read is off, as the memory model does.
+- The reset bench's power-up runs release the resets for the first four
+  `clk` cycles before asserting them. The simulator starts from random
+  two-state values, and a reset net that starts low and stays low gives an
+  asynchronous clear no edge, so counters kept random values in 52 of 400
+  seeds with the resets low from time zero. The hardware and a four-state
+  simulation clear by level; the runs as they stand do not cover a start
+  with the resets low from time zero.
+- The port comparison with release 1.1 allows words of a stream that a
+  register reset ends to differ (at most 32 in a window from the reset until
+  the LLR side has been idle for 2,000 lines), since the mend keeps such a
+  stream's DELTA_SCALE. Three words differ in tcm_sova's `reset_min` run and
+  six in tcm_sova_b's; every other line of the twelve runs is equal.
 - The sign-off power figure understates the memories (above).
 - Revision A1 takes the write handshakes from the `s_axi_awready` and
   `s_axi_wready` nets ahead of their port buffers, and the added load moves
@@ -169,12 +185,13 @@ specification applies to power.
   decode, inside the 11 ns input budget. Taking the handshakes from the clock
   gates' enables would have left the outputs alone; that is for a later
   revision.
-- Two changes that closed the 110 MHz grade within its area would help
-  tcm_sova and tcm_sova_b too, and are left for a later release so that
-  their layouts stay as released: synthesis at high effort (the grade's
-  netlist came out 5,167 um2 smaller than tcm_sova's at 10 ns) and the
-  repair on global routes stopping short of the routed extraction, whose
-  misses the routed ECO stage now repairs (run record 20).
+- Two changes that closed the 110 MHz grade within its area at release 1.4
+  would help tcm_sova and tcm_sova_b too: synthesis at a higher effort and
+  the repair on global routes stopping short of the routed extraction,
+  whose misses the routed ECO stage now repairs (run record 20). They were
+  not applied when the levels were laid out again for the reset mend, which
+  changed nothing else in their flow. The grade itself now maps at the
+  highest effort (plan, Speed grade tcm_sova_110).
 - The grade's, tcm_sova_c's and tcm_sova_d's views name the block
   `tcm_sova`, like tcm_sova's, so each chip must take them from its level's
   build folder. None of them runs a port comparison with release 1.1 (their
@@ -245,9 +262,9 @@ gave the same:
 
 `tcm_sova_110` is tcm_sova's RTL, bench and cases at a 110 MHz core clock
 (9.09 ns, `axi_clk` 18.18 ns), 220 Mb/s, on tcm_sova's outline, pin edges,
-macro slots and spare plan. Its synthesis maps at high effort and its repair
-on global routes stops 0.3 ns short of the routed extraction, which closed
-it within its area (plan, Speed grade tcm_sova_110). `make signoff-110`
+macro slots and spare plan. Its synthesis maps at the highest effort and its
+repair on global routes stops 0.3 ns short of the routed extraction, which
+keeps it within its area (plan, Speed grade tcm_sova_110). `make signoff-110`
 builds it to GDS, the whole sign-off and the project's own checks in
 `build/tcm_sova_110/`.
 
@@ -294,20 +311,20 @@ taken from this build.
 
 ![routed layout of tcm_sova_c](doc/layout_c.png)
 
-Figures from the `make signoff-c` run of release 1.5 in its clean checkout
-at commit bb06e4c (SIGNOFF PASS, 30 checks, with `lock` and `record`; run
-record `runs/21_release_1_5.rst`); the working checkout's runs on the same
-layout (equal digests) gave the same figures:
+Figures from its whole sign-off run on the layout laid out again after the
+reset mend, with the routed ECO's enlarged inverter (SIGNOFF PASS, 29 checks;
+run record `runs/23_resets.rst`), and the project's own checks on the same
+layout:
 
 | target | specification | measured |
 |---|---|---|
-| core clock, slow corner with OCV | 100 MHz, setup slack >= 0 | +0.556 ns |
-| hold, fast corner | slack >= 0 | +0.048 ns |
-| scan shift | 25 MHz, slack >= 0 | +1.624 ns setup, +0.058 ns hold |
+| core clock, slow corner with OCV | 100 MHz, setup slack >= 0 | +0.511 ns |
+| hold, fast corner | slack >= 0 | +0.068 ns |
+| scan shift | 25 MHz, slack >= 0 | +1.924 ns setup, +0.068 ns hold |
 | throughput | >= 200 Mb/s | 200.0 Mb/s |
 | latency | <= 1,600 cycles | 661 cycles |
-| static IR drop per rail | <= 3% | 0.040% (VDD) |
-| utilization of its own free area | 46% +- 1 point, spares counted | 46.1% (814,499 of 1,767,104 um2) |
+| static IR drop per rail | <= 3% | 0.050% (VDD) |
+| utilization of its own free area | 46% +- 1 point, spares counted | 46.3% (818,215 of 1,767,104 um2) |
 | outline | 3,842,000 to 3,844,000 um2 (locked), 1549.92 x 2479.68 um | 3,843,306 um2 |
 | keep-out | south-west, 744.00 x 389.34 um, clear | no cell, macro, wire or strap in it; blocked on placement and every routing layer; no obstruction of the abstract in it |
 | pin edges | symbols, `clk`, `rst_n`, scan, `test_mode` north; LLR east; AXI west, north of the keep-out | north 33 pins (x 440.6 to 1107.8 um), east 52 (y 290.6 to 354.5 um), west 100 (y 400.7 to 1054.2 um) |
@@ -316,12 +333,12 @@ layout (equal digests) gave the same figures:
 | spare plan | A0's | `make check-spares` passed, with its self-test |
 | scan shift simulation | every chain, every memory idle | 8 chains |
 | reset from X | control outputs known | passed |
-| floorplan check, clock report, path groups | run | passed; clk insertion 1.528 to 2.031 ns slow; every group positive |
+| floorplan check, clock report, path groups | run | passed; clk insertion 1.712 to 2.161 ns slow; every group positive |
 | reference match | bit for bit, 2,112 words | 2,112 of 2,112 words (its routed netlist) |
-| coverage, mutants | under its configuration | 100% lines, 99.2% branches by the locked bench; mutants 26 of 30, 18 of 20 by the locked bench, 27 of 30, 19 of 20 with the test-mode bench |
-| cells | at most 64,000 | 45,283 synthesized, 55,071 placed and routed |
+| coverage, mutants | under its configuration | 100% lines, 99.0% branches by the locked bench; mutants 26 of 30, 17 of 20 by the locked bench, 27 of 30, 19 of 20 with the test-mode and reset benches |
+| cells | at most 64,000 | 44,690 synthesized, 55,230 placed and routed |
 | timing views | bound the block | 16 port arcs at 3 corners, optimism at most 0.00 ps |
-| power, typical, workload | none | 64.0 mW (sign-off); 73.2 mW with the memories' accesses counted, an estimate |
+| power, typical, workload | none | 64.3 mW (sign-off); 73.4 mW with the memories' accesses counted, an estimate |
 
 ## Derivative tcm_sova_d
 
@@ -385,8 +402,8 @@ figures.
 - `doc/design_review.rst`: the review findings and the tests that cover them.
 - `doc/releases.rst`: what each release carried and changed.
 - `eco/`: revision A1's RTL and bench changes as patches, its design file,
-  the digests of the released base layers (tcm_sova, tcm_sova_b,
-  tcm_sova_c), and the digests of the five released routed layouts.
+  and the digests of every level's current layout: base layers (tcm_sova,
+  tcm_sova_b, tcm_sova_c, tcm_sova_d) and whole routed layouts (all six).
 - `runs/`: the run table (`runs/runs.csv`) and a record of each run that
   decided something.
 
@@ -408,12 +425,12 @@ in `$PDK_ROOT`.
 | `make signoff-d` | the same for the derivative tcm_sova_d in `build/tcm_sova_d/` (also `make DESIGN=tcm_sova_d TARGET`) |
 | `make crossing-count` | the nets that must cross between two logic bands of a floorplan in rows, from the netlist with the units' borders, against the channel's tracks |
 | `make density-picture`, `make congestion-picture` | the placed cells' density map and the global router's congestion map, to compare floorplans |
-| `make layout-digest-check` | a rebuilt released layout's whole final DEF against the digest recorded at its release (`layout-digest-record`, `layout-digest-selftest`) |
+| `make layout-digest-check` | a rebuilt layout's whole final DEF against its recorded digest (`layout-digest-record`, `layout-digest-selftest`) |
 | `make path-groups-placed` | the worst paths, total negative slack and failing endpoints by group on the placed database, before the tree |
 | `make DESIGN=tcm_sova_a1 layout` | revision A1: its RTL and benches patched from `eco/` into `build/a1/`, tcm_sova's layout checked against the recorded digest, the change list on its routed database, extraction, final checks and GDS |
 | `make DESIGN=tcm_sova_a1 eco-paths` | every net of A1's change list with its worst setup and hold slack, in both modes |
 | `make check-spares` | the spare cells of a routed layout against the plan: reach from every cell, mix, tie fan-out, connections (`check-spares-selftest` damages a copy) |
-| `make base-digest-check` | tcm_sova's or tcm_sova_b's rebuilt base layers against the digest recorded at the release (`base-digest-record`, `base-digest-selftest`) |
+| `make base-digest-check` | a rebuilt layout's base layers against its recorded digest; A1 is checked against A0's (`base-digest-record`, `base-digest-selftest`) |
 | `make port-compare-a1` | every locked bench run on revision A0's and A1's RTL, with differences allowed only in STATUS bit 3 after a symbol drop and in 0x20 bit 0 (`port-compare-a1-selftest`) |
 | `make views` | the hand-off views with their read-back checks: GDS, abstract LEF, Liberty per corner, netlists, SPEF and SDC by mode |
 | `make views-selftest` | damaged copies of the views, each of which the checks must reject |
@@ -424,7 +441,7 @@ in `$PDK_ROOT`.
 | `make path-groups` | the worst paths by group at both corners |
 | `make power-table` | power by group of the routed layout at the typical corner, with the memories' accesses counted (`power-table-selftest` damages its inputs) |
 | `make power-detail` | the power table taken down to clock gates and their kept loads, the ACS array's parts and the clock network's, with tree levels and insertion delay |
-| `make port-compare` | every bench run on release 1.1's RTL and on the current RTL, compared at every port and clock edge (`port-compare-selftest` delays a read response) |
+| `make port-compare` | every bench run on release 1.1's RTL and on the current RTL, compared at every port and clock edge, with the words of a stream that a register reset ends allowed to differ (`port-compare-selftest` delays a read response and changes logs) |
 | `make survivor-proofs` | equivalence proofs of mutant survivors, each with a mutation that must fail |
 | `make scan-sim`, `make xreset-sim` | scan shift through every chain with the memories idle, and reset from unknown state, on a layout stage's netlist |
 
