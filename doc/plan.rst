@@ -590,9 +590,10 @@ point moved to the mean place of the cells nearest it after global
 placement; points that cover no cell go, and a group is then added at the
 cell farthest from any group until every cell and every signal pin (where
 the port buffers will stand) is within 140 um, which leaves 10 um for
-legalization and the cells that repair adds later. tcm_sova gets 76 groups
-and tcm_sova_b 95 (its outline is larger and its macros leave more
-channels).
+legalization and the cells that repair adds later. The count follows the
+placement: tcm_sova gets 79 groups and tcm_sova_b 96 in the layouts of run
+record ``23_resets`` (76 and 95 at release 1.3), since tcm_sova_b's outline
+is larger and its macros leave more channels.
 
 Place and keeping: the spares are inserted after global placement and before
 the scan chains are stitched, each group as a block of rows 20 um wide

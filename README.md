@@ -198,7 +198,7 @@ specification applies to power.
   RTL and bench are A0's, which runs it), and none has density figures of
   its own. All three have A0's mutant survivors, which the same proofs cover.
 - tcm_sova_d's spare groups follow A0's plan (a group within 150 um of every
-  cell), which gives 67 groups on its smaller core against 76 on tcm_sova's;
+  cell), which gives 66 groups on its smaller core against 79 on tcm_sova's;
   the control units' clusters are the same.
 - The crossing count of a floorplan in rows (`make crossing-count`) counts
   the nets between the units as synthesized; the placer moved parts of band
@@ -234,8 +234,8 @@ project's own checks in `build/tcm_sova_b/`.
 
 ![routed layout of tcm_sova_b](doc/layout_b.png)
 
-It carries the same spare cells as tcm_sova (95 groups and the five
-clusters, 0.76 points of its free area) and no fix. Figures from the
+It carries the same spare cells as tcm_sova (96 groups and the five
+clusters) and no fix. Figures from the
 `make signoff-b` run of release 1.5 from a clean checkout at commit bb06e4c
 (run record `runs/21_release_1_5.rst`), on a layout that is release 1.3's to
 the byte (its whole-DEF and base-layer digests match); release 1.4's run
@@ -346,12 +346,13 @@ layout:
 floorplan on the product chip's cost-down slot: 2346.72 x 1466.64 um, 10.4%
 less area than tcm_sova's, with the process monitor's keep-out in the same
 north-east corner at the monitor's size and the pins on tcm_sova's edges. The
-same cells in the smaller free area take 59.7% of it, so the specification
+same cells in the smaller free area take about 60% of it, so the specification
 gives the derivative two targets of its own: at most 61% of its free area,
 spares counted, and the keep-out at the monitor's size instead of 30% by 25%
 of the outline (plan, Derivative tcm_sova_d). Its own settings set the
 placement density to 0.72. tcm_sova's floorplan routed with 8 tracks of
-global-route overflow after the repair and was kept; trimming the memories'
+global-route overflow after the repair (159 in the layout after the reset
+mend, which detailed routing cleared) and was kept; trimming the memories'
 pin-side halos added free area but overflowed by 78 tracks along the east
 edge (run record 22). `make signoff-d` builds it to GDS, the whole sign-off
 and the project's own checks in `build/tcm_sova_d/`. Its views are named
@@ -359,35 +360,34 @@ and the project's own checks in `build/tcm_sova_d/`. Its views are named
 
 ![routed layout of tcm_sova_d](doc/layout_d.png)
 
-Figures from `make signoff-d` in release 1.6's clean checkout at commit
-a2505e4 (SIGNOFF PASS, 30 checks with `lock` and `record`; its `--release`
-run passed too; run record `runs/22_release_1_6.rst`). Its first whole run in
-the working checkout, on the same layout (equal digests), gave the same
-figures.
+Figures from its whole sign-off run on the layout laid out again after the
+reset mend, with the routed ECO's port buffer on `axi_rst_n` (SIGNOFF PASS,
+29 checks; run record `runs/23_resets.rst`), and the project's own checks on
+the same layout:
 
 | target | specification | measured |
 |---|---|---|
-| core clock, slow corner with OCV | 100 MHz, setup slack >= 0 | +0.646 ns |
-| hold, fast corner | slack >= 0 | +0.056 ns |
-| scan shift | 25 MHz, slack >= 0 | +1.994 ns setup, +0.056 ns hold |
+| core clock, slow corner with OCV | 100 MHz, setup slack >= 0 | +0.582 ns |
+| hold, fast corner | slack >= 0 | +0.073 ns |
+| scan shift | 25 MHz, slack >= 0 | +1.668 ns setup, +0.073 ns hold |
 | throughput | >= 200 Mb/s | 200.0 Mb/s |
 | latency | <= 1,600 cycles | 661 cycles |
-| static IR drop per rail | <= 3% | 0.060% (VDD) |
-| utilization of its own free area | at most 61%, spares counted | 59.7% (812,060 of 1,360,575 um2) |
+| static IR drop per rail | <= 3% | 0.093% (VSS) |
+| utilization of its own free area | at most 61%, spares counted | 59.3% (806,163 of 1,360,575 um2) |
 | outline | 3,441,500 to 3,442,100 um2 (locked), 2346.72 x 1466.64 um | 3,441,793 um2 |
 | keep-out | north-east, the monitor's 743.90 x 387.45 um (744.00 x 389.34 um snapped), clear | no cell, macro, wire or strap in it; blocked on placement and every routing layer; no obstruction of the abstract in it |
 | pin edges | symbols, `clk`, `rst_n`, scan, `test_mode` west; LLR east; AXI south | west 33 pins (y 443.5 to 1022.3 um), east 52 (y 400.7 to 560.3 um), south 100 (x 1417.0 to 1486.1 um) |
 | layers | signals Metal1 to Metal5; supply Metal5 and TopMetal1 | as specified; TopMetal2 unused |
 | DRC, LVS | 0, clean | 0 markers (862 rules, with the extra rules), clean |
-| spare plan | A0's | `make check-spares` passed, with its self-test; the plan's lattice gives 67 groups on the smaller core (76 on tcm_sova's), every cell within 137.5 um of one |
+| spare plan | A0's | `make check-spares` passed, with its self-test; the plan's lattice gives 66 groups on the smaller core (79 on tcm_sova's), every cell within 135.6 um of one |
 | scan shift simulation | every chain, every memory idle | 8 chains |
 | reset from X | control outputs known | passed |
-| floorplan check, clock report, path groups | run | passed, with the floorplan check's self-test; clk insertion 1.715 to 2.153 ns slow; every group positive |
+| floorplan check, clock report, path groups | run | passed, with the floorplan check's self-test; clk insertion 1.625 to 2.028 ns slow; every group positive |
 | reference match | bit for bit, 2,112 words | 2,112 of 2,112 words (its routed netlist) |
-| coverage, mutants | under its configuration | 100% lines, 99.2% branches by the locked bench; mutants 26 of 30, 18 of 20 by the locked bench, 27 of 30, 19 of 20 with the test-mode bench |
-| cells | at most 64,000 | 45,283 synthesized, 54,745 placed and routed |
-| timing views | bound the block | 16 port arcs at 3 corners, optimism at most 0.01 ps |
-| power, typical, workload | none | 63.6 mW (sign-off); 72.8 mW with the memories' accesses counted, an estimate |
+| coverage, mutants | under its configuration | 100% lines, 99.0% branches by the locked bench; mutants 26 of 30, 17 of 20 by the locked bench, 27 of 30, 19 of 20 with the test-mode and reset benches |
+| cells | at most 64,000 | 44,690 synthesized, 53,970 placed and routed |
+| timing views | bound the block | 16 port arcs at 3 corners, optimism at most 0.00 ps |
+| power, typical, workload | none | 63.2 mW (sign-off); 72.5 mW with the memories' accesses counted, an estimate |
 
 ## Documents
 
