@@ -230,3 +230,36 @@ then laid on Metal3 between the pins. The parasitics and electrical checks,
 run alone on the new layout, passed, and so did the whole run (below). The
 ECO's edit step padded narrow hold endpoints here too (73 cells): 850,828
 um2 (46.2%), setup +0.503 ns, hold +0.078 ns by the flow's extraction.
+
+Sign-off
+--------
+
+Each level had one whole sign-off run with ``--record`` in the working
+checkout, on the final layout above, and the project's own checks on the
+same layout (``make own-checks`` for the level). tcm_sova's first whole run
+ended SIGNOFF FAIL on its record alone (excepted endpoints 1,120 against
+1,122 recorded, two fewer since the core reset's flops changed), which the
+run with ``--record`` renews. tcm_sova_b's, tcm_sova_c's and tcm_sova_d's
+first runs failed as above and were stopped before their DRC.
+
+==============  ===========  ==========  ===============  =========  =======  ========
+level           setup, ns    hold, ns    shift, ns        IR drop    DRC      power,
+                (slow)       (fast)      (setup, hold)                        mW
+==============  ===========  ==========  ===============  =========  =======  ========
+tcm_sova        +0.483       +0.056      +1.675, +0.064   0.055%     0        64.3
+tcm_sova_a1     +0.483       +0.056      +1.678, +0.064   0.055%     0        64.3
+tcm_sova_b      @@B
+tcm_sova_110    @@110
+tcm_sova_c      +0.511       +0.068      +1.924, +0.068   0.050%     0        64.3
+tcm_sova_d      +0.582       +0.073      +1.668, +0.073   0.093%     0        63.2
+==============  ===========  ==========  ===============  =========  =======  ========
+
+Every run passed LVS and ran the DRC deck with its extra rules (862 rules).
+A1's frozen check found 0 cells added, removed, moved or resized, and its
+base layers, clock tree, ports, pins and outline unchanged, with 103 nets
+routed again. Mutants on A0's RTL: 26 of 30 and 17 of 20 in control by the
+locked bench, 27 of 30 and 19 of 20 with the test-mode and reset benches;
+coverage 100% of lines and branches with them (99.0% of branches by the
+locked bench). Before the reset mend tcm_sova's setup slack was +0.646 ns:
+the new layout's worst path is in the ACS array (``u_acs.pred[9][0]`` to a
+runner-up register), 0.16 ns worse, and still met.

@@ -80,3 +80,16 @@ run,date,commit or state,stage reached,WNS_ns,TNS_ns,hold_WNS_ns,overflow,DRC co
 22_candidate A routed (tcm_sova_d),2026-12-25,edcac64,final (flow figures),0.580,0,0.063,0,0,812060
 22_release_1_6 (tcm_sova_d),2026-12-26,a2505e4 (clean checkout beside the locked limits),make signoff-d and signoff --release: SIGNOFF PASS with lock and record,0.646,0,0.056,0,0,812060
 22_release_1_6 (tcm_sova and A1; part-way),2026-12-26,a2505e4 (clean checkout beside the locked limits),make signoff and signoff --release of tcm_sova and A1: SIGNOFF PASS,0.646,0,0.051,0,0,814386
+23_resets first layout (tcm_sova),2026-12-26,fc6c1e0 (mended RTL),final (flow figures),0.392,0,0.058,2,0,814473
+23_resets first layout (tcm_sova_b),2026-12-26,fc6c1e0 (mended RTL),final (flow figures),0.503,0,0.064,519,0,850299
+23_resets first layout (tcm_sova_c),2026-12-26,fc6c1e0 (mended RTL),final (flow figures),0.469,0,0.064,129,0,817496
+23_resets first layout (tcm_sova_d),2026-12-26,fc6c1e0 (mended RTL),final (flow figures),0.533,0,0.075,159,0,805866
+23_resets first layout (tcm_sova_110; high effort; over its ceiling),2026-12-26,fc6c1e0 (mended RTL),final (flow figures),0.044,0,0.067,1,0,830636
+23_resets trial (tcm_sova_110; highest effort),2026-12-26,working tree (synthesis effort),final (flow figures),0.113,0,0.042,1,0,820669
+23_resets routed ECO port buffer (tcm_sova_d),2026-12-26,7bb6a78,final (flow figures),0.533,0,0.075,159,0,806163
+23_resets routed ECO resize (tcm_sova_c),2026-12-26,eec29b5,final (flow figures),0.468,0,0.068,129,0,818215
+23_resets routed ECO reroute (tcm_sova_b),2026-12-26,a01b998,final (flow figures),0.503,0,0.078,519,0,850828
+23_resets sign-off (tcm_sova),2026-12-26,e2d4f5c (working checkout),signoff run --record: SIGNOFF PASS,0.483,0,0.056,2,0,814473
+23_resets sign-off (tcm_sova_a1),2026-12-26,e2d4f5c (working checkout),signoff run --record: SIGNOFF PASS with frozen,0.483,0,0.056,2,0,814473
+23_resets sign-off (tcm_sova_c),2026-12-26,eec29b5 (working checkout),signoff run --record: SIGNOFF PASS,0.511,0,0.068,129,0,818215
+23_resets sign-off (tcm_sova_d),2026-12-26,a01b998 (working checkout),signoff run --record: SIGNOFF PASS,0.582,0,0.073,159,0,806163
