@@ -90,8 +90,8 @@ every TopMetal1 strap they cross, and the block's static IR-drop analysis is
 fed at those crossings. The straps' offset is the chip's choice. The
 analysis takes VDD straps 25 um and VSS straps 75 um above each multiple of
 100 um from the block's lower edge. The block's own share of the drop is 3%
-of the supply on each rail, and it measured well below that: 0.036% at
-release 1.3 (run record ``19_release_1_3``).
+of the supply on each rail, and it measured well below that: 0.055% (VSS;
+VDD 0.044%) on the layout of run record ``23_resets``.
 
 Revisions A0 and A1
 -------------------
@@ -388,8 +388,7 @@ The derivative tcm_sova_c is tcm_sova's RTL, clocks, resets, port budgets,
 supply scheme and scan on the second chip's portrait slot. Everything above
 holds for it except its outline, keep-out, pin edges and the figures of its
 own layout. Its insertion delays and views come from its layout of run record
-``23_resets``. The IR drop is still the figure of run record
-``21_release_1_5``, on the layout from before the reset mend.
+``23_resets``, and so does its IR drop, from its whole sign-off run.
 
 ============================  ==============================================
 item                          tcm_sova_c
@@ -403,7 +402,7 @@ ID register                   tcm_sova's
 ``clk`` insertion, fast       0.697 to 0.890 ns, skew 0.120 ns
 ``axi_clk`` insertion         0.445 to 0.603 ns slow, 0.177 to 0.246 ns fast
 ``llr_clk`` insertion         0.621 to 0.718 ns slow, 0.245 to 0.299 ns fast
-static IR drop                0.040% (worst rail, VDD; VSS 0.038%)
+static IR drop                0.050% (worst rail, VDD; VSS 0.047%)
 ============================  ==============================================
 
 ==========  ==================================  =====================  ===============
@@ -467,9 +466,8 @@ supply scheme, scan and floorplan on the cost-down chip's smaller slot, in
 the same place and with the same neighbours. Everything above holds for it
 except its outline, the keep-out's place and the figures of its own layout.
 Its insertion delays and views come from its layout of run record
-``23_resets``. The IR drop and power are still the figures of run record
-``22_release_1_6``, its first whole sign-off run, on the layout of commit
-edcac64 from before the reset mend.
+``23_resets``, with the routed ECO's port buffer, and so do its IR drop and
+power, from its whole sign-off run and its power table.
 
 ============================  ==============================================
 item                          tcm_sova_d
@@ -483,9 +481,9 @@ ID register                   tcm_sova's
 ``clk`` insertion, fast       0.755 to 0.958 ns, skew 0.123 ns
 ``axi_clk`` insertion         0.482 to 0.571 ns slow, 0.187 to 0.238 ns fast
 ``llr_clk`` insertion         0.565 to 0.656 ns slow, 0.221 to 0.282 ns fast
-static IR drop                0.060% (worst rail, VDD; VSS 0.053%)
-power, typical, workload      72.8 mW with the memories' accesses counted,
-                              63.6 mW at sign-off (estimates)
+static IR drop                0.093% (worst rail, VSS; VDD 0.083%)
+power, typical, workload      72.5 mW with the memories' accesses counted,
+                              63.2 mW at sign-off (estimates)
 ============================  ==============================================
 
 ==========  ==================================  =====================  ===============
