@@ -285,8 +285,7 @@ The derivative tcm_sova_b is a block of its own with the same ports, pin
 edges, clocks, resets, port budgets, supply scheme, keep-out rule and scan,
 so everything above holds for it except the figures of its own layout. Its
 insertion delays and views come from its layout of run record ``23_resets``.
-The IR drop is still the figure of run record ``19_release_1_3``, on the
-layout from before the reset mend.
+Its IR drop comes from its whole sign-off run on that layout.
 
 ============================  ==========================================
 item                          tcm_sova_b
@@ -298,7 +297,7 @@ ID register                   0x534F5642
 ``clk`` insertion, fast       0.813 to 1.051 ns, skew 0.153 ns
 ``axi_clk`` insertion         0.472 to 0.603 ns slow, 0.184 to 0.240 ns fast
 ``llr_clk`` insertion         0.652 to 0.763 ns slow, 0.261 to 0.312 ns fast
-static IR drop                0.261% (worst rail)
+static IR drop                0.186% (worst rail, VDD; VSS 0.046%)
 ============================  ==========================================
 
 Its views come from ``make DESIGN=tcm_sova_b views``, named ``tcm_sova_b``,

@@ -157,7 +157,8 @@ specification applies to power.
 - Every mutant survivor is caught or proven. The draw on the mended RTL
   numbers tcm_sova's survivors 5, 6, 14 and 104 (the same mutations as 6, 7,
   14 and 104 before the mend), and `make survivor-proofs` proves them
-  equivalent, with the derivative's @@BSURV. The draw also holds a new
+  equivalent, with the derivative's 6, 19, 93 and 111, which are the same
+  as before. The draw on A0's RTL also holds a new
   mutant, the core reset net's test-mode select inverted, which only the
   reset bench's `reset_entry` run catches. The test-mode and reset benches
   do not count at a release. The proofs hold `test_en` at 0: in test mode
@@ -235,28 +236,27 @@ project's own checks in `build/tcm_sova_b/`.
 ![routed layout of tcm_sova_b](doc/layout_b.png)
 
 It carries the same spare cells as tcm_sova (96 groups and the five
-clusters) and no fix. Figures from the
-`make signoff-b` run of release 1.5 from a clean checkout at commit bb06e4c
-(run record `runs/21_release_1_5.rst`), on a layout that is release 1.3's to
-the byte (its whole-DEF and base-layer digests match); release 1.4's run
-gave the same:
+clusters) and no fix. Figures from its whole sign-off run on the layout laid
+out again after the reset mend, with the routed ECO's second route of one
+net (SIGNOFF PASS, 29 checks; run record `runs/23_resets.rst`), and the
+project's own checks on the same layout:
 
 | target | specification | measured |
 |---|---|---|
-| core clock, slow corner with OCV | 100 MHz, setup slack >= 0 | +0.584 ns |
-| hold, fast corner | slack >= 0 | +0.057 ns |
-| scan shift | 25 MHz, slack >= 0 | +2.045 ns setup, +0.058 ns hold |
+| core clock, slow corner with OCV | 100 MHz, setup slack >= 0 | +0.586 ns |
+| hold, fast corner | slack >= 0 | +0.075 ns |
+| scan shift | 25 MHz, slack >= 0 | +1.832 ns setup, +0.075 ns hold |
 | throughput | >= 200 Mb/s | 200.0 Mb/s |
 | latency | <= 1,600 cycles | 669 cycles |
-| static IR drop per rail | <= 3% | 0.261% |
-| utilization of the free area | 46% +- 1 point, outline fixed at RTL freeze | 46.1% with the spares |
+| static IR drop per rail | <= 3% | 0.186% (VDD) |
+| utilization of the free area | 46% +- 1 point, outline fixed at RTL freeze | 46.2% with the spares (850,828 of 1,839,686 um2) |
 | outline | 4,167,000 to 4,169,000 um2 (locked) | 2582.40 x 1614.06 um, 4,168,149 um2 |
 | partner paths cut | none | 0 on every case; reads a pass wants up to 321, bound 384 |
-| DRC, LVS | 0, clean | 0 markers (with the extra rules), clean |
-| port activity against release 1.1 | equal | equal on all 12 bench runs |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 by the locked bench; 28 of 30 with the test-mode bench |
-| cells | at most 92,000 (twice the estimate) | 45,891 synthesized, 57,151 placed and routed |
-| power, typical, workload | none | 56.1 mW (sign-off); 73.0 mW with the memories' accesses counted, an estimate (71.4 mW at release 1.2: its clock network rose from 6.1 to 7.7 mW when the block was laid again) |
+| DRC, LVS | 0, clean | 0 markers (862 rules, with the extra rules), clean |
+| port activity against release 1.1 | equal but for the reset mend | equal on all 12 bench runs, but for 6 words of a stream that a register reset ended (allowed) |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 by the locked bench; survivors 6, 19, 93 and 111 proven equivalent |
+| cells | at most 92,000 (twice the estimate) | 45,535 synthesized, 58,146 placed and routed |
+| power, typical, workload | none | 55.9 mW (sign-off); 72.8 mW with the memories' accesses counted, an estimate |
 
 ## Speed grade tcm_sova_110
 
