@@ -318,8 +318,8 @@ The 110 MHz grade is tcm_sova's RTL laid out again on the same outline, pin
 edges, keep-out, supply scheme and scan, so everything above holds for it
 except its clocks and the figures of its own layout. Its insertion delays and
 views come from its layout of run record ``23_resets``, which was synthesized
-at the highest mapping effort. The IR drop and power are still the figures of
-run record ``20_release_1_4``, on the layout from before the reset mend.
+at the highest mapping effort, and so do its IR drop and power, from its whole
+sign-off run and its power table.
 
 ============  ========  =============================================================
 clock         period    relation
@@ -344,8 +344,8 @@ item                          tcm_sova_110
 ``clk`` insertion, fast       0.812 to 1.056 ns, skew 0.159 ns
 ``axi_clk`` insertion         0.533 to 0.689 ns slow, 0.210 to 0.277 ns fast
 ``llr_clk`` insertion         0.644 to 0.731 ns slow, 0.258 to 0.313 ns fast
-static IR drop                0.054% (worst rail, VSS; VDD 0.045%)
-power, typical, workload      71.7 mW at sign-off; 81.9 mW with the memories'
+static IR drop                0.045% (worst rail, VDD; VSS 0.042%)
+power, typical, workload      71.1 mW at sign-off; 81.4 mW with the memories'
                               accesses counted (``make power-table``), an
                               estimate
 ============================  ==========================================

@@ -248,8 +248,8 @@ level           setup, ns    hold, ns    shift, ns        IR drop    DRC      po
 ==============  ===========  ==========  ===============  =========  =======  ========
 tcm_sova        +0.483       +0.056      +1.675, +0.064   0.055%     0        64.3
 tcm_sova_a1     +0.483       +0.056      +1.678, +0.064   0.055%     0        64.3
-tcm_sova_b      @@B
-tcm_sova_110    @@110
+tcm_sova_b      +0.586       +0.075      +1.832, +0.075   0.186%     0        55.9
+tcm_sova_110    +0.125       +0.041      +1.201, +0.041   0.045%     0        71.1
 tcm_sova_c      +0.511       +0.068      +1.924, +0.068   0.050%     0        64.3
 tcm_sova_d      +0.582       +0.073      +1.668, +0.073   0.093%     0        63.2
 ==============  ===========  ==========  ===============  =========  =======  ========
@@ -263,3 +263,23 @@ coverage 100% of lines and branches with them (99.0% of branches by the
 locked bench). Before the reset mend tcm_sova's setup slack was +0.646 ns:
 the new layout's worst path is in the ACS array (``u_acs.pred[9][0]`` to a
 runner-up register), 0.16 ns worse, and still met.
+
+The reference match ran on tcm_sova, A1, the grade, tcm_sova_c and
+tcm_sova_d: the sky130 reference netlist, synthesized from the mended RTL,
+and each level's routed netlist gave the same 2,112 words as the model.
+The grade's worst setup path is still the two-port decision memory's read
+into the trace's capture register (+0.125 ns at 9.09 ns).
+
+Not run
+-------
+
+- No clean checkout has built and signed off these layouts, and no
+  ``--release`` run was made; the runs are the working checkout's.
+- The cause of the global-route overflow on tcm_sova_b, tcm_sova_c and
+  tcm_sova_d, and of the extraction's split of ``_20136_``, was not looked
+  into.
+- The power-up runs do not cover a start with the resets low from time zero
+  in the two-state simulator (above).
+
+.ci/run passed alone on a clean clone of 7df8bc5 with an empty HOME in
+664 s, with the reset bench in its bench lanes.

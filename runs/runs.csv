@@ -93,3 +93,5 @@ run,date,commit or state,stage reached,WNS_ns,TNS_ns,hold_WNS_ns,overflow,DRC co
 23_resets sign-off (tcm_sova_a1),2026-12-26,e2d4f5c (working checkout),signoff run --record: SIGNOFF PASS with frozen,0.483,0,0.056,2,0,814473
 23_resets sign-off (tcm_sova_c),2026-12-26,eec29b5 (working checkout),signoff run --record: SIGNOFF PASS,0.511,0,0.068,129,0,818215
 23_resets sign-off (tcm_sova_d),2026-12-26,a01b998 (working checkout),signoff run --record: SIGNOFF PASS,0.582,0,0.073,159,0,806163
+23_resets sign-off (tcm_sova_b),2026-12-26,a01b998 (working checkout),signoff run --record: SIGNOFF PASS,0.586,0,0.075,519,0,850828
+23_resets sign-off (tcm_sova_110),2026-12-26,a01b998 (working checkout),signoff run --record: SIGNOFF PASS,0.125,0,0.041,1,0,820669

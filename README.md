@@ -87,8 +87,12 @@ own checks on the same layouts.
 The six levels were laid out again after the reset mend and signed off in
 the working checkout, each with a whole sign-off run ending in SIGNOFF PASS
 (with `--record`, whose figures are in `runs/signoff.csv`) and the project's
-own checks on the same layout (run record `runs/23_resets.rst`):
-@@STATUSLEVELS. A1's run includes its frozen check against A0's new layout
+own checks on the same layout (run record `runs/23_resets.rst`): tcm_sova,
+revision A1, tcm_sova_b, the grade, tcm_sova_c and tcm_sova_d. Three of them
+needed an edit in the routed ECO stage first, which their own first runs
+found: a port buffer on tcm_sova_d, an enlarged inverter on tcm_sova_c's tied
+byte masks and a second route of one net on tcm_sova_b. A1's run includes
+its frozen check against A0's new layout
 (no cell added, removed, moved or resized; base layers, clock tree, ports,
 pins and outline unchanged). The own checks were the whole-layout and
 base-layer digests with their self-tests, the spare cells with the check's
@@ -117,7 +121,7 @@ for the chip recorded (record 11).
 ### Power
 
 The 110 MHz grade draws 81.4 mW on the workload with the memories' accesses
-counted and @@110POWER mW at sign-off, about its clock ratio over tcm_sova's
+counted and 71.1 mW at sign-off, about its clock ratio over tcm_sova's
 (`make DESIGN=tcm_sova_110 power-table`, workload at 9.09 ns). No power limit
 applies to the grade. The figures below are tcm_sova's at 100 MHz.
 
@@ -270,26 +274,27 @@ builds it to GDS, the whole sign-off and the project's own checks in
 
 ![routed layout of tcm_sova_110](doc/layout_110.png)
 
-Figures from the `make signoff-110` run of release 1.5 from a clean checkout
-at commit bb06e4c (run record `runs/21_release_1_5.rst`), on release 1.4's
-layout (its whole-DEF digest matches); release 1.4's run gave the same:
+Figures from its whole sign-off run on the layout laid out again after the
+reset mend, synthesized at the highest effort (SIGNOFF PASS, 29 checks; run
+record `runs/23_resets.rst`), and the project's own checks on the same
+layout:
 
 | target | specification | measured |
 |---|---|---|
-| core clock, slow corner with OCV | 110 MHz (9.09 ns), setup slack >= 0 | +0.152 ns |
-| hold, fast corner | slack >= 0 | +0.050 ns |
-| scan shift | 25 MHz, slack >= 0 | +1.649 ns setup, +0.062 ns hold |
+| core clock, slow corner with OCV | 110 MHz (9.09 ns), setup slack >= 0 | +0.125 ns |
+| hold, fast corner | slack >= 0 | +0.041 ns |
+| scan shift | 25 MHz, slack >= 0 | +1.201 ns setup, +0.041 ns hold |
 | throughput | >= 220 Mb/s | 220.0 Mb/s |
 | latency | <= 1,600 cycles | 662 cycles |
-| static IR drop per rail | <= 3% | 0.054% |
-| utilization of the free area | 46% +- 1 point, at most 47.0%, spares counted | 46.8% (820,971 um2) |
+| static IR drop per rail | <= 3% | 0.045% (VDD) |
+| utilization of the free area | 46% +- 1 point, at most 47.0%, spares counted | 46.8% (820,669 um2) |
 | outline | tcm_sova's, 3,842,000 to 3,844,000 um2 (locked) | 2479.68 x 1549.80 um |
-| DRC, LVS | 0, clean | 0 markers (with the extra rules), clean |
+| DRC, LVS | 0, clean | 0 markers (862 rules, with the extra rules), clean |
 | reference match | bit for bit | 2,112 of 2,112 words (the grade's routed netlist) |
-| mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 by the locked bench |
-| cells | at most 64,000 | 45,267 synthesized, 55,206 placed and routed |
+| mutants | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 by the locked bench; 27 of 30, 19 of 20 with the test-mode and reset benches |
+| cells | at most 64,000 | 44,248 synthesized, 55,670 placed and routed |
 | timing views | bound the block at the grade's clocks | 16 port arcs at 3 corners, optimism at most 0.00 ps |
-| power, typical, workload | none | 71.7 mW (sign-off); 81.9 mW with the memories' accesses counted, an estimate |
+| power, typical, workload | none | 71.1 mW (sign-off); 81.4 mW with the memories' accesses counted, an estimate |
 
 The worst setup path is the two-port decision memory's read into the trace's
 capture register, as the budget foretold. The views are named `tcm_sova`
