@@ -56,9 +56,10 @@ Earlier releases, with their notes in `doc/releases.rst`:
 
 Figures come from the whole sign-off runs of the layouts laid out again
 after the reset mend (run record `runs/23_resets.rst`), in the working
-checkout on the inputs of commit e2d4f5c (later commits changed documents,
-comments and the sign-off record only), both SIGNOFF PASS, and the project's
-own checks on the same layouts.
+checkout on the inputs of commit e2d4f5c, both SIGNOFF PASS, and the
+project's own checks on the same layouts. The later changes to the routed
+ECO stage leave both layouts as they were: rebuilt through it, they match
+their digests.
 
 | target | specification | tcm_sova (A0) | revision A1 |
 |---|---|---|---|
@@ -92,9 +93,8 @@ revision A1, tcm_sova_b, the grade, tcm_sova_c and tcm_sova_d. Three of them
 needed an edit in the routed ECO stage first, which their own first runs
 found: a port buffer on tcm_sova_d, an enlarged inverter on tcm_sova_c's tied
 byte masks and a second route of one net on tcm_sova_b. A1's run includes
-its frozen check against A0's new layout
-(no cell added, removed, moved or resized; base layers, clock tree, ports,
-pins and outline unchanged). The own checks were the whole-layout and
+its frozen check against A0's new layout (no cell added, removed, moved or
+resized; base layers, clock tree, ports, pins and outline unchanged). The own checks were the whole-layout and
 base-layer digests with their self-tests, the spare cells with the check's
 self-test, scan shift through all eight chains with every memory idle,
 reset-from-X simulation, the floorplan check, the clock report, the path
@@ -220,9 +220,10 @@ specification applies to power.
 - No sky130 reference of tcm_sova_b is built.
 
 The RTL was frozen at commit 7224d17. The trace change after it was made for
-review findings S1 and S2, with the review as the reason in each commit, and
-the read enables of release 1.2 for power, with the power table as the
-reason. Revision A1's RTL change stands only as a patch in `eco/`; the RTL in
+review findings S1 and S2, with the review as the reason in each commit, the
+read enables of release 1.2 for power, with the power table as the reason,
+and the reset mend, with each defect and its failing test as the reason
+(run record 23). Revision A1's RTL change stands only as a patch in `eco/`; the RTL in
 `rtl/` is A0's.
 
 ## Derivative tcm_sova_b
