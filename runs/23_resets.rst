@@ -281,5 +281,6 @@ Not run
 - The power-up runs do not cover a start with the resets low from time zero
   in the two-state simulator (above).
 
-.ci/run passed alone on a clean clone of 7df8bc5 with an empty HOME in
-664 s, with the reset bench in its bench lanes.
+.ci/run passed alone on a clean clone with an empty HOME, with the reset
+bench in its bench lanes: at 7df8bc5 in 664 s and at 22cabea, after every
+whole run, in 521 s.
