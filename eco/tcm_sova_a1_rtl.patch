@@ -81,7 +81,7 @@ diff -ru a/rtl/tcm_regs.sv b/rtl/tcm_regs.sv
 diff -ru a/rtl/tcm_sova.sv b/rtl/tcm_sova.sv
 --- a/rtl/tcm_sova.sv
 +++ b/rtl/tcm_sova.sv
-@@ -485,6 +485,8 @@
+@@ -484,6 +484,8 @@
    // STATUS COUNTERS
    logic        overflow;
    logic        overflow_clear;
@@ -90,7 +90,7 @@ diff -ru a/rtl/tcm_sova.sv b/rtl/tcm_sova.sv
    logic [31:0] steps;
    logic [31:0] word_drops;
    logic [31:0] symbol_drops;
-@@ -499,11 +501,13 @@
+@@ -498,11 +500,13 @@
      .symbol_drop_inc (symbol_drop_inc),
      .cut_count       (cut_count),
      .overflow_clear  (overflow_clear),
@@ -105,7 +105,7 @@ diff -ru a/rtl/tcm_sova.sv b/rtl/tcm_sova.sv
    );
  
    // REGISTERS
-@@ -532,13 +536,15 @@
+@@ -531,13 +535,15 @@
      .running        (running),
      .draining       (draining),
      .overflow       (overflow),

@@ -18,7 +18,7 @@ UNITS = {
 }
 GLUE = {
     "sym_i_q": NORTH, "sym_q_q": NORTH, "sym_valid_q": NORTH, "u_sym_gate": NORTH,
-    "core_first": NORTH, "core_active": SOUTH, "u_axi_reset": SOUTH, "u_llr_reset": SOUTH,
+    "u_core_reset": NORTH, "u_axi_reset": SOUTH, "u_llr_reset": SOUTH,
 }
 PORTS = [
     ("sym_*", NORTH), ("clk", NORTH), ("rst_n", NORTH), ("scan_*", NORTH), ("test_mode", NORTH),

@@ -45,10 +45,11 @@ module tcm_llr_fifo (
   logic wr_rst_n;
 
   tcm_reset_sync #(.ASYNC_ASSERT(1'b0)) u_read_hold (
-    .clk       (clk),
-    .rst_in_n  (core_seen_n),
-    .test_mode (1'b0),
-    .rst_out_n (read_held_n)
+    .clk        (clk),
+    .rst_in_n   (core_seen_n),
+    .test_mode  (1'b0),
+    .rst_out_n  (read_held_n),
+    .rst_sync_n ()
   );
 
   assign wr_rst_n = test_mode ? llr_rst_n : read_held_n;

@@ -55,35 +55,37 @@ module tcm_sova #(
   // RESETS
   // The core and register resets move on their own clock edges only. The LLR
   // reset is asserted at once so that m_llr_valid falls with it. The core
-  // reset synchronizer is written out here, because its last flop also gives
-  // the LLR side and the register block the core reset as a level, so that
-  // they leave reset at the same clk edge as the core. They never take it
-  // from the reset net.
-  logic core_first;
-  logic core_active;
+  // reset synchronizer's last stage, without its test bypass, gives the LLR
+  // side and the register block the core reset as a level, so that they
+  // leave reset at the same clk edge as the core. They never take it from
+  // the reset net.
   logic core_rst_n;
+  logic core_active;
   logic axi_sync_rst_n;
   logic llr_sync_rst_n;
 
-  always_ff @(posedge clk) begin
-    core_first <= rst_n;
-    core_active <= core_first;
-  end
-
-  assign core_rst_n = test_mode ? rst_n : core_active;
+  tcm_reset_sync #(.ASYNC_ASSERT(1'b0)) u_core_reset (
+    .clk        (clk),
+    .rst_in_n   (rst_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (core_rst_n),
+    .rst_sync_n (core_active)
+  );
 
   tcm_reset_sync #(.ASYNC_ASSERT(1'b0)) u_axi_reset (
-    .clk       (axi_clk),
-    .rst_in_n  (axi_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (axi_sync_rst_n)
+    .clk        (axi_clk),
+    .rst_in_n   (axi_rst_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (axi_sync_rst_n),
+    .rst_sync_n ()
   );
 
   tcm_reset_sync #(.ASYNC_ASSERT(1'b1)) u_llr_reset (
-    .clk       (llr_clk),
-    .rst_in_n  (llr_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (llr_sync_rst_n)
+    .clk        (llr_clk),
+    .rst_in_n   (llr_rst_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (llr_sync_rst_n),
+    .rst_sync_n ()
   );
 
   // SYMBOL INPUT REGISTERS

@@ -106,7 +106,7 @@ reason = "Gray-coded FIFO pointers, one bit changes per word"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["core_active"]
+from = ["u_core_reset.stage[1]"]
 reason = "the core reset state taken into llr_clk, so that the read side is held on llr_clk edges"
 
 [[crossing]]

@@ -40,20 +40,20 @@ module tb_llr_fifo;
   logic core_active;
   logic llr_sync_rst_n;
 
-  logic core_first;
-
-  always_ff @(posedge clk) begin
-    core_first <= rst_n;
-    core_active <= core_first;
-  end
-
-  assign core_rst_n = core_active;
+  tcm_reset_sync #(.ASYNC_ASSERT(1'b0)) u_core_reset (
+    .clk        (clk),
+    .rst_in_n   (rst_n),
+    .test_mode  (1'b0),
+    .rst_out_n  (core_rst_n),
+    .rst_sync_n (core_active)
+  );
 
   tcm_reset_sync #(.ASYNC_ASSERT(1'b1)) u_llr_reset (
-    .clk       (llr_clk),
-    .rst_in_n  (llr_rst_n),
-    .test_mode (1'b0),
-    .rst_out_n (llr_sync_rst_n)
+    .clk        (llr_clk),
+    .rst_in_n   (llr_rst_n),
+    .test_mode  (1'b0),
+    .rst_out_n  (llr_sync_rst_n),
+    .rst_sync_n ()
   );
 
   // DEVICE UNDER TEST

@@ -42,20 +42,20 @@ module tb_regs;
   logic core_active;
   logic axi_sync_rst_n;
 
-  logic core_first;
-
-  always_ff @(posedge clk) begin
-    core_first <= rst_n;
-    core_active <= core_first;
-  end
-
-  assign core_rst_n = core_active;
+  tcm_reset_sync #(.ASYNC_ASSERT(1'b0)) u_core_reset (
+    .clk        (clk),
+    .rst_in_n   (rst_n),
+    .test_mode  (1'b0),
+    .rst_out_n  (core_rst_n),
+    .rst_sync_n (core_active)
+  );
 
   tcm_reset_sync #(.ASYNC_ASSERT(1'b0)) u_axi_reset (
-    .clk       (axi_clk),
-    .rst_in_n  (axi_rst_n),
-    .test_mode (1'b0),
-    .rst_out_n (axi_sync_rst_n)
+    .clk        (axi_clk),
+    .rst_in_n   (axi_rst_n),
+    .test_mode  (1'b0),
+    .rst_out_n  (axi_sync_rst_n),
+    .rst_sync_n ()
   );
 
   // DEVICES UNDER TEST
