@@ -305,3 +305,4 @@ include tools/power.mk
 include tests/equivalence/survivors.mk
 include tests/port_compare.mk
 include tests/port_compare_a1.mk
+include tests/synchronizers.mk

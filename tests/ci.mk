@@ -35,7 +35,9 @@ ci-lane-function-b:
 	$(MAKE) -j1 bench-signoff-b SIGNOFF_THREADS=$(CI_LANE_THREADS)
 
 ci-lane-flow:
-	$(MAKE) -j1 test-model ci-flow check-selftest equivalence early-signoff early-signoff-b SIGNOFF_THREADS=3
+	$(MAKE) -j1 test-model ci-flow check-selftest check-synchronizers check-synchronizers-selftest equivalence \
+		early-signoff early-signoff-b SIGNOFF_THREADS=3
+	$(MAKE) -j1 DESIGN=tcm_sova_b check-synchronizers
 
 ci-lane-a1:
 	$(MAKE) -j1 bench-signoff-a1 early-signoff-a1 SIGNOFF_THREADS=5
@@ -105,6 +107,7 @@ own-checks: layout
 	$(MAKE) check-floorplan-routed refmatch clock-report path-groups views views-selftest
 	$(MAKE) power-table power-table-selftest
 	$(MAKE) port-compare port-compare-selftest
+	$(MAKE) check-synchronizers check-synchronizers-selftest check-synchronizers-reference
 
 signoff: layout
 	$(MAKE) base-digest-check layout-digest-check
@@ -118,6 +121,7 @@ own-checks: layout
 	$(MAKE) check-floorplan-routed refmatch clock-report path-groups eco-paths views views-selftest
 	$(MAKE) power-table power-table-selftest
 	$(MAKE) DESIGN=tcm_sova port-compare-a1 port-compare-a1-selftest
+	$(MAKE) check-synchronizers
 
 signoff: layout synth a1-sources
 	$(MAKE) layout-digest-check
@@ -130,6 +134,7 @@ own-checks: layout
 	$(MAKE) scan-sim scan-sim-selftest xreset-sim VERIFY_STAGE=final
 	$(MAKE) check-floorplan-routed refmatch clock-report path-groups-placed path-groups views views-selftest
 	$(MAKE) power-table power-table-selftest
+	$(MAKE) check-synchronizers
 
 signoff: layout
 	$(MAKE) layout-digest-check
@@ -145,6 +150,7 @@ own-checks: layout
 	$(MAKE) check-floorplan check-selftest check-floorplan-routed
 	$(MAKE) refmatch clock-report path-groups-placed path-groups views views-selftest
 	$(MAKE) power-table power-table-selftest
+	$(MAKE) check-synchronizers
 
 signoff: layout
 	$(MAKE) base-digest-check layout-digest-check
@@ -158,6 +164,7 @@ own-checks: layout
 	$(MAKE) check-floorplan-routed clock-report path-groups views views-selftest
 	$(MAKE) power-table power-table-selftest
 	$(MAKE) port-compare port-compare-selftest
+	$(MAKE) check-synchronizers
 
 signoff: layout
 	$(MAKE) base-digest-check layout-digest-check
