@@ -8,10 +8,10 @@ SURVIVOR_DIR ?= build/survivors
 # A rule or masking condition that a proof assumes is proven on the unchanged RTL (patch none).
 # The k-induction proofs' self-tests are bounded checks (task selftest) from a shorter reset.
 SURVIVOR_RUNS := \
-	sova-5:reorder:reorder_rmem1_read_on:PASS \
-	sova-5-selftest:reorder:reorder_rmem1_read_off:FAIL \
-	sova-6:ctrl:ctrl_drop_pending_reset:PASS \
-	sova-6-selftest:ctrl:ctrl_drop_pending_reset_one:FAIL \
+	sova-6:reorder:reorder_rmem1_read_on:PASS \
+	sova-6-selftest:reorder:reorder_rmem1_read_off:FAIL \
+	sova-7:ctrl:ctrl_drop_pending_reset:PASS \
+	sova-7-selftest:ctrl:ctrl_drop_pending_reset_one:FAIL \
 	sova-14:reorder:reorder_bank1_load_always:PASS \
 	sova-14-selftest:reorder:reorder_bank1_load_never:FAIL \
 	sova-slot-rules:ctrl_rules:none:PASS \
