@@ -2,19 +2,19 @@ name,figure,value
 tcm_sova,bench_cycles,9503
 tcm_sova,bench_latency_cycles,661
 tcm_sova,bench_throughput_mbps,200
-tcm_sova,cell_area_um2,814473
+tcm_sova,cell_area_um2,817487
 tcm_sova,core_area_um2,3.66987e+06
 tcm_sova,die_area_um2,3.84301e+06
 tcm_sova,excepted_endpoints,1120
 tcm_sova,exceptions,10
-tcm_sova,hold_slack_ns,0.056172
+tcm_sova,hold_slack_ns,0.081221
 tcm_sova,max_delays_ns,8
 tcm_sova,period_ns,10
-tcm_sova,power_mw,64.347
-tcm_sova,setup_slack_ns,0.482798
-tcm_sova,synth_cells,44690
+tcm_sova,power_mw,64.3193
+tcm_sova,setup_slack_ns,0.589746
+tcm_sova,synth_cells,45435
 tcm_sova,timed_endpoints,24183
-tcm_sova,wire_length_um,3.68415e+06
+tcm_sova,wire_length_um,3.72714e+06
 tcm_sova_110,bench_cycles,9503
 tcm_sova_110,bench_latency_cycles,662
 tcm_sova_110,bench_throughput_mbps,220
@@ -34,19 +34,19 @@ tcm_sova_110,wire_length_um,3.66688e+06
 tcm_sova_a1,bench_cycles,9503
 tcm_sova_a1,bench_latency_cycles,661
 tcm_sova_a1,bench_throughput_mbps,200
-tcm_sova_a1,cell_area_um2,814473
+tcm_sova_a1,cell_area_um2,817487
 tcm_sova_a1,core_area_um2,3.66987e+06
 tcm_sova_a1,die_area_um2,3.84301e+06
 tcm_sova_a1,excepted_endpoints,1120
 tcm_sova_a1,exceptions,10
-tcm_sova_a1,hold_slack_ns,0.056174
+tcm_sova_a1,hold_slack_ns,0.081262
 tcm_sova_a1,max_delays_ns,8
 tcm_sova_a1,period_ns,10
-tcm_sova_a1,power_mw,64.3479
-tcm_sova_a1,setup_slack_ns,0.482798
-tcm_sova_a1,synth_cells,45570
+tcm_sova_a1,power_mw,64.3202
+tcm_sova_a1,setup_slack_ns,0.589746
+tcm_sova_a1,synth_cells,45537
 tcm_sova_a1,timed_endpoints,24195
-tcm_sova_a1,wire_length_um,3.69075e+06
+tcm_sova_a1,wire_length_um,3.73584e+06
 tcm_sova_b,bench_cycles,9511
 tcm_sova_b,bench_latency_cycles,669
 tcm_sova_b,bench_throughput_mbps,200
