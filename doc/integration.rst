@@ -29,16 +29,16 @@ not be inverted or shifted by half a ``clk`` period.
 
 Inside the block the clock trees add the following insertion delay from the
 pin to the register and memory clock pins (``make clock-report``). The figures
-are from the layouts of run record ``23_resets``, laid out again after the
-reset mend. Revision A1 is a metal-only change of A0's layout and keeps A0's
-trees, which its frozen check holds.
+are from the layouts of run record ``24_reset_wrapper``. Revision A1 is a
+metal-only change of A0's layout and keeps A0's trees, which its frozen check
+holds.
 
 ============  =========================  =========================
 clock         slow corner                fast corner
 ============  =========================  =========================
-``clk``       1.678 to 2.050 ns          0.705 to 0.888 ns
-``axi_clk``   0.593 to 0.710 ns          0.230 to 0.316 ns
-``llr_clk``   0.678 to 0.796 ns          0.262 to 0.323 ns
+``clk``       1.890 to 2.365 ns          0.771 to 0.982 ns
+``axi_clk``   0.521 to 0.683 ns          0.205 to 0.281 ns
+``llr_clk``   0.679 to 0.763 ns          0.271 to 0.312 ns
 ============  =========================  =========================
 
 Resets
@@ -90,8 +90,8 @@ every TopMetal1 strap they cross, and the block's static IR-drop analysis is
 fed at those crossings. The straps' offset is the chip's choice. The
 analysis takes VDD straps 25 um and VSS straps 75 um above each multiple of
 100 um from the block's lower edge. The block's own share of the drop is 3%
-of the supply on each rail, and it measured well below that: 0.055% (VSS;
-VDD 0.044%) on the layout of run record ``23_resets``.
+of the supply on each rail, and it measured well below that: 0.037% (VSS;
+VDD 0.036%) on the layout of run record ``24_reset_wrapper``.
 
 Revisions A0 and A1
 -------------------
@@ -113,8 +113,12 @@ REVISION    0x20, reads 1, writes ignored               unused, reads 0
 
 Software tells the revisions apart by REVISION. A1 has the same outline,
 pins, supply grid, clock trees and scan chains as A0; its hand-off views
-come from its own layout (``make DESIGN=tcm_sova_a1 views``), and they match
-A0's at the ports within the figures in run record ``19_release_1_3``. A1's
+come from its own layout (``make DESIGN=tcm_sova_a1 views``). On the layouts
+of run record ``24_reset_wrapper`` they differ from A0's only in the AXI arcs
+and the ``axi_clk`` latency: the worst AXI setup arc is 4.203 ns against
+3.299 ns and the worst AXI clock-to-output arc 2.400 ns against 1.805 ns at
+the slow corner, inside the 11 ns budgets, and the ``axi_clk`` latency is up
+to 14 ps later. A1's
 base layers equal the released A0's instance for instance, which
 ``eco/tcm_sova_a0_base_layers.txt`` records.
 
@@ -168,15 +172,15 @@ Every input is driven by a small buffer of the kit in the constraints and
 every port is loaded with 20 fF. The minimum input and output delays are 0
 against the same mean arrival. Measured from the edge at the clock pin, the
 inputs need the following minimum input delays, which are the worst hold arcs
-of the timing views of run record ``23_resets``. A negative delay means that
-the input may change that long before the edge.
+of the timing views of run record ``24_reset_wrapper``. A negative delay
+means that the input may change that long before the edge.
 
 =================  ===========  ========  ========
 inputs             clock        slow, ns  fast, ns
 =================  ===========  ========  ========
-``sym_*``          ``clk``      0.860     0.444
-``s_axi_*``        ``axi_clk``  0.233     0.105
-``m_llr_ready``    ``llr_clk``  -0.086    -0.036
+``sym_*``          ``clk``      1.461     0.619
+``s_axi_*``        ``axi_clk``  0.205     0.082
+``m_llr_ready``    ``llr_clk``  -0.115    -0.032
 =================  ===========  ========  ========
 
 For the outputs, the earliest change after the pin edge is the min output
@@ -202,29 +206,29 @@ the early ones down. Each corrected view says so near its top, and the
 writer's own output stays beside it. ``make views`` compares every port group
 in both directions at every corner with the block's derated timing, and
 fails where a view is more than 5 ps optimistic. On the layout of run record
-``23_resets``, laid out again after the reset mend, every arc equals the
-block's figure to the picosecond, so the chip needs no margin for the views
-at the block's 20 fF port load:
+``24_reset_wrapper`` no arc is optimistic and every arc is within 1 ps of the
+block's figure (AXI setup 1 ps pessimistic), so the chip needs no margin for
+the views at the block's 20 fF port load:
 
 =====================  ==========  ==========  ==========  ============
 arc (worst bit)        slow, ns    typ, ns     fast, ns    view - block
 =====================  ==========  ==========  ==========  ============
-symbol setup           -0.145      -0.149      -0.162      0.000
-symbol hold            0.860       0.600       0.444       0.000
-AXI setup              2.780       1.625       0.973       0.000
-AXI hold               0.233       0.143       0.105       0.000
-AXI output, max        1.647       1.018       0.652       0.000
-AXI output, min        1.013       0.627       0.408       0.000
-LLR output, max        1.960       1.190       0.754       0.000
-LLR output, min        1.165       0.726       0.477       0.000
-``m_llr_ready`` setup  2.616       1.556       0.981       0.000
-``m_llr_ready`` hold   -0.086      -0.057      -0.036      0.000
-``clk`` late           1.907       1.225       0.842       0.000
-``clk`` early          1.548       0.985       0.663       0.000
-``axi_clk`` late       0.589       0.388       0.274       0.000
-``axi_clk`` early      0.468       0.289       0.186       0.000
-``llr_clk`` late       0.642       0.406       0.274       0.000
-``llr_clk`` early      0.527       0.329       0.213       0.000
+symbol setup           -0.519      -0.362      -0.292      0.000
+symbol hold            1.461       0.914       0.619       0.000
+AXI setup              3.299       1.943       1.196       0.001
+AXI hold               0.205       0.127       0.082       0.000
+AXI output, max        1.805       1.091       0.688       0.000
+AXI output, min        1.025       0.640       0.413       0.000
+LLR output, max        1.929       1.168       0.738       0.000
+LLR output, min        1.114       0.699       0.465       0.000
+``m_llr_ready`` setup  2.704       1.601       1.012       0.000
+``m_llr_ready`` hold   -0.115      -0.062      -0.032      0.000
+``clk`` late           2.241       1.405       0.942       0.000
+``clk`` early          1.777       1.109       0.735       0.000
+``axi_clk`` late       0.590       0.371       0.251       0.000
+``axi_clk`` early      0.437       0.274       0.177       0.000
+``llr_clk`` late       0.594       0.380       0.260       0.000
+``llr_clk`` early      0.522       0.331       0.219       0.000
 =====================  ==========  ==========  ==========  ============
 
 Each table is moved as a whole, so the part of an output arc that grows
@@ -284,8 +288,9 @@ Derivative tcm_sova_b
 The derivative tcm_sova_b is a block of its own with the same ports, pin
 edges, clocks, resets, port budgets, supply scheme, keep-out rule and scan,
 so everything above holds for it except the figures of its own layout. Its
-insertion delays and views come from its layout of run record ``23_resets``.
-Its IR drop comes from its whole sign-off run on that layout.
+insertion delays and views come from its layout of run record
+``24_reset_wrapper``. Its IR drop comes from its whole sign-off run on that
+layout.
 
 ============================  ==========================================
 item                          tcm_sova_b
@@ -293,11 +298,11 @@ item                          tcm_sova_b
 outline                       2582.40 x 1614.06 um, keep-out north-east
                               of 30% by 25%
 ID register                   0x534F5642
-``clk`` insertion, slow       1.910 to 2.347 ns, skew 0.236 ns
-``clk`` insertion, fast       0.813 to 1.051 ns, skew 0.153 ns
-``axi_clk`` insertion         0.472 to 0.603 ns slow, 0.184 to 0.240 ns fast
-``llr_clk`` insertion         0.652 to 0.763 ns slow, 0.261 to 0.312 ns fast
-static IR drop                0.186% (worst rail, VDD; VSS 0.046%)
+``clk`` insertion, slow       2.129 to 2.613 ns, skew 0.260 ns
+``clk`` insertion, fast       0.909 to 1.150 ns, skew 0.144 ns
+``axi_clk`` insertion         0.416 to 0.532 ns slow, 0.169 to 0.219 ns fast
+``llr_clk`` insertion         0.622 to 0.722 ns slow, 0.249 to 0.302 ns fast
+static IR drop                0.254% (worst rail, VDD; VSS 0.045%)
 ============================  ==========================================
 
 Its views come from ``make DESIGN=tcm_sova_b views``, named ``tcm_sova_b``,
@@ -305,11 +310,11 @@ with the same checks and self-test as tcm_sova's, and its supply sources for
 the drop analysis from ``signoff/tcm_sova_b.sources.toml``. Its own fill
 figures were not measured.
 
-The comparison with the block's derated timing passed with no arc optimistic
-(at most 7 ps pessimistic on AXI setup). From the hold arcs of its views, its
-inputs need these minimum input delays at the pins: symbols 1.235 ns at the
-slow corner and 0.571 ns at the fast one, AXI inputs 0.144 and 0.060 ns, and
-``m_llr_ready`` -0.275 and -0.094 ns.
+The comparison with the block's derated timing passed, and every arc equals
+the block's figure to the picosecond. From the hold arcs of its views, its
+inputs need these minimum input delays at the pins: symbols 1.200 ns at the
+slow corner and 0.582 ns at the fast one, AXI inputs 0.074 and 0.037 ns, and
+``m_llr_ready`` -0.124 and -0.037 ns.
 
 Speed grade tcm_sova_110
 ------------------------

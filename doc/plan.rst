@@ -591,9 +591,9 @@ placement; points that cover no cell go, and a group is then added at the
 cell farthest from any group until every cell and every signal pin (where
 the port buffers will stand) is within 140 um, which leaves 10 um for
 legalization and the cells that repair adds later. The count follows the
-placement: tcm_sova gets 79 groups and tcm_sova_b 96 in the layouts of run
-record ``23_resets`` (76 and 95 at release 1.3), since tcm_sova_b's outline
-is larger and its macros leave more channels.
+placement: tcm_sova gets 77 groups and tcm_sova_b 93 in their present
+layouts (run record ``24_reset_wrapper``), since tcm_sova_b's outline is
+larger and its macros leave more channels.
 
 Place and keeping: the spares are inserted after global placement and before
 the scan chains are stitched, each group as a block of rows 20 um wide
@@ -909,33 +909,24 @@ smaller, and every repair. Three attempts were allowed from the start: a
 grade that misses 9.09 ns within the ceiling after three is listed with its
 best figure and what limits it.
 
-The first layout at 9.09 ns, with tcm_sova's settings, met timing by the
-flow's estimate (+0.157 ns) but took 839,935 um2 (47.9%). Its synthesis took
-12,700 um2 more than at 10 ns, the repair after the tree 7,800 um2 and the
-repair on global routes 10,100 um2. Area, not timing, bound the grade. Two
-settings of the grade closed it:
+At 9.09 ns with tcm_sova's settings the layout meets timing but not the
+ceiling: the synthesis at the shorter period and the repairs after the tree
+and on global routes each take area (run record ``20_release_1_4``). Area,
+not timing, binds the grade, and two settings of its own keep it under the
+ceiling:
 
-* The grade is synthesized at high mapping effort. Its netlist is
-  17,900 um2 smaller than the one at normal effort, and 5,200 um2 smaller
-  than tcm_sova's at 10 ns, at the cost of a worse placement (-1.39 ns at
-  ideal clocks against -0.23 ns) that the repair after the tree closes for
-  7,600 um2.
-* The estimate on global routes read setup 0.26 to 0.28 ns below the routed
-  extraction of the same layout, so the repair there stops 0.3 ns short, and
+* The grade is synthesized at the highest mapping effort, whose netlist is
+  the smallest, at the cost of a worse placement (ideal-clock slack well
+  below tcm_sova's) that the repair after the tree closes.
+* The estimate on global routes reads setup 0.26 to 0.35 ns below the routed
+  extraction of the same layout, so the repair there stops 0.4 ns short, and
   the routed ECO stage repairs setup, as it does hold, where the extraction
-  still misses it. That took 4,900 um2 on global routes instead of 7,900.
+  still misses it.
 
-The grade then took 820,971 um2 (46.8%) and met timing with the ECO stage
-making no edit (run record ``20_release_1_4``). Settings that did not serve
-are listed there: synthesis at 10 ns with the layout at 9.09 ns, synthesis for
-area, a lower recovery margin, and four synthesis draws.
-
-The reset mend (run record ``23_resets``) moved the grade over its ceiling
-at high effort: 830,636 um2 (47.4%), with 345 hold buffers added in the
-routed ECO. Since then the grade is synthesized at the highest effort, whose
-netlist is the smallest, and the routed ECO's setup repair covers the timing
-that kept it out at release 1.4. It took 820,669 um2 (46.8%) with setup
-+0.113 ns and the ECO making no edit.
+The present layout takes 820,040 um2 (46.8%), with the routed ECO making no
+edit (run record ``24_reset_wrapper``). Settings that did not serve are
+listed in run records ``20_release_1_4``, ``23_resets`` and
+``24_reset_wrapper``.
 
 Derivative tcm_sova_c
 ---------------------
@@ -991,8 +982,9 @@ Two floorplans were laid out to placement and global route (run record
   832 um under them, D0 and D1 (MX, pins up) under band 1, R0 and R1 under D0
   and D1, and band 2 with S east of the keep-out. Every net between the bands
   passes the channel between D0 and D1. Counted from the netlist that keeps
-  the units' borders (``make crossing-count``), 190 nets cross with the stream
-  control in band 1 and 232 with it in band 2, against 295 to 343 vertical
+  the units' borders (``make crossing-count``), 190 nets crossed with the
+  stream control in band 1 and 232 with it in band 2 (191 and 233 on the
+  present netlist, run record ``24_reset_wrapper``), against 295 to 343 vertical
   tracks on Metal2 and Metal4 after the capacity cuts. The first global route
   overflowed by 4,901 tracks, in the channel and along the die's west and
   east edges, where nets went round D0 and D1; with no cells in the channel

@@ -95,3 +95,11 @@ run,date,commit or state,stage reached,WNS_ns,TNS_ns,hold_WNS_ns,overflow,DRC co
 23_resets sign-off (tcm_sova_d),2026-12-26,a01b998 (working checkout),signoff run --record: SIGNOFF PASS,0.582,0,0.073,159,0,806163
 23_resets sign-off (tcm_sova_b),2026-12-26,a01b998 (working checkout),signoff run --record: SIGNOFF PASS,0.586,0,0.075,519,0,850828
 23_resets sign-off (tcm_sova_110),2026-12-26,a01b998 (working checkout),signoff run --record: SIGNOFF PASS,0.125,0,0.041,1,0,820669
+24_reset_wrapper layout (tcm_sova),2026-12-26,9eb8f37,final (flow figures),0.500,0,0.085,1,0,817487
+24_reset_wrapper layout (tcm_sova_b),2026-12-26,9eb8f37,final (flow figures),0.020,0,0.069,33,0,842977
+24_reset_wrapper layout (tcm_sova_110 repair on global routes 0.3 ns short),2026-12-26,9eb8f37,final (flow figures): over the 47.0% ceiling,0.155,0,0.045,4,0,825545
+24_reset_wrapper layout (tcm_sova_110 repair on global routes 0.4 ns short),2026-12-26,4477abf,final (flow figures),0.104,0,0.054,4,0,820040
+24_reset_wrapper layout (tcm_sova_c),2026-12-26,9eb8f37,final (flow figures),0.533,0,0.041,105,0,823304
+24_reset_wrapper layout (tcm_sova_d),2026-12-26,9eb8f37,final (flow figures),0.583,0,0.065,51,0,812623
+24_reset_wrapper sign-off (tcm_sova),2026-12-26,4477abf (working checkout),signoff run --record: SIGNOFF PASS,0.590,0,0.081,1,0,817487
+24_reset_wrapper sign-off (tcm_sova_a1),2026-12-26,4477abf (working checkout),signoff run --record: SIGNOFF PASS with frozen,0.590,0,0.081,1,0,817487

@@ -30,13 +30,14 @@ five levels signed off: tcm_sova (revision A0), its metal-only revision A1
 `tcm_sova_d` (below) and proves the last mutant survivors equivalent, was
 left part-way at commit a2505e4 (run record `runs/22_release_1_6.rst`).
 
-Since then three defects of the resets were mended in the RTL (run record
-`runs/23_resets.rst`): a CONTROL write just after a core reset was lost, a
-register reset changed DELTA_SCALE under the last steps of a stream, and a
-check of the trace unit could fire after a power-up. The mend changes every
-level's layout, so all six levels were laid out again and signed off in the
-working checkout. None of these layouts has been released from a clean
-checkout yet, and the digests in `eco/` are theirs, not release 1.5's.
+None of the present layouts has been released. All six levels were laid out
+from the inputs of commit 4477abf and signed off in the working checkout, not
+from a clean checkout (run record `runs/24_reset_wrapper.rst`), and the
+digests in `eco/` are theirs, not release 1.5's. The routed edits that the
+layouts of commit 749f4c0 needed, a second route of one net on tcm_sova_b
+and an enlarged inverter on tcm_sova_c, are kept in `eco/retired/`, outside
+the build: they run at commit 749f4c0, where they stand in `flow/designs/`.
+The present layouts need neither.
 
 Earlier releases, with their notes in `doc/releases.rst`:
 
@@ -54,69 +55,61 @@ Earlier releases, with their notes in `doc/releases.rst`:
 
 ## Targets and results
 
-Figures come from the whole sign-off runs of the layouts laid out again
-after the reset mend (run record `runs/23_resets.rst`), in the working
-checkout on the inputs of commit e2d4f5c, both SIGNOFF PASS, and the
-project's own checks on the same layouts. The later changes to the routed
-ECO stage leave both layouts as they were: rebuilt through it, they match
-their digests.
+Figures come from the whole sign-off runs of the present layouts (run record
+`runs/24_reset_wrapper.rst`), in the working checkout on the inputs of
+commit 4477abf, both SIGNOFF PASS, and the project's own checks on the same
+layouts.
 
 | target | specification | tcm_sova (A0) | revision A1 |
 |---|---|---|---|
-| core clock, slow corner with OCV | 100 MHz, setup slack >= 0 | +0.483 ns | +0.483 ns |
-| hold, fast corner | slack >= 0 | +0.056 ns | +0.056 ns |
-| scan shift | 25 MHz, slack >= 0 | +1.675 ns setup (slow), +0.064 ns hold (fast) | +1.678 ns setup (slow), +0.064 ns hold (fast) |
+| core clock, slow corner with OCV | 100 MHz, setup slack >= 0 | +0.590 ns | +0.590 ns |
+| hold, fast corner | slack >= 0 | +0.081 ns | +0.081 ns |
+| scan shift | 25 MHz, slack >= 0 | +1.262 ns setup (slow), +0.081 ns hold (fast) | +1.262 ns setup (slow), +0.081 ns hold (fast) |
 | throughput | >= 200 Mb/s | 200.0 Mb/s | 200.0 Mb/s |
 | latency, symbol in to LLR out | <= 1,600 cycles | 661 cycles | 661 cycles |
-| static IR drop per rail | <= 3% | 0.055% (VSS) | 0.055% (VSS) |
-| layout | laid out again after the reset mend | whole-DEF and base-layer digests recorded and matched | whole-DEF digest recorded and matched; A0's base layers |
-| utilization of the free area | 46% +- 1 point, outline fixed at RTL freeze | 46.5% with the spares (814,473 of 1,752,406 um2) | the same cells |
+| static IR drop per rail | <= 3% | 0.037% (VSS) | 0.037% (VSS) |
+| layout | rebuilt by make to the signed-off layout | whole-DEF and base-layer digests recorded and matched | whole-DEF digest recorded and matched; A0's base layers |
+| utilization of the free area | 46% +- 1 point, outline fixed at RTL freeze | 46.6% with the spares (817,487 of 1,752,406 um2) | the same cells |
 | outline | 1.6:1, keep-out 30% x 25% north-east | 2479.68 x 1549.80 um, keep-out clear | frozen |
 | signal layers | Metal1 to Metal5 | Metal1 to Metal5 only | the same |
 | DRC (IHP, no waiver) | 0 | 0 (862 rules, with the extra rules) | 0 (with the extra rules) |
 | LVS | clean | clean (SRAMs as black boxes) | clean |
 | reference match | bit for bit | 2,112 of 2,112 words | 2,112 of 2,112 words (A1's routed netlist) |
-| port activity | equal to release 1.1 but for the reset mend (A0); only STATUS[3] and 0x20 differ from A0 (A1) | equal on all 12 runs, but for 3 words of a stream that a register reset ended at DELTA_SCALE 0 (allowed) | 127,185 differences, all allowed (127,172 STATUS bit 3 after a logged drop, 13 at 0x20) |
-| metal-only change | no cell added, removed, moved or resized | | 0 added, removed, moved or resized; base layers, clock tree, ports, pins and outline unchanged; 103 nets routed again |
-| instances | about 32,000 (estimate) | 44,690 synthesized, 54,745 placed and routed | 45,570 synthesized (the patched RTL); the same 54,745 |
+| synchronizers | behind wrappers | every flop fed or cleared straight from a reset port or the other clock domain inside one, on the netlist and the sky130 reference (16 inputs each) | the same, on A1's netlist |
+| port activity | equal to release 1.1 but for a stream that a register reset ends (A0); only STATUS[3] and 0x20 differ from A0 (A1) | equal on all 12 runs, but for 3 words of a stream that a register reset ended at DELTA_SCALE 0 (allowed) | 127,185 differences, all allowed (127,172 STATUS bit 3 after a logged drop, 13 at 0x20) |
+| metal-only change | no cell added, removed, moved or resized | | 0 added, removed, moved or resized; base layers, clock tree, ports, pins and outline unchanged; 50 spares taken, 100 nets routed again |
+| instances | about 32,000 (estimate) | 45,435 synthesized, 55,377 placed and routed | 45,537 synthesized (the patched RTL); the same 55,377 |
 | power, typical, workload | at most 75.0 mW with the memories' accesses counted | 73.5 mW, an estimate (`make power-table`); 64.3 mW at sign-off | 73.5 mW with the accesses counted; 64.3 mW at sign-off |
-| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 by the locked bench; 27 of 30, 19 of 20 with the test-mode and reset benches | 26 of 30, 17 of 20 by A1's bench; 27 of 30, 19 of 20 with the test-mode and reset benches |
-| timing views | bound the block | 16 port arcs at 3 corners, optimism at most 0.00 ps | 16 port arcs at 3 corners, optimism at most 0.00 ps |
+| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 by the locked bench; 27 of 30, 19 of 20 with the test-mode and reset benches | 26 of 30, 18 of 20 by A1's bench; 27 of 30, 19 of 20 with the test-mode and reset benches |
+| timing views | bound the block | 16 port arcs at 3 corners, optimism at most 0.00 ps | 16 port arcs at 3 corners, optimism at most 0.01 ps |
 
 ## Status
 
-The six levels were laid out again after the reset mend and signed off in
-the working checkout, each with a whole sign-off run ending in SIGNOFF PASS
+All six levels are laid out from the present RTL and signed off in the
+working checkout, each with a whole sign-off run ending in SIGNOFF PASS
 (with `--record`, whose figures are in `runs/signoff.csv`) and the project's
-own checks on the same layout (run record `runs/23_resets.rst`): tcm_sova,
-revision A1, tcm_sova_b, the grade, tcm_sova_c and tcm_sova_d. Three of them
-needed an edit in the routed ECO stage first, which their own first runs
-found: a port buffer on tcm_sova_d, an enlarged inverter on tcm_sova_c's tied
-byte masks and a second route of one net on tcm_sova_b. A1's run includes
-its frozen check against A0's new layout (no cell added, removed, moved or
-resized; base layers, clock tree, ports, pins and outline unchanged). The own checks were the whole-layout and
-base-layer digests with their self-tests, the spare cells with the check's
-self-test, scan shift through all eight chains with every memory idle,
-reset-from-X simulation, the floorplan check, the clock report, the path
-groups, the views with their self-test, the power table with its self-test,
-the port comparison with release 1.1 (A0 and tcm_sova_b) and between A0 and
-A1 with their self-tests, A1's new paths, and the reference match of A0, A1,
-the grade, tcm_sova_c and tcm_sova_d, in which the sky130 reference netlist
-and each routed IHP netlist give the same 2,112 LLR words as the model.
+own checks on the same layout (run record `runs/24_reset_wrapper.rst`):
+tcm_sova, revision A1, tcm_sova_b, the grade, tcm_sova_c and tcm_sova_d.
+A1's run includes its frozen check against A0's layout (no cell added,
+removed, moved or resized; base layers, clock tree, ports, pins and outline
+unchanged). The own checks are the whole-layout and base-layer digests with
+their self-tests, the spare cells with the check's self-test, scan shift
+through all eight chains with every memory idle, reset-from-X simulation,
+the floorplan check, the clock report, the path groups, the views with their
+self-test, the power table with its self-test, the port comparison with
+release 1.1 (A0 and tcm_sova_b) and between A0 and A1 with their
+self-tests, A1's new paths, the synchronizer check on every level's
+synthesized netlist and on the sky130 reference (every flop fed or cleared
+straight from a reset port or from the other clock domain lies inside a
+synchronizer wrapper; `make check-synchronizers`, with its self-test), and
+the reference match of A0, A1, the grade, tcm_sova_c and tcm_sova_d, in
+which the sky130 reference netlist and each routed IHP netlist give the same
+2,112 LLR words as the model.
 
 Every level's sign-off runs the reset bench (`tests/reset_tb.sv`) beside the
 test-mode bench: a CONTROL write at the edges after a core reset, DELTA_SCALE
 across a register reset, power-up from random state, and register reads at
-the edges around the core's entry into reset. Its first three runs fail on
-the RTL before the mend, and the fourth catches a mutant of the core reset's
-test-mode select that every other bench missed.
-
-Since the first signed-off pass the trace follows the partner path of every
-step over the whole update window, and a new stream starts at once after
-the previous one ends (design review S1 and S2, run record 09). Closed with
-it: the flow's timing now follows sign-off's (record 10), the mutant
-survivors are named (record 12), and the views are read back and the density
-for the chip recorded (record 11).
+the edges around the core's entry into reset.
 
 ### Power
 
@@ -125,28 +118,22 @@ counted and 71.1 mW at sign-off, about its clock ratio over tcm_sova's
 (`make DESIGN=tcm_sova_110 power-table`, workload at 9.09 ns). No power limit
 applies to the grade. The figures below are tcm_sova's at 100 MHz.
 
-Laid out again after the reset mend, tcm_sova draws 73.5 mW with the
-memories' accesses counted and 64.3 mW at sign-off, against 73.4 and
-64.2 mW at release 1.3 and 73.8 and 64.6 mW at release 1.2, within the
-spread of a re-laid block.
-Release 1.2 took tcm_sova's power on the workload from 83.4 mW to 73.8 mW
-with the memories' accesses counted (`make power-table`, typical corner), and
-from 74.2 mW to 64.6 mW at sign-off. The memory reads fell from 26,732 to
-15,968 (5.5 mW), the clock network from 9.6 mW to 5.7 mW, and the logic
-sized beyond its timing gave back the rest (run record 18). The derivative
-went from 57.8 mW to 54.5 mW at sign-off, and from 74.7 mW to 71.4 mW with its
-accesses counted.
+tcm_sova draws 73.5 mW on the workload with the memories' accesses counted
+(`make power-table`, typical corner) and 64.3 mW at sign-off. The memories'
+read enables and the recovery of slack above 0.3 ns into smaller cells keep
+it there (run record 18). tcm_sova_b draws 56.0 mW at sign-off and 72.9 mW
+with its accesses counted.
 
 The sign-off's figure weights each memory's clock energy by the product of
 its enable pins' probabilities, as if they were independent, while the
 enable and the write or read enable are one signal. It therefore understates
-the two-port memories by the enable rate (8.3 mW in tcm_sova at release
-1.2). `make power-table` counts every access at the clock edges, so its
-totals are the ones the power target was measured with. Both are estimates
-at the typical corner. The timer also appears to count the registers'
-clock pins about 3 mW high, by an edge count from the Liberty (`make
-power-detail`), in both figures and both releases. No limit of the
-specification applies to power.
+the two-port memories by the enable rate; the two totals of tcm_sova's
+layout differ by 9.2 mW. `make power-table` counts every access at the clock
+edges, so its totals are the ones the power target was measured with. Both
+are estimates at the typical corner. At release 1.2 the timer appeared to
+count the registers' clock pins about 3 mW high, by an edge count from the
+Liberty (`make power-detail`, run record 18), in both figures; that count
+was not repeated on the present layouts.
 
 ### Open, and listed
 
@@ -158,17 +145,14 @@ specification applies to power.
   every case at 12.5 dB match word for word. This stands in
   `signoff/pending` as tcm_sova's own row. tcm_sova_b follows every path
   and matches the reference rule on every case.
-- Every mutant survivor is caught or proven. The draw on the mended RTL
-  numbers tcm_sova's survivors 5, 6, 14 and 104 (the same mutations as 6, 7,
-  14 and 104 before the mend), and `make survivor-proofs` proves them
-  equivalent, with the derivative's 6, 19, 93 and 111, which are the same
-  as before. The draw on A0's RTL also holds a new
-  mutant, the core reset net's test-mode select inverted, which only the
-  reset bench's `reset_entry` run catches. The test-mode and reset benches
-  do not count at a release. The proofs hold `test_en` at 0: in test mode
-  mutant 104 changes the branch-metric unit's pair tables, which no bench
-  observes. The proofs of 93 and 111 rest on the memories ignoring their
-  read address while the read is off, as the memory model does.
+- Every mutant survivor is caught or proven. The sign-off's draw numbers
+  tcm_sova's survivors 6, 7, 14 and 104, and `make survivor-proofs` proves
+  them equivalent, with the derivative's 6, 19, 93 and 111. The test-mode and
+  reset benches do not count at a release. The proofs hold `test_en` at 0:
+  in test mode mutant 104 changes the branch-metric unit's pair tables,
+  which no bench observes. The proofs of 93 and 111 rest on the memories
+  ignoring their read address while the read is off, as the memory model
+  does.
 - The reset bench's power-up runs release the resets for the first four
   `clk` cycles before asserting them. The simulator starts from random
   two-state values, and a reset net that starts low and stays low gives an
@@ -184,26 +168,22 @@ specification applies to power.
 - The sign-off power figure understates the memories (above).
 - Revision A1 takes the write handshakes from the `s_axi_awready` and
   `s_axi_wready` nets ahead of their port buffers, and the added load moves
-  the views' worst AXI clock-to-output arc from 1.574 ns (`s_axi_awready`) to
-  2.934 ns (`s_axi_wready`) at the slow corner, inside the 11 ns output budget;
-  its worst AXI setup arc goes from 3.240 to 3.721 ns through the new read
-  decode, inside the 11 ns input budget. Taking the handshakes from the clock
-  gates' enables would have left the outputs alone; that is for a later
-  revision.
-- Two changes that closed the 110 MHz grade within its area at release 1.4
-  would help tcm_sova and tcm_sova_b too: synthesis at a higher effort and
-  the repair on global routes stopping short of the routed extraction,
-  whose misses the routed ECO stage now repairs (run record 20). They were
-  not applied when the levels were laid out again for the reset mend, which
-  changed nothing else in their flow. The grade itself now maps at the
-  highest effort (plan, Speed grade tcm_sova_110).
+  the views' worst AXI clock-to-output arc (`s_axi_awready`) from 1.805 ns
+  to 2.400 ns at the slow corner, inside the 11 ns output budget; its worst
+  AXI setup arc goes from 3.299 to 4.203 ns through the new read decode,
+  inside the 11 ns input budget. Taking the handshakes from the clock gates'
+  enables would have left the outputs alone; that is for a later revision.
+- Synthesis at the highest mapping effort and repair on global routes
+  stopping short of the routed extraction keep the grade within its area
+  (plan, Speed grade tcm_sova_110). tcm_sova and tcm_sova_b are within
+  theirs with the flow's own settings, and the two are not applied to them.
 - The grade's, tcm_sova_c's and tcm_sova_d's views name the block
   `tcm_sova`, like tcm_sova's, so each chip must take them from its level's
   build folder. None of them runs a port comparison with release 1.1 (their
   RTL and bench are A0's, which runs it), and none has density figures of
   its own. All three have A0's mutant survivors, which the same proofs cover.
 - tcm_sova_d's spare groups follow A0's plan (a group within 150 um of every
-  cell), which gives 66 groups on its smaller core against 79 on tcm_sova's;
+  cell), which gives 63 groups on its smaller core against 77 on tcm_sova's;
   the control units' clusters are the same.
 - The crossing count of a floorplan in rows (`make crossing-count`) counts
   the nets between the units as synthesized; the placer moved parts of band
@@ -222,8 +202,10 @@ specification applies to power.
 The RTL was frozen at commit 7224d17. The trace change after it was made for
 review findings S1 and S2, with the review as the reason in each commit, the
 read enables of release 1.2 for power, with the power table as the reason,
-and the reset mend, with each defect and its failing test as the reason
-(run record 23). Revision A1's RTL change stands only as a patch in `eco/`; the RTL in
+the reset mend, with each defect and its failing test as the reason (run
+record 23), and the core reset synchronizer's wrapper, with the
+requirements' rule and the synchronizer check as the reason (run record
+24). Revision A1's RTL change stands only as a patch in `eco/`; the RTL in
 `rtl/` is A0's.
 
 ## Derivative tcm_sova_b
@@ -240,28 +222,27 @@ project's own checks in `build/tcm_sova_b/`.
 
 ![routed layout of tcm_sova_b](doc/layout_b.png)
 
-It carries the same spare cells as tcm_sova (96 groups and the five
-clusters) and no fix. Figures from its whole sign-off run on the layout laid
-out again after the reset mend, with the routed ECO's second route of one
-net (SIGNOFF PASS, 29 checks; run record `runs/23_resets.rst`), and the
-project's own checks on the same layout:
+It carries the same spare cells as tcm_sova (93 groups and the five
+clusters) and no fix. Figures from its whole sign-off run on its present
+layout (SIGNOFF PASS, 29 checks; run record `runs/24_reset_wrapper.rst`), and
+the project's own checks on the same layout:
 
 | target | specification | measured |
 |---|---|---|
-| core clock, slow corner with OCV | 100 MHz, setup slack >= 0 | +0.586 ns |
-| hold, fast corner | slack >= 0 | +0.075 ns |
-| scan shift | 25 MHz, slack >= 0 | +1.832 ns setup, +0.075 ns hold |
+| core clock, slow corner with OCV | 100 MHz, setup slack >= 0 | +0.134 ns |
+| hold, fast corner | slack >= 0 | +0.076 ns |
+| scan shift | 25 MHz, slack >= 0 | +1.407 ns setup, +0.076 ns hold |
 | throughput | >= 200 Mb/s | 200.0 Mb/s |
 | latency | <= 1,600 cycles | 669 cycles |
-| static IR drop per rail | <= 3% | 0.186% (VDD) |
-| utilization of the free area | 46% +- 1 point, outline fixed at RTL freeze | 46.2% with the spares (850,828 of 1,839,686 um2) |
+| static IR drop per rail | <= 3% | 0.254% (VDD) |
+| utilization of the free area | 46% +- 1 point, outline fixed at RTL freeze | 45.8% with the spares (842,977 of 1,839,686 um2) |
 | outline | 4,167,000 to 4,169,000 um2 (locked) | 2582.40 x 1614.06 um, 4,168,149 um2 |
 | partner paths cut | none | 0 on every case; reads a pass wants up to 321, bound 384 |
 | DRC, LVS | 0, clean | 0 markers (862 rules, with the extra rules), clean |
-| port activity against release 1.1 | equal but for the reset mend | equal on all 12 bench runs, but for 6 words of a stream that a register reset ended (allowed) |
+| port activity against release 1.1 | equal but for a stream that a register reset ends | equal on all 12 bench runs, but for 6 words of a stream that a register reset ended (allowed) |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 by the locked bench; survivors 6, 19, 93 and 111 proven equivalent |
-| cells | at most 92,000 (twice the estimate) | 45,535 synthesized, 58,146 placed and routed |
-| power, typical, workload | none | 55.9 mW (sign-off); 72.8 mW with the memories' accesses counted, an estimate |
+| cells | at most 92,000 (twice the estimate) | 45,586 synthesized, 56,915 placed and routed |
+| power, typical, workload | none | 56.0 mW (sign-off); 72.9 mW with the memories' accesses counted, an estimate |
 
 ## Speed grade tcm_sova_110
 
@@ -410,6 +391,8 @@ the same layout:
 - `eco/`: revision A1's RTL and bench changes as patches, its design file,
   and the digests of every level's current layout: base layers (tcm_sova,
   tcm_sova_b, tcm_sova_c, tcm_sova_d) and whole routed layouts (all six).
+  `eco/retired/` keeps routed edits that earlier layouts needed, outside the
+  build, with the commit at which they run named in their header.
 - `runs/`: the run table (`runs/runs.csv`) and a record of each run that
   decided something.
 
@@ -448,6 +431,7 @@ in `$PDK_ROOT`.
 | `make power-table` | power by group of the routed layout at the typical corner, with the memories' accesses counted (`power-table-selftest` damages its inputs) |
 | `make power-detail` | the power table taken down to clock gates and their kept loads, the ACS array's parts and the clock network's, with tree levels and insertion delay |
 | `make port-compare` | every bench run on release 1.1's RTL and on the current RTL, compared at every port and clock edge, with the words of a stream that a register reset ends allowed to differ (`port-compare-selftest` delays a read response and changes logs) |
+| `make check-synchronizers` | every flop fed or cleared straight from a reset port or from the other clock domain lies inside a synchronizer wrapper, on the level's synthesized netlist (`check-synchronizers-selftest` damages copies; `check-synchronizers-reference` runs it on the sky130 reference) |
 | `make survivor-proofs` | equivalence proofs of mutant survivors, each with a mutation that must fail |
 | `make scan-sim`, `make xreset-sim` | scan shift through every chain with the memories idle, and reset from unknown state, on a layout stage's netlist |
 
