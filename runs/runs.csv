@@ -103,3 +103,4 @@ run,date,commit or state,stage reached,WNS_ns,TNS_ns,hold_WNS_ns,overflow,DRC co
 24_reset_wrapper layout (tcm_sova_d),2026-12-26,9eb8f37,final (flow figures),0.583,0,0.065,51,0,812623
 24_reset_wrapper sign-off (tcm_sova),2026-12-26,4477abf (working checkout),signoff run --record: SIGNOFF PASS,0.590,0,0.081,1,0,817487
 24_reset_wrapper sign-off (tcm_sova_a1),2026-12-26,4477abf (working checkout),signoff run --record: SIGNOFF PASS with frozen,0.590,0,0.081,1,0,817487
+24_reset_wrapper sign-off (tcm_sova_b),2026-12-26,4477abf (working checkout),signoff run --record: SIGNOFF PASS,0.134,0,0.076,33,0,842977

@@ -50,19 +50,19 @@ tcm_sova_a1,wire_length_um,3.73584e+06
 tcm_sova_b,bench_cycles,9511
 tcm_sova_b,bench_latency_cycles,669
 tcm_sova_b,bench_throughput_mbps,200
-tcm_sova_b,cell_area_um2,850828
+tcm_sova_b,cell_area_um2,842977
 tcm_sova_b,core_area_um2,3.98776e+06
 tcm_sova_b,die_area_um2,4.16815e+06
 tcm_sova_b,excepted_endpoints,1112
 tcm_sova_b,exceptions,10
-tcm_sova_b,hold_slack_ns,0.075273
+tcm_sova_b,hold_slack_ns,0.076071
 tcm_sova_b,max_delays_ns,8
 tcm_sova_b,period_ns,10
-tcm_sova_b,power_mw,55.8857
-tcm_sova_b,setup_slack_ns,0.586225
-tcm_sova_b,synth_cells,45535
+tcm_sova_b,power_mw,55.9605
+tcm_sova_b,setup_slack_ns,0.133839
+tcm_sova_b,synth_cells,45586
 tcm_sova_b,timed_endpoints,24775
-tcm_sova_b,wire_length_um,4.1923e+06
+tcm_sova_b,wire_length_um,3.96005e+06
 tcm_sova_c,bench_cycles,9503
 tcm_sova_c,bench_latency_cycles,661
 tcm_sova_c,bench_throughput_mbps,200
