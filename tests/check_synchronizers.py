@@ -12,7 +12,6 @@ on a flop whose clock does not trace back to a clock port, on any connection it 
 and when it finds no flop or no crossing at all.
 """
 import argparse
-import json
 import re
 import sys
 from pathlib import Path
@@ -107,7 +106,7 @@ def is_tie(cell):
 def split_statements(text):
     text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
     text = re.sub(r"//[^\n]*", " ", text)
-    statements, current, escaped = [], [], False
+    statements, current = [], []
     index = 0
     while index < len(text):
         char = text[index]
@@ -627,7 +626,6 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("netlist")
     parser.add_argument("--top", required=True, help="the top module, of the netlist and of the RTL")
-    parser.add_argument("--design", help="design JSON, for the clock ports")
     parser.add_argument("--file-list", required=True, help="the RTL file list")
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--clock", action="append", default=[])
@@ -639,11 +637,8 @@ def main():
                         help="judge damaged copies of the netlist instead, each of which must fail")
     parser.add_argument("--work", help="folder for the self-test's damaged copies")
     args = parser.parse_args()
-    if args.design:
-        design = json.loads(Path(args.design).read_text())
-        args.clock += [clock["port"] for clock in design["clocks"]]
     if not args.clock or not args.reset:
-        parser.error("give the clock ports (--clock or --design) and the reset ports (--reset)")
+        parser.error("give the clock ports (--clock) and the reset ports (--reset)")
     if args.selftest:
         if not args.work:
             parser.error("--selftest needs --work")
