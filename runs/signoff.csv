@@ -18,19 +18,19 @@ tcm_sova,wire_length_um,3.72714e+06
 tcm_sova_110,bench_cycles,9503
 tcm_sova_110,bench_latency_cycles,662
 tcm_sova_110,bench_throughput_mbps,220
-tcm_sova_110,cell_area_um2,820669
+tcm_sova_110,cell_area_um2,820040
 tcm_sova_110,core_area_um2,3.66987e+06
 tcm_sova_110,die_area_um2,3.84301e+06
 tcm_sova_110,excepted_endpoints,1120
 tcm_sova_110,exceptions,10
-tcm_sova_110,hold_slack_ns,0.041028
+tcm_sova_110,hold_slack_ns,0.052298
 tcm_sova_110,max_delays_ns,8
 tcm_sova_110,period_ns,9.09
-tcm_sova_110,power_mw,71.1185
-tcm_sova_110,setup_slack_ns,0.125215
-tcm_sova_110,synth_cells,44248
+tcm_sova_110,power_mw,71.7298
+tcm_sova_110,setup_slack_ns,0.176503
+tcm_sova_110,synth_cells,44825
 tcm_sova_110,timed_endpoints,24183
-tcm_sova_110,wire_length_um,3.66688e+06
+tcm_sova_110,wire_length_um,3.7332e+06
 tcm_sova_a1,bench_cycles,9503
 tcm_sova_a1,bench_latency_cycles,661
 tcm_sova_a1,bench_throughput_mbps,200
