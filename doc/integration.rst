@@ -322,9 +322,9 @@ Speed grade tcm_sova_110
 The 110 MHz grade is tcm_sova's RTL laid out again on the same outline, pin
 edges, keep-out, supply scheme and scan, so everything above holds for it
 except its clocks and the figures of its own layout. Its insertion delays and
-views come from its layout of run record ``23_resets``, which was synthesized
-at the highest mapping effort, and so do its IR drop and power, from its whole
-sign-off run and its power table.
+views come from its layout of run record ``24_reset_wrapper``, which was
+synthesized at the highest mapping effort, and so do its IR drop and power,
+from its whole sign-off run and its power table.
 
 ============  ========  =============================================================
 clock         period    relation
@@ -338,19 +338,19 @@ all           40 ns     scan shift
 The port budgets are tcm_sova's in nanoseconds (symbols 4.5 ns, AXI 11 ns,
 LLR 3.2 ns), and the 300 ps bound on the skew between the ``clk`` and
 ``axi_clk`` pins holds as before. The minimum input delays at the pins are the
-grade's own, from the hold arcs of its views below: symbols 1.213 ns at the
-slow corner and 0.582 ns at the fast one, AXI inputs 0.263 and 0.105 ns, and
-``m_llr_ready`` -0.121 and -0.049 ns.
+grade's own, from the hold arcs of its views below: symbols 1.338 ns at the
+slow corner and 0.597 ns at the fast one, AXI inputs 0.206 and 0.085 ns, and
+``m_llr_ready`` -0.214 and -0.083 ns.
 
 ============================  ==========================================
 item                          tcm_sova_110
 ============================  ==========================================
-``clk`` insertion, slow       1.919 to 2.410 ns, skew 0.289 ns
-``clk`` insertion, fast       0.812 to 1.056 ns, skew 0.159 ns
-``axi_clk`` insertion         0.533 to 0.689 ns slow, 0.210 to 0.277 ns fast
-``llr_clk`` insertion         0.644 to 0.731 ns slow, 0.258 to 0.313 ns fast
-static IR drop                0.045% (worst rail, VDD; VSS 0.042%)
-power, typical, workload      71.1 mW at sign-off; 81.4 mW with the memories'
+``clk`` insertion, slow       1.925 to 2.410 ns, skew 0.282 ns
+``clk`` insertion, fast       0.838 to 1.073 ns, skew 0.147 ns
+``axi_clk`` insertion         0.491 to 0.674 ns slow, 0.189 to 0.271 ns fast
+``llr_clk`` insertion         0.596 to 0.689 ns slow, 0.239 to 0.286 ns fast
+static IR drop                0.046% (worst rail, VDD; VSS 0.043%)
+power, typical, workload      71.7 mW at sign-off; 82.0 mW with the memories'
                               accesses counted (``make power-table``), an
                               estimate
 ============================  ==========================================
@@ -358,28 +358,28 @@ power, typical, workload      71.1 mW at sign-off; 81.4 mW with the memories'
 Its views come from ``make DESIGN=tcm_sova_110 views``, named ``tcm_sova``
 like tcm_sova's, so the chip must take them from the grade's build. They are
 timed at the grade's clocks, and the read-back and the comparison with the
-block's derated timing passed with no arc optimistic (at most 6 ps
+block's derated timing passed with no arc optimistic (at most 4 ps
 pessimistic on AXI setup):
 
 =====================  ==========  ==========  ==========
 arc (worst bit)        slow, ns    typ, ns     fast, ns
 =====================  ==========  ==========  ==========
-symbol setup           -0.391      -0.303      -0.256
-symbol hold            1.213       0.815       0.582
-AXI setup              1.971       1.171       0.725
-AXI hold               0.263       0.162       0.105
-AXI output, max        1.732       1.085       0.695
-AXI output, min        1.037       0.651       0.433
-LLR output, max        1.803       1.098       0.703
-LLR output, min        1.102       0.687       0.455
-``m_llr_ready`` setup  2.526       1.501       0.943
-``m_llr_ready`` hold   -0.121      -0.079      -0.049
-``clk`` late           2.285       1.473       1.016
-``clk`` early          1.806       1.146       0.775
-``axi_clk`` late       0.597       0.375       0.247
-``axi_clk`` early      0.450       0.282       0.182
-``llr_clk`` late       0.576       0.378       0.267
-``llr_clk`` early      0.512       0.323       0.213
+symbol setup           -0.475      -0.345      -0.293
+symbol hold            1.338       0.852       0.597
+AXI setup              2.272       1.375       0.864
+AXI hold               0.206       0.127       0.085
+AXI output, max        1.715       1.072       0.684
+AXI output, min        0.991       0.616       0.397
+LLR output, max        1.706       1.040       0.660
+LLR output, min        1.051       0.660       0.436
+``m_llr_ready`` setup  2.471       1.463       0.911
+``m_llr_ready`` hold   -0.214      -0.129      -0.083
+``clk`` late           2.262       1.466       1.026
+``clk`` early          1.791       1.153       0.795
+``axi_clk`` late       0.531       0.336       0.229
+``axi_clk`` early      0.361       0.226       0.146
+``llr_clk`` late       0.551       0.357       0.241
+``llr_clk`` early      0.457       0.290       0.192
 =====================  ==========  ==========  ==========
 
 Its supply sources for the drop analysis are in

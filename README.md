@@ -113,8 +113,8 @@ the edges around the core's entry into reset.
 
 ### Power
 
-The 110 MHz grade draws 81.4 mW on the workload with the memories' accesses
-counted and 71.1 mW at sign-off, about its clock ratio over tcm_sova's
+The 110 MHz grade draws 82.0 mW on the workload with the memories' accesses
+counted and 71.7 mW at sign-off, about its clock ratio over tcm_sova's
 (`make DESIGN=tcm_sova_110 power-table`, workload at 9.09 ns). No power limit
 applies to the grade. The figures below are tcm_sova's at 100 MHz.
 
@@ -162,9 +162,10 @@ was not repeated on the present layouts.
   with the resets low from time zero.
 - The port comparison with release 1.1 allows words of a stream that a
   register reset ends to differ (at most 32 in a window from the reset until
-  the LLR side has been idle for 2,000 lines), since the mend keeps such a
-  stream's DELTA_SCALE. Three words differ in tcm_sova's `reset_min` run and
-  six in tcm_sova_b's; every other line of the twelve runs is equal.
+  the LLR side has been idle for 2,000 lines), since the present RTL keeps
+  such a stream's DELTA_SCALE for its last steps, where release 1.1 changed
+  it. Three words differ in tcm_sova's `reset_min` run and six in
+  tcm_sova_b's; every other line of the twelve runs is equal.
 - The sign-off power figure understates the memories (above).
 - Revision A1 takes the write handshakes from the `s_axi_awready` and
   `s_axi_wready` nets ahead of their port buffers, and the added load moves
@@ -249,37 +250,38 @@ the project's own checks on the same layout:
 `tcm_sova_110` is tcm_sova's RTL, bench and cases at a 110 MHz core clock
 (9.09 ns, `axi_clk` 18.18 ns), 220 Mb/s, on tcm_sova's outline, pin edges,
 macro slots and spare plan. Its synthesis maps at the highest effort and its
-repair on global routes stops 0.3 ns short of the routed extraction, which
+repair on global routes stops 0.4 ns short of the routed extraction, which
 keeps it within its area (plan, Speed grade tcm_sova_110). `make signoff-110`
 builds it to GDS, the whole sign-off and the project's own checks in
 `build/tcm_sova_110/`.
 
 ![routed layout of tcm_sova_110](doc/layout_110.png)
 
-Figures from its whole sign-off run on the layout laid out again after the
-reset mend, synthesized at the highest effort (SIGNOFF PASS, 29 checks; run
-record `runs/23_resets.rst`), and the project's own checks on the same
-layout:
+Figures from its whole sign-off run on its present layout (SIGNOFF PASS, 29
+checks; run record `runs/24_reset_wrapper.rst`), and the project's own checks
+on the same layout:
 
 | target | specification | measured |
 |---|---|---|
-| core clock, slow corner with OCV | 110 MHz (9.09 ns), setup slack >= 0 | +0.125 ns |
-| hold, fast corner | slack >= 0 | +0.041 ns |
-| scan shift | 25 MHz, slack >= 0 | +1.201 ns setup, +0.041 ns hold |
+| core clock, slow corner with OCV | 110 MHz (9.09 ns), setup slack >= 0 | +0.177 ns |
+| hold, fast corner | slack >= 0 | +0.052 ns |
+| scan shift | 25 MHz, slack >= 0 | +1.019 ns setup, +0.052 ns hold |
 | throughput | >= 220 Mb/s | 220.0 Mb/s |
 | latency | <= 1,600 cycles | 662 cycles |
-| static IR drop per rail | <= 3% | 0.045% (VDD) |
-| utilization of the free area | 46% +- 1 point, at most 47.0%, spares counted | 46.8% (820,669 um2) |
+| static IR drop per rail | <= 3% | 0.046% (VDD) |
+| utilization of the free area | 46% +- 1 point, at most 47.0%, spares counted | 46.8% (820,040 um2) |
 | outline | tcm_sova's, 3,842,000 to 3,844,000 um2 (locked) | 2479.68 x 1549.80 um |
 | DRC, LVS | 0, clean | 0 markers (862 rules, with the extra rules), clean |
 | reference match | bit for bit | 2,112 of 2,112 words (the grade's routed netlist) |
-| mutants | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 by the locked bench; 27 of 30, 19 of 20 with the test-mode and reset benches |
-| cells | at most 64,000 | 44,248 synthesized, 55,670 placed and routed |
+| mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 by the locked bench; 27 of 30, 19 of 20 with the test-mode and reset benches |
+| cells | at most 64,000 | 44,825 synthesized, 55,636 placed and routed |
 | timing views | bound the block at the grade's clocks | 16 port arcs at 3 corners, optimism at most 0.00 ps |
-| power, typical, workload | none | 71.1 mW (sign-off); 81.4 mW with the memories' accesses counted, an estimate |
+| power, typical, workload | none | 71.7 mW (sign-off); 82.0 mW with the memories' accesses counted, an estimate |
 
-The worst setup path is the two-port decision memory's read into the trace's
-capture register, as the budget foretold. The views are named `tcm_sova`
+By the flow's extraction the worst setup path is in the ACS array, from a
+branch-metric register to a path metric (+0.104 ns), and the two-port
+decision memory's read into the trace's capture register, which the budget
+foretold as the tightest, follows at +0.347 ns. The views are named `tcm_sova`
 and must be taken from the grade's build, since its clock tree is deeper
 than tcm_sova's (integration notes).
 
