@@ -66,19 +66,19 @@ tcm_sova_b,wire_length_um,3.96005e+06
 tcm_sova_c,bench_cycles,9503
 tcm_sova_c,bench_latency_cycles,661
 tcm_sova_c,bench_throughput_mbps,200
-tcm_sova_c,cell_area_um2,818215
+tcm_sova_c,cell_area_um2,823304
 tcm_sova_c,core_area_um2,3.67485e+06
 tcm_sova_c,die_area_um2,3.84331e+06
 tcm_sova_c,excepted_endpoints,1120
 tcm_sova_c,exceptions,10
-tcm_sova_c,hold_slack_ns,0.06769
+tcm_sova_c,hold_slack_ns,0.035979
 tcm_sova_c,max_delays_ns,8
 tcm_sova_c,period_ns,10
-tcm_sova_c,power_mw,64.3002
-tcm_sova_c,setup_slack_ns,0.511156
-tcm_sova_c,synth_cells,44690
+tcm_sova_c,power_mw,64.7478
+tcm_sova_c,setup_slack_ns,0.543137
+tcm_sova_c,synth_cells,45435
 tcm_sova_c,timed_endpoints,24183
-tcm_sova_c,wire_length_um,3.74225e+06
+tcm_sova_c,wire_length_um,3.78627e+06
 tcm_sova_d,bench_cycles,9503
 tcm_sova_d,bench_latency_cycles,661
 tcm_sova_d,bench_throughput_mbps,200
