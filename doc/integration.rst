@@ -392,7 +392,7 @@ The derivative tcm_sova_c is tcm_sova's RTL, clocks, resets, port budgets,
 supply scheme and scan on the second chip's portrait slot. Everything above
 holds for it except its outline, keep-out, pin edges and the figures of its
 own layout. Its insertion delays and views come from its layout of run record
-``23_resets``, and so does its IR drop, from its whole sign-off run.
+``24_reset_wrapper``, and so does its IR drop, from its whole sign-off run.
 
 ============================  ==============================================
 item                          tcm_sova_c
@@ -402,20 +402,20 @@ keep-out                      south-west, from the block's corner (0, 0) to
                               (744.00, 389.34) um: no cells, wiring, straps
                               or obstructions of the abstract
 ID register                   tcm_sova's
-``clk`` insertion, slow       1.712 to 2.161 ns, skew 0.269 ns
-``clk`` insertion, fast       0.697 to 0.890 ns, skew 0.120 ns
-``axi_clk`` insertion         0.445 to 0.603 ns slow, 0.177 to 0.246 ns fast
-``llr_clk`` insertion         0.621 to 0.718 ns slow, 0.245 to 0.299 ns fast
-static IR drop                0.050% (worst rail, VDD; VSS 0.047%)
+``clk`` insertion, slow       1.743 to 2.265 ns, skew 0.339 ns
+``clk`` insertion, fast       0.700 to 0.989 ns, skew 0.215 ns
+``axi_clk`` insertion         0.438 to 0.596 ns slow, 0.175 to 0.243 ns fast
+``llr_clk`` insertion         0.599 to 0.684 ns slow, 0.242 to 0.281 ns fast
+static IR drop                0.049% (worst rail, VSS; VDD 0.045%)
 ============================  ==============================================
 
 ==========  ==================================  =====================  ===============
 edge        ports                               span (um)              layers
 ==========  ==================================  =====================  ===============
-north       ``clk``, ``rst_n``, symbols, scan,  x 440.6 to 1107.8      Metal2, Metal4
+north       ``clk``, ``rst_n``, symbols, scan,  x 440.6 to 1108.8      Metal2, Metal4
             ``test_mode``
 west        ``axi_clk``, ``axi_rst_n``, AXI     y 400.7 to 1054.2      Metal3
-east        ``llr_clk``, ``llr_rst_n``, LLRs    y 290.6 to 354.5       Metal3
+east        ``llr_clk``, ``llr_rst_n``, LLRs    y 294.0 to 354.5       Metal3
 ==========  ==================================  =====================  ===============
 
 The north pins enter band 1 between the two columns of memories, the west
@@ -428,34 +428,33 @@ Its views come from ``make DESIGN=tcm_sova_c views`` and are named
 level's build (``build/tcm_sova_c/views``). The abstract has the portrait
 outline, its 185 signal pins on the edges above and its supply pins on
 TopMetal1, and no obstruction in the keep-out. The read-back and the
-comparison with the block's derated timing passed, and every arc equals the
-block's figure to the picosecond:
+comparison with the block's derated timing passed with no arc optimistic
+(at most 5 ps pessimistic on AXI setup):
 
 =====================  ==========  ==========  ==========
 arc (worst bit)        slow, ns    typ, ns     fast, ns
 =====================  ==========  ==========  ==========
-symbol setup           0.053       -0.008      -0.025
-symbol hold            0.874       0.563       0.382
-AXI setup              3.277       1.985       1.250
-AXI hold               0.174       0.109       0.074
-AXI output, max        1.514       0.939       0.600
-AXI output, min        0.921       0.580       0.385
-LLR output, max        1.640       0.998       0.641
-LLR output, min        1.059       0.663       0.443
-``m_llr_ready`` setup  2.785       1.684       1.055
-``m_llr_ready`` hold   0.103       0.067       0.041
-``clk`` late           2.026       1.266       0.846
-``clk`` early          1.589       0.998       0.657
-``axi_clk`` late       0.515       0.325       0.215
-``axi_clk`` early      0.366       0.229       0.149
-``llr_clk`` late       0.579       0.370       0.254
-``llr_clk`` early      0.489       0.309       0.203
+symbol setup           -0.072      -0.040      0.016
+symbol hold            0.930       0.551       0.353
+AXI setup              2.652       1.624       1.026
+AXI hold               0.143       0.091       0.064
+AXI output, max        1.568       0.973       0.624
+AXI output, min        0.913       0.576       0.386
+LLR output, max        1.568       0.953       0.610
+LLR output, min        1.068       0.664       0.440
+``m_llr_ready`` setup  2.715       1.646       1.040
+``m_llr_ready`` hold   -0.197      -0.111      -0.064
+``clk`` late           2.136       1.375       0.946
+``clk`` early          1.626       1.010       0.661
+``axi_clk`` late       0.504       0.319       0.211
+``axi_clk`` early      0.355       0.223       0.146
+``llr_clk`` late       0.564       0.357       0.242
+``llr_clk`` early      0.480       0.306       0.203
 =====================  ==========  ==========  ==========
 
 From the hold arcs, its inputs need these minimum input delays at the pins:
-symbols 0.874 ns at the slow corner and 0.382 ns at the fast one, AXI inputs
-0.174 and 0.074 ns, and ``m_llr_ready`` 0.103 and 0.041 ns. Unlike the other
-levels, ``m_llr_ready`` must be held after the ``llr_clk`` edge.
+symbols 0.930 ns at the slow corner and 0.353 ns at the fast one, AXI inputs
+0.143 and 0.064 ns, and ``m_llr_ready`` -0.197 and -0.064 ns.
 
 Its supply sources for the drop analysis are in
 ``signoff/tcm_sova_c.sources.toml``, at the chip's TopMetal2 straps over the

@@ -300,34 +300,33 @@ taken from this build.
 
 ![routed layout of tcm_sova_c](doc/layout_c.png)
 
-Figures from its whole sign-off run on the layout laid out again after the
-reset mend, with the routed ECO's enlarged inverter (SIGNOFF PASS, 29 checks;
-run record `runs/23_resets.rst`), and the project's own checks on the same
-layout:
+Figures from its whole sign-off run on its present layout (SIGNOFF PASS, 29
+checks; run record `runs/24_reset_wrapper.rst`), and the project's own checks
+on the same layout:
 
 | target | specification | measured |
 |---|---|---|
-| core clock, slow corner with OCV | 100 MHz, setup slack >= 0 | +0.511 ns |
-| hold, fast corner | slack >= 0 | +0.068 ns |
-| scan shift | 25 MHz, slack >= 0 | +1.924 ns setup, +0.068 ns hold |
+| core clock, slow corner with OCV | 100 MHz, setup slack >= 0 | +0.543 ns |
+| hold, fast corner | slack >= 0 | +0.036 ns |
+| scan shift | 25 MHz, slack >= 0 | +2.686 ns setup, +0.036 ns hold |
 | throughput | >= 200 Mb/s | 200.0 Mb/s |
 | latency | <= 1,600 cycles | 661 cycles |
-| static IR drop per rail | <= 3% | 0.050% (VDD) |
-| utilization of its own free area | 46% +- 1 point, spares counted | 46.3% (818,215 of 1,767,104 um2) |
+| static IR drop per rail | <= 3% | 0.049% (VSS) |
+| utilization of its own free area | 46% +- 1 point, spares counted | 46.6% (823,304 of 1,767,104 um2) |
 | outline | 3,842,000 to 3,844,000 um2 (locked), 1549.92 x 2479.68 um | 3,843,306 um2 |
 | keep-out | south-west, 744.00 x 389.34 um, clear | no cell, macro, wire or strap in it; blocked on placement and every routing layer; no obstruction of the abstract in it |
-| pin edges | symbols, `clk`, `rst_n`, scan, `test_mode` north; LLR east; AXI west, north of the keep-out | north 33 pins (x 440.6 to 1107.8 um), east 52 (y 290.6 to 354.5 um), west 100 (y 400.7 to 1054.2 um) |
+| pin edges | symbols, `clk`, `rst_n`, scan, `test_mode` north; LLR east; AXI west, north of the keep-out | north 33 pins (x 440.6 to 1108.8 um), east 52 (y 294.0 to 354.5 um), west 100 (y 400.7 to 1054.2 um) |
 | layers | signals Metal1 to Metal5; supply Metal5 and TopMetal1 | as specified; TopMetal2 unused |
 | DRC, LVS | 0, clean | 0 markers (862 rules, with the extra rules), clean |
 | spare plan | A0's | `make check-spares` passed, with its self-test |
 | scan shift simulation | every chain, every memory idle | 8 chains |
 | reset from X | control outputs known | passed |
-| floorplan check, clock report, path groups | run | passed; clk insertion 1.712 to 2.161 ns slow; every group positive |
+| floorplan check, clock report, path groups | run | passed; clk insertion 1.743 to 2.265 ns slow; every group positive |
 | reference match | bit for bit, 2,112 words | 2,112 of 2,112 words (its routed netlist) |
-| coverage, mutants | under its configuration | 100% lines, 99.0% branches by the locked bench; mutants 26 of 30, 17 of 20 by the locked bench, 27 of 30, 19 of 20 with the test-mode and reset benches |
-| cells | at most 64,000 | 44,690 synthesized, 55,230 placed and routed |
+| coverage, mutants | under its configuration | 100% lines, 99.2% branches by the locked bench; mutants 26 of 30, 18 of 20 by the locked bench; 27 of 30, 19 of 20 with the test-mode and reset benches |
+| cells | at most 64,000 | 45,435 synthesized, 55,736 placed and routed |
 | timing views | bound the block | 16 port arcs at 3 corners, optimism at most 0.00 ps |
-| power, typical, workload | none | 64.3 mW (sign-off); 73.4 mW with the memories' accesses counted, an estimate |
+| power, typical, workload | none | 64.7 mW (sign-off); 73.9 mW with the memories' accesses counted, an estimate |
 
 ## Derivative tcm_sova_d
 
