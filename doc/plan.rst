@@ -923,8 +923,9 @@ ceiling:
   the routed ECO stage repairs setup, as it does hold, where the extraction
   still misses it.
 
-The present layout takes 820,040 um2 (46.8%), with the routed ECO making no
-edit (run record ``24_reset_wrapper``). Settings that did not serve are
+The present layout takes 820,040 um2 (46.8%), with setup +0.177 ns and hold
++0.052 ns at sign-off and the routed ECO making no edit (run record
+``24_reset_wrapper``). Settings that did not serve are
 listed in run records ``20_release_1_4``, ``23_resets`` and
 ``24_reset_wrapper``.
 
@@ -984,8 +985,8 @@ Two floorplans were laid out to placement and global route (run record
   passes the channel between D0 and D1. Counted from the netlist that keeps
   the units' borders (``make crossing-count``), 190 nets crossed with the
   stream control in band 1 and 232 with it in band 2 (191 and 233 on the
-  present netlist, run record ``24_reset_wrapper``), against 295 to 343 vertical
-  tracks on Metal2 and Metal4 after the capacity cuts. The first global route
+  present netlist, run record ``24_reset_wrapper``), against 295 to 343
+  vertical tracks on Metal2 and Metal4 after the capacity cuts. The first global route
   overflowed by 4,901 tracks, in the channel and along the die's west and
   east edges, where nets went round D0 and D1; with no cells in the channel
   and its Metal2 cut as the layers above, 3,250. The count missed what the
