@@ -49,7 +49,7 @@ proc unroute_touched {before} {
 }
 
 # Inputs whose net meets logic with no buffer between. A repair can take a port buffer out for
-# setup, as it did on axi_rst_n of tcm_sova_d, and each such port gets a buffer again.
+# setup, and each such port gets a buffer again.
 proc bare_inputs {} {
     set bare {}
     foreach port [[ord::get_db_block] getBTerms] {
