@@ -1052,13 +1052,13 @@ memories with their halos, is 1,767,104 um2, 0.8% more than tcm_sova's.
 What closure changed
 ~~~~~~~~~~~~~~~~~~~~
 
-The columns met every target at their first route (setup +0.556 ns, hold
-+0.048 ns at sign-off, 814,499 um2, 46.1% of the free area), so closure
-changed the floorplan, not sizing or the tree: the reorder memories moved
-from facing each other under S to turned under D0, which took the
-global-route overflow from 566 to 53 tracks. The turned memories needed
-their own connection to the grid, and the floorplan check's DEF reader was
-corrected for the south-west keep-out (run record ``21_release_1_5``).
+Closure changed the floorplan, not sizing or the tree: the reorder memories
+moved from facing each other under S to turned under D0, which took the
+global-route overflow from 566 to 53 tracks, and the turned memories have
+their own connection to the grid (run record ``21_release_1_5``). The
+present layout meets every target with the routed ECO making no edit: setup
++0.543 ns and hold +0.036 ns at sign-off, 823,304 um2, 46.6% of the free
+area (run record ``24_reset_wrapper``).
 
 Derivative tcm_sova_d
 ---------------------
