@@ -75,12 +75,12 @@ def read_log(path):
 
 
 # REGISTER RESET WINDOWS
-# A stream that the register reset ends keeps its DELTA_SCALE to its last step since the
-# reset mend, while release 1.1 stored the steps still in the pipeline with the reset value.
-# Only m_llr_data may therefore differ, from a line with axi_rst_n low and rst_n high (a
-# core reset empties the LLR side) until m_llr_valid has
-# been low for QUIET_LINES lines, and at most RESET_WORDS words in each such window. The
-# last of them is held on m_llr_data while m_llr_valid is low.
+# A stream that the register reset ends keeps its DELTA_SCALE to its last step, while
+# release 1.1 stored the steps still in the pipeline with the reset value. Only m_llr_data
+# may therefore differ, from a line with axi_rst_n low and rst_n high (a core reset empties
+# the LLR side) until m_llr_valid has been low for QUIET_LINES lines, and at most
+# RESET_WORDS words in each such window. The last of them is held on m_llr_data while
+# m_llr_valid is low.
 QUIET_LINES = 2000
 RESET_WORDS = 32
 
