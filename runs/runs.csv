@@ -106,3 +106,4 @@ run,date,commit or state,stage reached,WNS_ns,TNS_ns,hold_WNS_ns,overflow,DRC co
 24_reset_wrapper sign-off (tcm_sova_b),2026-12-26,4477abf (working checkout),signoff run --record: SIGNOFF PASS,0.134,0,0.076,33,0,842977
 24_reset_wrapper sign-off (tcm_sova_110),2026-12-26,4477abf (working checkout),signoff run --record: SIGNOFF PASS,0.177,0,0.052,4,0,820040
 24_reset_wrapper sign-off (tcm_sova_c),2026-12-27,4477abf (working checkout),signoff run --record: SIGNOFF PASS,0.543,0,0.036,105,0,823304
+24_reset_wrapper sign-off (tcm_sova_d),2026-12-27,4477abf (working checkout),signoff run --record: SIGNOFF PASS,0.672,0,0.043,51,0,812623

@@ -82,16 +82,16 @@ tcm_sova_c,wire_length_um,3.78627e+06
 tcm_sova_d,bench_cycles,9503
 tcm_sova_d,bench_latency_cycles,661
 tcm_sova_d,bench_throughput_mbps,200
-tcm_sova_d,cell_area_um2,806163
+tcm_sova_d,cell_area_um2,812623
 tcm_sova_d,core_area_um2,3.27804e+06
 tcm_sova_d,die_area_um2,3.44179e+06
 tcm_sova_d,excepted_endpoints,1120
 tcm_sova_d,exceptions,10
-tcm_sova_d,hold_slack_ns,0.072632
+tcm_sova_d,hold_slack_ns,0.042596
 tcm_sova_d,max_delays_ns,8
 tcm_sova_d,period_ns,10
-tcm_sova_d,power_mw,63.246
-tcm_sova_d,setup_slack_ns,0.582304
-tcm_sova_d,synth_cells,44690
+tcm_sova_d,power_mw,63.7026
+tcm_sova_d,setup_slack_ns,0.67239
+tcm_sova_d,synth_cells,45435
 tcm_sova_d,timed_endpoints,24183
-tcm_sova_d,wire_length_um,3.32648e+06
+tcm_sova_d,wire_length_um,3.44091e+06
