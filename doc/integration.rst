@@ -469,8 +469,8 @@ supply scheme, scan and floorplan on the cost-down chip's smaller slot, in
 the same place and with the same neighbours. Everything above holds for it
 except its outline, the keep-out's place and the figures of its own layout.
 Its insertion delays and views come from its layout of run record
-``23_resets``, with the routed ECO's port buffer, and so do its IR drop and
-power, from its whole sign-off run and its power table.
+``24_reset_wrapper``, and so do its IR drop and power, from its whole sign-off
+run and its power table.
 
 ============================  ==============================================
 item                          tcm_sova_d
@@ -480,13 +480,13 @@ keep-out                      north-east, from (1602.72, 1077.30) um to the
                               block's corner: no cells, wiring, straps or
                               obstructions of the abstract
 ID register                   tcm_sova's
-``clk`` insertion, slow       1.625 to 2.028 ns, skew 0.232 ns
-``clk`` insertion, fast       0.755 to 0.958 ns, skew 0.123 ns
-``axi_clk`` insertion         0.482 to 0.571 ns slow, 0.187 to 0.238 ns fast
-``llr_clk`` insertion         0.565 to 0.656 ns slow, 0.221 to 0.282 ns fast
-static IR drop                0.093% (worst rail, VSS; VDD 0.083%)
-power, typical, workload      72.5 mW with the memories' accesses counted,
-                              63.2 mW at sign-off (estimates)
+``clk`` insertion, slow       1.618 to 2.028 ns, skew 0.239 ns
+``clk`` insertion, fast       0.675 to 0.881 ns, skew 0.135 ns
+``axi_clk`` insertion         0.467 to 0.575 ns slow, 0.189 to 0.234 ns fast
+``llr_clk`` insertion         0.583 to 0.664 ns slow, 0.236 to 0.282 ns fast
+static IR drop                0.052% (worst rail, VSS; VDD 0.039%)
+power, typical, workload      72.9 mW with the memories' accesses counted,
+                              63.7 mW at sign-off (estimates)
 ============================  ==============================================
 
 ==========  ==================================  =====================  ===============
@@ -495,7 +495,7 @@ edge        ports                               span (um)              layers
 west        ``clk``, ``rst_n``, symbols, scan,  y 443.5 to 1022.3      Metal3
             ``test_mode``
 south       ``axi_clk``, ``axi_rst_n``, AXI     x 1417.0 to 1486.1     Metal2, Metal4
-east        ``llr_clk``, ``llr_rst_n``, LLRs    y 400.7 to 560.3       Metal3
+east        ``llr_clk``, ``llr_rst_n``, LLRs    y 400.7 to 567.8       Metal3
 ==========  ==================================  =====================  ===============
 
 The pins are on tcm_sova's edges: the west pins between the two rows of
@@ -507,33 +507,33 @@ Its views come from ``make DESIGN=tcm_sova_d views`` and are named
 build (``build/tcm_sova_d/views``). The abstract has the smaller outline, its
 185 signal pins on the edges above, its supply pins on TopMetal1 (38 VDD, 38
 VSS) and no obstruction in the keep-out. The read-back and the comparison
-with the block's derated timing passed with no arc optimistic (at most 1 ps
+with the block's derated timing passed with no arc optimistic (at most 2 ps
 pessimistic on AXI setup):
 
 =====================  ==========  ==========  ==========
 arc (worst bit)        slow, ns    typ, ns     fast, ns
 =====================  ==========  ==========  ==========
-symbol setup           -0.144      -0.183      -0.225
-symbol hold            0.858       0.642       0.516
-AXI setup              2.930       1.723       1.062
-AXI hold               0.127       0.081       0.060
-AXI output, max        1.446       0.892       0.569
-AXI output, min        0.933       0.587       0.387
-LLR output, max        1.560       0.959       0.616
-LLR output, min        0.977       0.624       0.420
-``m_llr_ready`` setup  2.940       1.766       1.111
-``m_llr_ready`` hold   -0.097      -0.056      -0.037
-``clk`` late           1.881       1.266       0.911
-``clk`` early          1.492       0.998       0.713
-``axi_clk`` late       0.456       0.295       0.200
-``axi_clk`` early      0.382       0.238       0.153
-``llr_clk`` late       0.534       0.350       0.241
-``llr_clk`` early      0.443       0.278       0.181
+symbol setup           -0.002      -0.064      -0.110
+symbol hold            0.816       0.559       0.410
+AXI setup              3.069       1.842       1.156
+AXI hold               0.105       0.062       0.044
+AXI output, max        1.759       1.067       0.670
+AXI output, min        0.909       0.567       0.374
+LLR output, max        1.532       0.945       0.609
+LLR output, min        0.986       0.624       0.421
+``m_llr_ready`` setup  2.993       1.732       1.076
+``m_llr_ready`` hold   -0.052      -0.026      -0.012
+``clk`` late           1.897       1.223       0.838
+``clk`` early          1.499       0.947       0.636
+``axi_clk`` late       0.438       0.277       0.184
+``axi_clk`` early      0.335       0.215       0.144
+``llr_clk`` late       0.559       0.358       0.247
+``llr_clk`` early      0.477       0.303       0.201
 =====================  ==========  ==========  ==========
 
 From the hold arcs, its inputs need these minimum input delays at the pins:
-symbols 0.858 ns at the slow corner and 0.516 ns at the fast one, AXI inputs
-0.127 and 0.060 ns, and ``m_llr_ready`` -0.097 and -0.037 ns.
+symbols 0.816 ns at the slow corner and 0.410 ns at the fast one, AXI inputs
+0.105 and 0.044 ns, and ``m_llr_ready`` -0.052 and -0.012 ns.
 
 Its supply sources for the drop analysis are in
 ``signoff/tcm_sova_d.sources.toml``, at the chip's TopMetal2 straps over the

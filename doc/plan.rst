@@ -1199,12 +1199,11 @@ power table is reported.
 What closure changed
 ~~~~~~~~~~~~~~~~~~~~
 
-Nothing after the floorplan. Candidate A met every target at its first route
-(run record ``22_release_1_6``): sign-off's setup +0.646 ns and hold
-+0.056 ns, shift +1.994 and +0.056 ns, IR drop 0.060%, and 812,060 um2 of
-cells, 59.7% of the free area, with the routed ECO stage making no edit.
-The clock tree and the repairs after placement added 23,654 um2, against
-19,387 um2 in tcm_sova, and the cells ended 0.3% smaller than tcm_sova's, so
-no padding, layer change or sizing was needed. The derivative's own settings
+Nothing after the floorplan: candidate A met every target at its first route
+(run record ``22_release_1_6``), and no padding, layer change or sizing was
+needed. The present layout meets every target with the routed ECO stage
+making no edit (run record ``24_reset_wrapper``): sign-off's setup
++0.672 ns and hold +0.043 ns, shift +1.965 and +0.043 ns, IR drop 0.052%,
+and 812,623 um2 of cells, 59.7% of the free area. The derivative's own settings
 hold only its outline, its keep-out in microns, its utilization target and
 ceiling, and its placement density.

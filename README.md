@@ -339,8 +339,8 @@ gives the derivative two targets of its own: at most 61% of its free area,
 spares counted, and the keep-out at the monitor's size instead of 30% by 25%
 of the outline (plan, Derivative tcm_sova_d). Its own settings set the
 placement density to 0.72. tcm_sova's floorplan routed with 8 tracks of
-global-route overflow after the repair (159 in the layout after the reset
-mend, which detailed routing cleared) and was kept; trimming the memories'
+global-route overflow after the repair (51 in its present layout, which
+detailed routing cleared) and was kept; trimming the memories'
 pin-side halos added free area but overflowed by 78 tracks along the east
 edge (run record 22). `make signoff-d` builds it to GDS, the whole sign-off
 and the project's own checks in `build/tcm_sova_d/`. Its views are named
@@ -348,34 +348,33 @@ and the project's own checks in `build/tcm_sova_d/`. Its views are named
 
 ![routed layout of tcm_sova_d](doc/layout_d.png)
 
-Figures from its whole sign-off run on the layout laid out again after the
-reset mend, with the routed ECO's port buffer on `axi_rst_n` (SIGNOFF PASS,
-29 checks; run record `runs/23_resets.rst`), and the project's own checks on
-the same layout:
+Figures from its whole sign-off run on its present layout (SIGNOFF PASS, 29
+checks; run record `runs/24_reset_wrapper.rst`), and the project's own checks
+on the same layout:
 
 | target | specification | measured |
 |---|---|---|
-| core clock, slow corner with OCV | 100 MHz, setup slack >= 0 | +0.582 ns |
-| hold, fast corner | slack >= 0 | +0.073 ns |
-| scan shift | 25 MHz, slack >= 0 | +1.668 ns setup, +0.073 ns hold |
+| core clock, slow corner with OCV | 100 MHz, setup slack >= 0 | +0.672 ns |
+| hold, fast corner | slack >= 0 | +0.043 ns |
+| scan shift | 25 MHz, slack >= 0 | +1.965 ns setup, +0.043 ns hold |
 | throughput | >= 200 Mb/s | 200.0 Mb/s |
 | latency | <= 1,600 cycles | 661 cycles |
-| static IR drop per rail | <= 3% | 0.093% (VSS) |
-| utilization of its own free area | at most 61%, spares counted | 59.3% (806,163 of 1,360,575 um2) |
+| static IR drop per rail | <= 3% | 0.052% (VSS) |
+| utilization of its own free area | at most 61%, spares counted | 59.7% (812,623 of 1,360,575 um2) |
 | outline | 3,441,500 to 3,442,100 um2 (locked), 2346.72 x 1466.64 um | 3,441,793 um2 |
 | keep-out | north-east, the monitor's 743.90 x 387.45 um (744.00 x 389.34 um snapped), clear | no cell, macro, wire or strap in it; blocked on placement and every routing layer; no obstruction of the abstract in it |
-| pin edges | symbols, `clk`, `rst_n`, scan, `test_mode` west; LLR east; AXI south | west 33 pins (y 443.5 to 1022.3 um), east 52 (y 400.7 to 560.3 um), south 100 (x 1417.0 to 1486.1 um) |
+| pin edges | symbols, `clk`, `rst_n`, scan, `test_mode` west; LLR east; AXI south | west 33 pins (y 443.5 to 1022.3 um), east 52 (y 400.7 to 567.8 um), south 100 (x 1417.0 to 1486.1 um) |
 | layers | signals Metal1 to Metal5; supply Metal5 and TopMetal1 | as specified; TopMetal2 unused |
 | DRC, LVS | 0, clean | 0 markers (862 rules, with the extra rules), clean |
-| spare plan | A0's | `make check-spares` passed, with its self-test; the plan's lattice gives 66 groups on the smaller core (79 on tcm_sova's), every cell within 135.6 um of one |
+| spare plan | A0's | `make check-spares` passed, with its self-test; the plan's lattice gives 63 groups on the smaller core (77 on tcm_sova's), every cell within 137.7 um of one |
 | scan shift simulation | every chain, every memory idle | 8 chains |
 | reset from X | control outputs known | passed |
-| floorplan check, clock report, path groups | run | passed, with the floorplan check's self-test; clk insertion 1.625 to 2.028 ns slow; every group positive |
+| floorplan check, clock report, path groups | run | passed, with the floorplan check's self-test; clk insertion 1.618 to 2.028 ns slow; every group positive |
 | reference match | bit for bit, 2,112 words | 2,112 of 2,112 words (its routed netlist) |
-| coverage, mutants | under its configuration | 100% lines, 99.0% branches by the locked bench; mutants 26 of 30, 17 of 20 by the locked bench, 27 of 30, 19 of 20 with the test-mode and reset benches |
-| cells | at most 64,000 | 44,690 synthesized, 53,970 placed and routed |
+| coverage, mutants | under its configuration | 100% lines, 99.2% branches by the locked bench; mutants 26 of 30, 18 of 20 by the locked bench; 27 of 30, 19 of 20 with the test-mode and reset benches |
+| cells | at most 64,000 | 45,435 synthesized, 54,588 placed and routed |
 | timing views | bound the block | 16 port arcs at 3 corners, optimism at most 0.00 ps |
-| power, typical, workload | none | 63.2 mW (sign-off); 72.5 mW with the memories' accesses counted, an estimate |
+| power, typical, workload | none | 63.7 mW (sign-off); 72.9 mW with the memories' accesses counted, an estimate |
 
 ## Documents
 
